@@ -1,0 +1,113 @@
+Mitewort-PNA design review
+==========================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row gives the
+failing case, its severity, the fix that the specification now carries and
+the bench run or flow run that shows the fault is gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Entries had no fill state. After a clear x1 = x2 = 0, so the first two
+       updates of every octave added a term built from one real sample, and
+       octave 14 read twice too high for hours.
+     - high
+     - 2-bit fill state; the first two updates after a clear only fill x1 and x2.
+     - bench run ``test=octaves``
+   * - R2
+     - An AHB snapshot and an engine write could meet on one address of a 2P
+       SRAM, which has no collision handling, and return undefined data.
+     - high
+     - Entry accesses wait for the engine's pass and for clears; an assertion
+       in ``pna_sram_2p`` fails on a read and write of one address in one cycle.
+     - bench run ``test=poll``
+   * - R3
+     - Loading the epoch counter mid-measurement gave octaves unevenly spaced
+       samples.
+     - high
+     - An EPOCH write takes effect at the next boundary and clears every entry.
+     - bench run ``test=octaves``
+   * - R4
+     - A clk_fab reset alone could corrupt or repeat a write into the running
+       clk_smp domain.
+     - high
+     - Four-phase handshake, held words without reset, action on a rising
+       request only.
+     - bench runs ``test=reset_fab`` and ``test=reset_both``
+   * - R5
+     - Closing the loop after open-loop running fed all accumulated phase in as
+       error, and the first correction outran the unwrap.
+     - high
+     - Error measured from the last open epoch, integrators start from the
+       words in use, per-epoch word change limited.
+     - bench run ``test=loop``
+   * - R6
+     - The fit broke when a 32-bit phase wrapped.
+     - medium
+     - Fit on increments modulo 2^32, a and b accumulated exactly.
+     - bench run ``test=workload`` (one line wraps within the run)
+   * - R7
+     - On overrun a presented word was withdrawn or sent without res_last.
+     - high
+     - Words hold until taken; cut frames end in a marker with res_last; data
+       words saturate; markers are counted.
+     - bench run ``test=stall``
+   * - R8
+     - The count of terms wrapped silently after 4.5 hours at octave 0.
+     - medium
+     - An entry freezes (fill state 3) when its count or sum would overflow,
+       with a sticky flag.
+     - bench run ``test=octaves``
+   * - R9
+     - a and b rounded to the phase unit leaked up to 16 units into the
+       residual of line 31.
+     - medium
+     - a and b carry 12 fractional bits; residuals are rounded once.
+     - bench run ``test=workload``, bit-exact against the model
+   * - R10
+     - The plan's 18 um2 per cell gave a tile at 67% instead of 54%.
+     - high
+     - Cell area from the flop count; tile near 1,330 x 665 um.
+     - trial synthesis and the floorplan check
+   * - R11
+     - SRAM inputs need about 0.9 ns of hold at the slow corner against
+       0.35 ns of clock-to-output; the hold budget left the delay cells out.
+     - high
+     - Slow corner binding; SRAM clock on its registers' leaf net; one delay
+       cell per input budgeted.
+     - sign-off timing of both levels, hold-buffer area script
+   * - R12
+     - TopMetal2 straps fed north and south never joined the tiles' vertical
+       TopMetal1 pins.
+     - medium
+     - TopMetal2 horizontal across the die, fed west and east.
+     - sign-off grid and ir at both levels
+   * - R13
+     - A stalled stream read the next epoch's raw phases out of the shared
+       phase buffer and sent them as residuals in a well-formed frame.
+     - high
+     - The stream copies its 34 words into a frame buffer of its own at t = 159.
+     - bench run ``test=stall``
+   * - R14
+     - The clear after an EPOCH load overlapped that epoch's updates, so an
+       entry in flight carried old data into the new measurement, and entry
+       writes made before the boundary were erased.
+     - high
+     - The pass and every entry access wait from the load until the clear
+       has ended; the pass then uses the new count.
+     - bench run ``test=octaves``
+   * - R15
+     - A stall over more than one epoch left the number of markers undefined,
+       and a frame whose 34th word was presented still got a marker.
+     - medium
+     - Exactly one res_last per epoch: one marker per cut or lost frame, none
+       for a frame whose 34th word was presented.
+     - bench run ``test=stall``

@@ -1,0 +1,600 @@
+Mitewort-PNA specification
+==========================
+
+Mitewort-PNA measures the phase noise of a frequency comb against a reference
+comb. Four 12-bit ADCs at 34 MS/s digitize the beat between the two combs.
+Each of four identical tiles takes one ADC, mixes eight comb lines down to
+zero frequency, filters and decimates them, and gives each line's unwrapped
+phase once per epoch. The top fits a common offset and spacing to the 32
+phases, closes the comb-lock loop by returning two frequency words to the
+tiles, streams 34 words per epoch to the east, and keeps second-difference
+variance sums of those 34 channels over 15 octaves of averaging time in SRAM
+for readback over AHB-Lite.
+
+The design has two levels. ``pna_tile`` is hardened once and placed four
+times (``u_tile0`` to ``u_tile3``, south to north). ``pna_top`` holds the top
+logic, the ten accumulator SRAMs and the four tile macros. What is seen at the
+ports and registers is specified in the interface document; this document
+gives the arithmetic, the schedule and the physical plan.
+
+Main sizes
+----------
+
+=========================  =============================================
+item                       value
+=========================  =============================================
+lines per tile (LINES)     8, set once in ``pna_pkg``
+lines in all               32
+channels                   34 (a, b, then residuals r_0 to r_31)
+stream words per epoch     2 + 4 x LINES = 34
+epoch                      512 cycles of clk_smp, 128 ADC samples
+octaves                    15 (0 to 14)
+accumulator entries        34 x 15 = 510, 160 bits each
+SRAMs                      one 1P 256x32 per tile, ten 2P 256x32 at the top
+=========================  =============================================
+
+Number formats
+--------------
+
+All arithmetic is two's complement and wraps modulo the stated width unless a
+saturation is named. ``>>>`` is an arithmetic shift (floor division by a power
+of two).
+
+=======================  ==========  =========================================
+quantity                 bits        meaning
+=======================  ==========  =========================================
+ADC word                 12 signed   -2048 to 2047
+NCO phase accumulator    32          turns x 2^32
+frequency word f         32          turns per sample x 2^32
+line index n_k           16 signed   comb line number of line k
+sine table value         12 signed   -2047 to 2047
+mixer output I, Q        24 signed
+CIC state                36          wraps
+CIC output (FIR input)   16 signed
+FIR output               24 signed
+CORDIC angle             24          turns x 2^24, wraps
+phase unit               -           2^-16 turn
+tile phase               32          unwrapped, phase units, wraps
+fit coefficient C_ij     32 signed   value C / 2^30 (Q2.30)
+a, b                     44          phase units x 2^12, wraps (12 fractional bits)
+stream word              32 signed   phase units, saturated to +-(2^31 - 1)
+loop gain K              32 signed   see the loop section
+=======================  ==========  =========================================
+
+The marker word 0x8000_0000 (-2^31) never occurs as data. A common or residual
+word that rounds to -2^31 is sent as -(2^31 - 1).
+
+Clocks, resets and modes
+------------------------
+
+clk_smp (136 MHz, 7.352 ns) comes from the ADC clock generator at four times
+the ADC rate, so each ADC sample has four clk_smp cycles. clk_fab (100 MHz,
+10.0 ns) is the AHB-Lite fabric clock and is asynchronous to clk_smp.
+clk_scan (25 MHz, 40.0 ns) is the tester's shift clock.
+
+At the top each functional clock passes a ``pna_clock_mux`` that selects
+clk_scan while ``test_mode`` is high. In shift mode every register of both
+domains, the tiles included, shifts on clk_scan. Capture is not a signed-off
+mode.
+
+rst_smp_n and rst_fab_n are active low. Each domain has one
+``pna_reset_sync`` at the top: asynchronous assertion, release after two
+rising edges of its clock. While ``test_mode`` is high the synchronizer is
+bypassed and the port drives the registers directly. Each domain also sees the
+other domain's reset through a second ``pna_reset_sync`` whose asynchronous
+input is the other reset port. This flag falls as soon as the other reset port
+falls, however short the pulse, and rises two edges of the local clock after
+the port rises.
+
+The tiles get the synchronized clk_smp reset through one register at the top
+and one register at the tile's east edge, so a tile sees a synchronous reset
+two cycles after the top logic does. Every tile register is reset by it except
+the SRAM and the held sample.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset port must stay low for at least 30 ns, that is three clk_fab
+periods and five clk_smp periods. The synchronizers catch any shorter pulse,
+but the tile's registered reset and the FIR and accumulator clears need two
+clean edges of clk_smp with the reset low. The bench applies both resets at
+exactly 30 ns, alone and together.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+=======================  =====================================================
+reset                    effect
+=======================  =====================================================
+rst_smp_n alone          Clears every clk_smp register of the top and the
+                         tiles. Registers take their reset values (interface
+                         document). ADC strobes are ignored, res_valid is low
+                         and res_ready is ignored. The AHB slave answers every
+                         access with ERROR from the cycle the port falls until
+                         two clk_fab edges after it rises, and withdraws a
+                         request in flight. After release the tiles clear their
+                         FIR history in the first 256 cycles of epoch 0, and the
+                         top clears all 510 accumulator entries in 255 cycles.
+rst_fab_n alone          Clears the AHB slave and the clk_fab side of the
+                         crossing. An access in flight is abandoned: if the
+                         clk_smp side had already taken the request it completes
+                         once and is not repeated, otherwise it never happens.
+                         The clk_smp side keeps running; measurement, stream and
+                         loop are not disturbed.
+both                     Both of the above. Nothing crosses until both have
+                         been released.
+=======================  =====================================================
+
+A transfer whose address phase comes in the first two clk_fab cycles after
+rst_fab_n rises is ignored: it completes with OKAY, a read returns zero and a
+write has no effect. From the third cycle on, transfers are served.
+
+Epoch timing
+------------
+
+Every tile and the top run the same 512-cycle schedule, started by reset.
+Let R be the first rising edge of clk_smp at which rst_smp_n is sampled high
+(test_mode low). The tile's cycle counter p reads 0 in the cycle that begins
+at edge R + 3, and counts 0 to 511 and round again. The top's reset
+synchronizer releases in the cycle that begins at edge R + 1, its tile reset
+register in the cycle that begins at R + 2 and the tile's own reset register
+at R + 3; the top keeps a counter of its own that runs with p. Cycle p of an epoch is
+sample slot p mod 4 of sample p / 4.
+
+The tile registers adc_data and adc_strobe at its west edge. A sample whose
+strobe is high at the port in cycle c is held in the sample register from
+cycle c + 1, and the mixers take the held sample in the first slot-0 cycle at
+or after c + 1. The nominal strobe cycle is slot 3 (p mod 4 = 3), which gives
+the shortest latency; a strobe in slot 0, 1 or 2 waits one to three cycles
+longer. All latencies below count from the nominal strobe of the last sample
+of an epoch (p = 507), which is cycle t = 0.
+
+A group of four cycles that registers no strobe sets the sticky
+*strobe missing* flag and reuses the held sample. A group that registers two or
+more sets the sticky *strobe extra* flag and keeps the last.
+
+Schedule from the epoch-closing strobe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  =================================================================
+t      event
+=====  =================================================================
+0      closing strobe at the west port (p = 507)
+1-4    closing sample mixed (lane 0 line s and lane 1 line LINES/2 + s in t = 1 + s)
+<= 16  CIC outputs of all lines
+<= 30  FIR outputs of all lines
+51+k   tile output of line k: phase_valid, phase_line = k, phase_data
+52+k   tile word in the top's transport register beside the tile
+53+k   line k of every tile written into the phase buffer
+61     fit starts; coefficients and line indices are read
+<=100  a and b of the epoch ready
+101    loop reads CTRL, words, gains and limits
+115    freq_valid with both words at every tile's east port
+133    first sample group whose accumulator step uses the new words
+137    first mix with the new words (loop latency)
+144    octave engine pass starts (later when a clear is running)
+159    stream frame buffer loaded
+160    first east-edge word, res_valid high with word a (output latency)
+193    34th word with res_last, when res_ready stays high
+512    next closing strobe
+=====  =================================================================
+
+Loop latency is 137 cycles (limit 400) and output latency 160 cycles (limit
+448) for the nominal strobe slot, and 140 and 163 for a strobe in slot 0.
+Both are fixed: nothing in the path waits for a handshake.
+
+Tile
+----
+
+Data flows west to east. Two mixer lanes each serve LINES/2 lines, one per
+slot, so every line is mixed once per sample. Lane 0 takes lines 0 to
+LINES/2 - 1 in slots 0 to LINES/2 - 1, lane 1 takes the rest.
+
+NCO bank
+~~~~~~~~
+
+Each line k has a 32-bit phase accumulator acc_k and a frequency word f_k.
+Sample j of line k is mixed with acc_k(j), and afterwards
+acc_k(j+1) = acc_k(j) + f_k(j). Accumulators and words reset to zero.
+
+On freq_valid the tile forms f_k = offset + n_k x spacing (low 32 bits, n_k
+sign-extended) for every line with one shared multiplier. The new words are
+used first in the accumulator step of the group that starts at t = 133, so
+the first sample mixed with a phase that contains them starts at t = 137. A
+freq_valid that arrives at another time takes effect 18 cycles after it,
+rounded up to the next group start.
+
+Sine and cosine come from a quarter-wave table of 256 entries,
+T[i] = round(2047 sin(2 pi (i + 0.5) / 1024)). With u = acc[31:22],
+quadrant q = u[9:8] and index i = u[7:0]:
+
+=====  ===============
+q      sin(u)
+=====  ===============
+0      T[i]
+1      T[255 - i]
+2      -T[i]
+3      -T[255 - i]
+=====  ===============
+
+and cos(u) = sin(u + 256 mod 1024).
+
+Mixers
+~~~~~~
+
+With ADC sample x: I = x cos(u) and Q = -(x sin(u)), both exact 24-bit
+products. The measured phase is then the input's phase less the NCO's.
+
+CIC
+~~~
+
+A second-order CIC with decimation 64 and differential delay 1 runs on I and
+Q of every line (16 channels), with the integrator state rotating with the
+slots. Per channel and sample:
+
+``s1 = s1 + u`` then ``s2 = s2 + s1`` (36 bits, the new s1 is used).
+
+After samples 63 and 127 of each epoch, the combs run on s2:
+``c1 = s2 - s2_prev``, ``c2 = c1 - c1_prev``, and the CIC output is
+``c2 >>> 19`` in 16 bits. The gain is 64^2 = 2^12 and |u| < 2^22, so
+|c2| < 2^34 and the output always fits.
+
+We number the CIC outputs of a line from reset: m = 2e for the one after
+sample 63 of epoch e, and m = 2e + 1 for the one after sample 127.
+
+FIR
+~~~
+
+The FIR has 32 taps, decimates by 2 and is symmetric, h_i = h_(31-i):
+
+=====  ======  =====  ======  =====  ======  =====  ======
+i      h_i     i      h_i     i      h_i     i      h_i
+=====  ======  =====  ======  =====  ======  =====  ======
+0      13      4      -41     8      -647    12     -2633
+1      48      5      291     9      454     13     -1215
+2      -17     6      234     10     1374    14     5964
+3      -144    7      -434    11     -120    15     13257
+=====  ======  =====  ======  =====  ======  =====  ======
+
+The taps sum to 32768, so the DC gain is one before the shift, and the sum
+of their magnitudes is 53772. The output of epoch e is
+
+``y(e) = (sum over i of h_i x(2e + 1 - i)) >>> 8``
+
+in 24 bits, where x(m) is the CIC output m and x(m) = 0 for m < 0. The bound
+53772 x 2^15 / 2^8 < 2^23 shows the output always fits.
+
+The tap history of each line is 32 words {I[15:0], Q[15:0]} in the tile's
+RM_IHPSG13_1P_256x32 macro behind ``pna_sram_1p``, at address
+``32 k + (m mod 32)``. The FIR keeps one partial sum per line for I and one
+for Q. In the first half of epoch e it reads the even taps 2 to 30 of every
+line, x(2e - 1), x(2e - 3) ... x(2e - 29), 15 reads a line, and adds h_i x.
+When x(2e) arrives after sample 63 it is written, and in the second half the
+FIR reads the odd taps 1 to 31, x(2e), x(2e - 2) ... x(2e - 30), 16 reads a
+line with x(2e) among them. When the epoch-closing output x(2e + 1) arrives
+only h_0 x(2e + 1) is left, eight multiply-accumulates for the tile, and
+x(2e + 1) is written over x(2e - 31), which is no longer needed. The macro is
+thus busy 248 read cycles and 16 write cycles per epoch, in a fixed schedule
+in which the single port never sees two requests at once.
+
+After reset the history is cleared: the tile writes zero to all 256 words in
+cycles p = 0 to 255 of epoch 0, and the even-tap reads of epoch 0 are skipped
+(their sum is zero). Tile status bit 0 is high during the clear. The first
+CIC output is written after p = 256, so the clear always ends first.
+
+CORDIC
+~~~~~~
+
+A vectoring CORDIC turns (I, Q) of each line into an angle, one line per
+cycle, pipelined. x and y are 27 bits and z is 24 bits (turns x 2^24).
+
+Start: if I < 0 then x = -I, y = -Q, z = 2^23, else x = I, y = Q, z = 0.
+
+Sixteen iterations, i = 0 to 15, with the old x and y on the right:
+if y >= 0 then x = x + (y >>> i), y = y - (x >>> i), z = z + A_i, else
+x = x - (y >>> i), y = y + (x >>> i), z = z - A_i, where
+A_i = round(atan(2^-i) / (2 pi) x 2^24):
+
+==  =======  ==  ======  ==  =====  ==  ====
+i   A_i      i   A_i     i   A_i    i   A_i
+==  =======  ==  ======  ==  =====  ==  ====
+0   2097152  4   166669  8   10430  12  652
+1   1238021  5   83416   9   5215   13  326
+2   654136   6   41718   10  2608   14  163
+3   332050   7   20860   11  1304   15  81
+==  =======  ==  ======  ==  =====  ==  ====
+
+The line's wrapped phase is ``w = (z + 128) >> 8`` in 16 bits
+(phase units). The CORDIC gain (1.647) grows x to at most 2^24 x 1.65, which
+27 bits hold.
+
+Unwrap
+~~~~~~
+
+Per line the tile keeps the previous wrapped phase w_prev (16 bits) and the
+unwrapped phase P (32 bits), both zero after reset:
+``d = (w - w_prev) mod 2^16`` taken as signed, ``P = P + d``,
+``w_prev = w``. A step with |d| > 2^14 (over a quarter turn) sets the sticky
+tile status bit 3, because the unwrap is then near the end of its range.
+
+Tile registers
+~~~~~~~~~~~~~~
+
+``pna_tile_regs`` holds n_k for the tile's lines (cfg_addr k, data[15:0]) and
+takes the clear command (cfg_addr 63, data bit 0), which clears status bits 1
+to 3. Other addresses are ignored.
+
+Top
+---
+
+Gather
+~~~~~~
+
+Each tile's phase output is registered once beside the tile's east edge and
+written into the phase buffer (32 words) at line ``LINES x tile + k``. The
+buffer of the previous epoch's raw phases (32 words) is kept beside it for the
+fit. Both are flip-flops.
+
+Fit
+~~~
+
+The fit works on increments, so a line's phase may wrap any number of times.
+With phase_k the raw phase of line k (0 to 31) and prev_k that of the last
+epoch:
+
+- ``d_k = (phase_k - prev_k) mod 2^32``, signed
+- ``dS0 = sum d_k``, ``dS1 = sum n_k d_k`` (exact)
+- ``da = (C00 dS0 + C01 dS1 + 2^17) >>> 18``, ``db = (C10 dS0 + C11 dS1 + 2^17) >>> 18``
+- ``a = (a + da) mod 2^44``, ``b = (b + db) mod 2^44``
+
+The C_ij are Q2.30, so da and db carry 12 fractional bits below the phase
+unit and are accumulated exactly. For a least-squares fit of phase = a + b n
+the host writes C as the inverse of [[N, sum n], [sum n, sum n^2]]; with line
+indices centred on zero C00 is about 1/32 and C01 and C10 are near zero, and
+every entry fits Q2.30. Only the low 62 bits of each product reach a and b,
+so the hardware may drop the rest.
+
+In the first epoch after rst_smp_n (epoch 0) every d_k is taken as zero, so
+a and b start from zero and prev_k is loaded. The stream words are
+
+``A = round(a) = ((a + 2^11) >> 12) mod 2^32`` and likewise B, and the
+residuals are
+
+``r_k = (((phase_k << 12) - a - b n_k) mod 2^44 + 2^11) >> 12 mod 2^32``
+
+each saturated so that -2^31 becomes -(2^31 - 1). Each residual is formed at
+full precision and rounded once, and written back in place into the phase
+buffer.
+
+Loop
+~~~~
+
+Two PI filters steer the offset word from a and the spacing word from b. With
+the loop open the words are the host's OFFSET_WORD and SPACING_WORD registers.
+Each epoch at t = 101 the loop unit runs once for each word:
+
+- open: ``word = host word``, ``integ = word``, ``held = a`` (resp. b)
+- closed: ``e = sat32((a - held) mod 2^44 as signed)``,
+  ``integ = integ + ((e Ki) >>> 28)``,
+  ``target = integ + ((e Kp) >>> 28)``,
+  ``word = word + clamp(target - word, -LIMIT, +LIMIT)``, all 32-bit modulo
+
+The loop closes when CTRL bit 0 is seen high at t = 101. The error is then
+measured from a and b of the last open epoch, and the integrators start from
+the words in use, so closing is bumpless. LIMIT_OFFSET and LIMIT_SPACING bound
+each epoch's change of a word. The host keeps LIMIT_OFFSET + max|n_k| x
+LIMIT_SPACING at or below 2^23, so that no line's phase step per epoch changes
+by more than a quarter turn (a change of 2^23 in f moves a line's phase by
+2^23 x 128 / 2^32 = 1/4 turn per epoch) and the unwrap keeps up.
+
+Both words go to all four tiles in one cycle, t = 115, every epoch.
+
+Line indices
+~~~~~~~~~~~~
+
+The host writes LINE_INDEX registers. A written value takes effect at the
+next epoch boundary (t = 0) for the top's fit and residuals and for the
+tiles: the top sends all LINES indices of each tile on that tile's
+configuration bus in t = 1 to LINES, every epoch.
+
+Stream
+~~~~~~
+
+At t = 159 the 34 words of the epoch (A, B, r_0 to r_31) are copied into the
+stream's own frame buffer, so a stall never lets the next epoch's raw phases
+reach the stream. At t = 160 word A is presented when the stream is idle.
+Once res_valid is high, res_data and res_last hold until res_ready takes the
+word. A word transfers in a cycle in which res_valid and res_ready are both
+high at the port.
+
+Every epoch gives exactly one res_last on the stream:
+
+- a whole frame of 34 words, res_last on the 34th, or
+- a cut frame: some data words, then the marker 0x8000_0000 with res_last, or
+- a lost frame: the marker alone with res_last.
+
+The rule acts when a new frame is loaded at t = 159 while the stream is still
+busy with an older one:
+
+1. A word that is presented stays presented until it is taken.
+2. If the older frame's 34th word has been presented, that frame ends
+   normally and needs no marker.
+3. Otherwise the older frame is cut: after the presented word, if any, one
+   marker with res_last closes it, and its other words are dropped.
+4. A frame that was loaded but of which no word was presented yet is lost: it
+   is replaced in the buffer, and one marker is owed for it.
+5. Markers go out in epoch order ahead of the new frame, which then starts
+   with word A.
+
+The CUT_FRAMES counter counts every marker sent. While clk_smp is in reset
+res_valid is low. Owed markers are counted to 255 and then saturate.
+
+Octave engine
+~~~~~~~~~~~~~
+
+The engine keeps, for channel c (0 to 33: A, B, r_0 to r_31) and octave k
+(0 to 14), an entry of 160 bits in five 32-bit slices:
+
+=======  ===========================================
+slice    content
+=======  ===========================================
+0        x1, the newest sample of the octave
+1        x2, the sample before it
+2        sum[31:0]
+3        fill[1:0] in bits 31:30, sum[61:32] in bits 29:0
+4        count of terms
+=======  ===========================================
+
+Each slice lives in one SRAM of the bank. Channel c lives in bank c mod 2 at
+address ``15 (c >> 1) + k``, so each bank holds 17 x 15 = 255 entries.
+Banks are two groups of five RM_IHPSG13_2P_256x32 macros behind
+``pna_sram_2p``; port A serves the engine and the clear, port B the AHB
+slave.
+
+The epoch counter EC gives the schedule. In the pass for an epoch, octave 0
+of every channel is updated, and octave k >= 1 is updated when
+EC mod 2^k = 2^(k-1) - 1. The conditions for different k exclude each other,
+so a pass makes at most 68 updates, and samples of octave k are 2^k epochs
+apart. EC increases by one after every pass, and wraps at 2^32.
+
+An update with sample s (the channel's word of the epoch) does:
+
+=====  =======================================================================
+fill   update
+=====  =======================================================================
+0      x1 = s, fill = 1
+1      x2 = x1, x1 = s, fill = 2
+2      ``d2 = (s - 2 x1 + x2) mod 2^32`` signed, ``q = d2^2``; if
+       sum + q > 2^62 - 1 or count = 2^32 - 1 then fill = 3 and the sticky
+       overflow flag is set, else sum = sum + q, count = count + 1,
+       x2 = x1, x1 = s
+3      nothing (the entry is frozen)
+=====  =======================================================================
+
+A cleared entry is all zero. The first two updates after a clear only fill
+x1 and x2, and terms are added from the third on.
+
+The pass starts at t = 144 and holds both banks from its first read to its
+last write. Its reads and writes of one entry never share a cycle with an
+AHB access, because AHB entry accesses wait while a pass, a clear or a
+pending epoch-counter load is in progress.
+
+Clears
+~~~~~~
+
+After rst_smp_n the engine writes zero to all 255 addresses of both banks in
+the first 255 cycles after the top leaves reset. A write to EPOCH takes
+effect at the next epoch boundary (t = 0): EC takes the written value, and a
+clear of the same kind runs in t = 1 to 255. The pass of the epoch that has
+just closed then starts at t = 256 instead of 144 and uses the new count; its
+residuals stay in the phase buffer until t = 565, so the pass always ends in
+time. STATUS bit 0 is high during any clear, bit 1 while a load waits for its
+boundary.
+
+AHB-Lite slave and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB slave runs on clk_fab. Every register and entry lives in clk_smp, so
+every access crosses as a held word with a four-phase handshake
+(``pna_cdc_word`` with ``pna_sync``):
+
+1. The slave loads the held word (write flag, address, write data) and then
+   raises req.
+2. The clk_smp side acts on a rising edge of its synchronized req, does the
+   access, loads the response word (read data, error) and raises ack.
+3. The slave sees ack rise, takes the response, ends the transfer and drops
+   req.
+4. The clk_smp side sees req fall and drops ack. The slave starts no new
+   request until it has seen ack fall.
+
+Held words have no reset. A reset on either side can only withdraw a request:
+the clk_smp side acts on a rising req only, and the slave raises a new req
+only after ack has fallen. HREADYOUT is low from the data phase until the
+response arrives. An access takes about eight clk_fab cycles, longer when it
+waits for the engine.
+
+Clock gating and scan
+---------------------
+
+Clock gates (``pna_clock_gate``, the kit's sg13g2_slgcp_1 with its test
+enable on scan_en) sit in front of every register group that updates less
+than once per sample: the CIC combs, FIR partial sums, CORDIC pipeline and
+unwrap state in the tile, the phase buffers, fit, loop, residual and stream
+buffer registers, octave engine and configuration registers at the top.
+
+There are eight scan chains. Chain i runs from scan_in[i] on the south edge
+through segment i of tile 0, 1, 2 and 3 (tile scan_in on its south edge,
+scan_out on its north edge), then down through top segment i to scan_out[i].
+Each tile segment ends in a lockup latch, and a lockup latch separates clk_smp
+and clk_fab registers wherever a chain crosses. No chain ends on a
+synchronizer's first stage. Tile segments are about 560 flops and chains about
+2,900. The scan ports stand in the RTL of both levels, with the outputs tied
+low; the flow replaces flops and stitches the chains.
+
+Floorplan
+---------
+
+The tile is a 2:1 rectangle, wide east-west, at 54% starting utilization, so
+its core area is (cell area + 49,490 um2 of SRAM) / 0.54. With 4,500 scan
+flops at 63.5 um2 and 14,500 other cells of about 10 um2 the cells take
+430,000 um2 and the core comes to about 1,330 x 665 um. The SRAM
+(416.64 x 118.78 um, pins on its bottom edge) sits flush with the north edge
+near the middle, pins facing south toward the FIR. Mixers lie at the west
+edge, the CORDIC and unwrap at the east edge. Signals use Metal1 to Metal5.
+The grid uses Metal5 (horizontal) and TopMetal1 (vertical), with the supply
+pins on the TopMetal1 straps and Metal5 straps over the SRAM's Metal4 pins.
+
+The top stacks the four tiles along the west edge, R0, with channels under
+30 um. East of them runs a logic spine about 300 um wide, sized for about
+430,000 um2 of cells at no more than 60%, with the gather registers beside
+each tile, the fit and loop at mid-height and the AHB slave and crossings at
+the north end. East of the spine the ten 2P SRAMs (702.83 x 136.97 um, pins
+on the bottom edge) form one column of five facing pairs, bank 0 and bank 1
+of one slice in each pair, with about 100 um between the two for that slice's
+datapath. The stream registers sit in the middle pair's channel at the east
+edge. Orientation is R0 or MX only. The first estimate of the die is about
+2,500 x 2,820 um, and the outline follows the tile size after trial synthesis.
+The top routes signals up to TopMetal1, and TopMetal2 carries horizontal power
+straps across the die, fed at their west and east ends, which join the tiles'
+vertical TopMetal1 supply pins in a macro grid.
+
+Static IR drop is 3% per rail for the hierarchy, shared as 1.8% in a tile and
+1.2% at the top, since the drops add.
+
+Clock tree
+----------
+
+clk_smp enters at the west edge between tiles 1 and 2, crosses the channel
+to the clock mux at the spine's centre and feeds a trunk up and down the
+spine. Each insertion target is read as the mean clock arrival and each skew
+budget as the allowed spread around it. The top's tree delivers about 2.4 ns
+to each tile's clock pin and the tile's own tree adds 2.7 ns, so tile
+registers see 5.1 ns from the port. The top's registers are delayed to the
+same 5.1 ns, and each SRAM is clocked from the leaf net of its interface
+registers. Skew budgets are 0.5 ns inside a tile and 0.8 ns across tiles and
+top. clk_fab has its own small tree at the north end.
+
+Timing and hold plan
+--------------------
+
+Setup is judged at slow_1p08V_125C with 5% OCV derates, scan flops and clock
+gates in, and uncertainty of 0.22 ns on clk_smp, 0.30 ns on clk_fab and
+1.0 ns on clk_scan. Hold is judged at the slow and fast corners with 0.05 ns.
+
+Port budgets count from the mean clock arrival at the port registers: ADC
+input 3.3 ns, stream output and res_ready 3.0 ns, AHB input 5.0 ns and output
+4.5 ns. Every tile output comes from a register and every tile input goes to
+a register, so the wire between a tile and the spine has most of a cycle.
+
+Crossings between clk_smp and clk_fab are bounded by
+``set_max_delay -ignore_clock_latency`` of one clk_smp period with
+``set_false_path -hold``, never by clock groups.
+
+The 2P SRAM's clock-to-output is about 5.3 ns at the slow corner, so its read
+data goes straight into a register beside the macro. SRAM inputs need about
+0.9 ns of hold at the slow corner and 0.36 ns at the fast one, against a
+clock-to-output of about 0.35 ns, so the slow corner binds. Each SRAM clock
+pin hangs on the same leaf net as its interface registers, and about one delay
+cell per hold-checked SRAM input (roughly 700 cells, 11,000 um2) is budgeted.
+Hold buffers, those delay cells included, stay under 10% of standard-cell area
+per level and in total.
