@@ -1,0 +1,197 @@
+// Second-order CIC, decimation 64, for I and Q of every line.
+// We build it in integrate-and-dump form: both integrators restart with every block of
+// 64 samples, and the output is the block's second sum s2 plus a carry of 64 s1 - s2
+// left by the block before. This is exactly the comb output of the specification, in
+// fewer bits. Each lane's integrators form rings of four that turn every cycle, and
+// one shared output stage takes the lines in order after samples 63 and 127.
+module pna_cic
+  import pna_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [8:0]       cycle,
+  input  logic [1:0][23:0] mix_i,
+  input  logic [1:0][23:0] mix_q,
+  output logic [15:0]      out_i,
+  output logic [15:0]      out_q
+);
+
+  // |u| < 2^22, so a block sum needs 29 bits, and the second sum, the carry and
+  // the output (|c2| < 2^34) need 35.
+  localparam int FIRST_WIDTH = 29;
+  localparam int SECOND_WIDTH = 35;
+
+  // Integrators
+  // Lane 1 runs one cycle behind lane 0, and the second integrator one cycle
+  // behind the first, so each restarts on its own cycles of the block's first
+  // sample group.
+  logic signed [FIRST_WIDTH-1:0]  first_i [2][LANE_LINES];
+  logic signed [FIRST_WIDTH-1:0]  first_q [2][LANE_LINES];
+  logic signed [SECOND_WIDTH-1:0] second_i [2][LANE_LINES];
+  logic signed [SECOND_WIDTH-1:0] second_q [2][LANE_LINES];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic                           first_dump;
+    logic                           second_dump;
+    logic signed [FIRST_WIDTH-1:0]  first_last_i;
+    logic signed [FIRST_WIDTH-1:0]  first_last_q;
+    logic signed [SECOND_WIDTH-1:0] second_last_i;
+    logic signed [SECOND_WIDTH-1:0] second_last_q;
+
+    // Restart flags, decoded a cycle ahead because each fans out to a whole ring
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_dump <= 1'b0;
+        second_dump <= 1'b0;
+      end else begin
+        first_dump <= (8'(cycle[7:0] - 8'(lane)) < 8'd4);
+        second_dump <= (8'(cycle[7:0] - 8'(lane + 1)) < 8'd4);
+      end
+    end
+
+    assign first_last_i = first_dump ? '0 : first_i[lane][LANE_LINES - 1];
+    assign first_last_q = first_dump ? '0 : first_q[lane][LANE_LINES - 1];
+    assign second_last_i = second_dump ? '0 : second_i[lane][LANE_LINES - 1];
+    assign second_last_q = second_dump ? '0 : second_q[lane][LANE_LINES - 1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int position = 0; position < LANE_LINES; position++) begin
+          first_i[lane][position] <= '0;
+          first_q[lane][position] <= '0;
+          second_i[lane][position] <= '0;
+          second_q[lane][position] <= '0;
+        end
+      end else begin
+        first_i[lane][0] <= first_last_i + FIRST_WIDTH'(signed'(mix_i[lane]));
+        first_q[lane][0] <= first_last_q + FIRST_WIDTH'(signed'(mix_q[lane]));
+        second_i[lane][0] <= second_last_i + SECOND_WIDTH'(first_i[lane][0]);
+        second_q[lane][0] <= second_last_q + SECOND_WIDTH'(first_q[lane][0]);
+        for (int position = 1; position < LANE_LINES; position++) begin
+          first_i[lane][position] <= first_i[lane][position - 1];
+          first_q[lane][position] <= first_q[lane][position - 1];
+          second_i[lane][position] <= second_i[lane][position - 1];
+          second_q[lane][position] <= second_q[lane][position - 1];
+        end
+      end
+    end
+  end
+
+  // Output sequence, lines 0 to 7 from cycles 254 and 510
+  logic       block_run;
+  logic [2:0] block_line;
+  logic       sum_valid;
+  logic       sum_lane;
+  logic       out_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_run <= 1'b0;
+      block_line <= '0;
+      sum_valid <= 1'b0;
+      sum_lane <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      if (cycle == 9'd253 || cycle == 9'd509)
+        block_run <= 1'b1;
+      else if (block_line == 3'd7)
+        block_run <= 1'b0;
+      block_line <= block_run ? block_line + 3'd1 : 3'd0;
+      sum_valid <= block_run;
+      sum_lane <= block_line[2];
+      out_valid <= sum_valid;
+    end
+  end
+
+  // Block sums
+  // A lane's first sum is overwritten one cycle before its second sum, so the
+  // first is taken a cycle ahead. Lane 0 is read at the head of its rings and
+  // lane 1, three cycles later, at their end.
+  logic signed [FIRST_WIDTH-1:0] total_i;
+  logic signed [FIRST_WIDTH-1:0] total_q;
+  logic                          total_clk;
+
+  pna_clock_gate u_total_gate (
+    .clk(clk),
+    .enable(block_run),
+    .scan_en(scan_en),
+    .gated_clk(total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_i <= '0;
+      total_q <= '0;
+    end else if (block_line[2]) begin
+      total_i <= first_i[1][LANE_LINES - 1];
+      total_q <= first_q[1][LANE_LINES - 1];
+    end else begin
+      total_i <= first_i[0][0];
+      total_q <= first_q[0][0];
+    end
+  end
+
+  // Output and carry
+  logic signed [SECOND_WIDTH-1:0] block_i;
+  logic signed [SECOND_WIDTH-1:0] block_q;
+  logic signed [SECOND_WIDTH-1:0] carry_i [LINES];
+  logic signed [SECOND_WIDTH-1:0] carry_q [LINES];
+  logic signed [SECOND_WIDTH-1:0] result_i;
+  logic signed [SECOND_WIDTH-1:0] result_q;
+  logic [15:0]                    early_i;
+  logic [15:0]                    early_q;
+  logic                           carry_clk;
+  logic                           out_clk;
+
+  assign block_i = sum_lane ? second_i[1][LANE_LINES - 1] : second_i[0][0];
+  assign block_q = sum_lane ? second_q[1][LANE_LINES - 1] : second_q[0][0];
+  assign result_i = block_i + carry_i[0];
+  assign result_q = block_q + carry_q[0];
+
+  pna_clock_gate u_carry_gate (
+    .clk(clk),
+    .enable(sum_valid),
+    .scan_en(scan_en),
+    .gated_clk(carry_clk)
+  );
+
+  always_ff @(posedge carry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int line = 0; line < LINES; line++) begin
+        carry_i[line] <= '0;
+        carry_q[line] <= '0;
+      end
+      early_i <= '0;
+      early_q <= '0;
+    end else begin
+      for (int line = 0; line < LINES - 1; line++) begin
+        carry_i[line] <= carry_i[line + 1];
+        carry_q[line] <= carry_q[line + 1];
+      end
+      carry_i[LINES - 1] <= (SECOND_WIDTH'(total_i) <<< 6) - block_i;
+      carry_q[LINES - 1] <= (SECOND_WIDTH'(total_q) <<< 6) - block_q;
+      early_i <= result_i[34:19];
+      early_q <= result_q[34:19];
+    end
+  end
+
+  // One more stage puts the output on the cycles of the FIR's history writes
+  pna_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_valid),
+    .scan_en(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= early_i;
+      out_q <= early_q;
+    end
+  end
+
+endmodule

@@ -1,0 +1,42 @@
+// Two mixer lanes, I = x cos and Q = x (-sin), one line per lane and cycle
+module pna_mixer (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [1:0]       slot,
+  input  logic [11:0]      sample,
+  input  logic [1:0][11:0] cosine,
+  input  logic [1:0][11:0] sine_negated,
+  output logic [1:0][23:0] mix_i,
+  output logic [1:0][23:0] mix_q
+);
+
+  // The held sample can change from slot 1 on, so a copy taken in slot 0
+  // serves the rest of the group. Lane 1 runs one cycle behind lane 0 and
+  // mixes its last line in the next group's slot 0, still from the copy.
+  logic signed [11:0] sample_copy;
+  logic signed [11:0] operand [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sample_copy <= '0;
+    else if (slot == 2'd0)
+      sample_copy <= sample;
+  end
+
+  assign operand[0] = (slot == 2'd0) ? signed'(sample) : sample_copy;
+  assign operand[1] = sample_copy;
+
+  // Products
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mix_i <= '0;
+      mix_q <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        mix_i[lane] <= 24'(operand[lane]) * 24'(signed'(cosine[lane]));
+        mix_q[lane] <= 24'(operand[lane]) * 24'(signed'(sine_negated[lane]));
+      end
+    end
+  end
+
+endmodule
