@@ -1,3 +1,8 @@
+// AHB-Lite slave on clk_fab
+//
+// Every word transfer that passes the format checks crosses to clk_smp as one held word, and the
+// slave keeps hreadyout low from the data phase until the response comes back. A bad size or
+// alignment, and any transfer while clk_smp is in reset, ends at once with the two-cycle ERROR.
 module pna_ahb (
   input  logic        clk_fab,
   input  logic        rst_fab_n,
@@ -26,5 +31,130 @@ module pna_ahb (
   input  logic        host_error,
   input  logic [31:0] host_read_data
 );
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DATA,
+    WAIT,
+    ERROR
+  } state_t;
+
+  localparam int REQUEST_BITS = 47;
+  localparam int RESPONSE_BITS = 33;
+
+  state_t                   state;
+  logic                     accept;
+  logic                     bad_format;
+  logic                     start;
+  logic                     done;
+  logic                     transfer_write;
+  logic [15:2]              transfer_address;
+  logic [RESPONSE_BITS-1:0] response;
+  logic [REQUEST_BITS-1:0]  host_word;
+  logic                     read_data_clk;
+
+  // Address phase
+  assign accept = hsel && hready && htrans[1];
+  assign bad_format = (hsize != 3'b010) || (haddr[1:0] != 2'b00);
+
+  always_ff @(posedge clk_fab) begin
+    if (state == IDLE && accept) begin
+      transfer_write <= hwrite;
+      transfer_address <= haddr[15:2];
+    end
+  end
+
+  // Transfer control
+  assign start = (state == DATA) && smp_running;
+
+  always_ff @(posedge clk_fab or negedge rst_fab_n) begin
+    if (!rst_fab_n) begin
+      state <= IDLE;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (accept && (bad_format || !smp_running)) begin
+            state <= ERROR;
+            hreadyout <= 1'b0;
+            hresp <= 1'b1;
+          end else if (accept) begin
+            state <= DATA;
+            hreadyout <= 1'b0;
+            hresp <= 1'b0;
+          end else begin
+            hreadyout <= 1'b1;
+            hresp <= 1'b0;
+          end
+        end
+
+        DATA: begin
+          if (!smp_running) begin
+            state <= ERROR;
+            hresp <= 1'b1;
+          end else begin
+            state <= WAIT;
+          end
+        end
+
+        WAIT: begin
+          if (!smp_running || (done && response[32])) begin
+            state <= ERROR;
+            hresp <= 1'b1;
+          end else if (done) begin
+            state <= IDLE;
+            hreadyout <= 1'b1;
+          end
+        end
+
+        ERROR: begin
+          state <= IDLE;
+          hreadyout <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // Read data
+  pna_clock_gate u_read_data_gate (
+    .clk(clk_fab),
+    .enable(state == WAIT && done),
+    .scan_en(scan_en),
+    .gated_clk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_fab_n) begin
+    if (!rst_fab_n)
+      hrdata <= '0;
+    else
+      hrdata <= response[31:0];
+  end
+
+  // Crossing to clk_smp
+  pna_cdc_word #(
+    .REQUEST_BITS(REQUEST_BITS),
+    .RESPONSE_BITS(RESPONSE_BITS)
+  ) u_crossing (
+    .scan_en(scan_en),
+    .source_clk(clk_fab),
+    .source_rst_n(rst_fab_n),
+    .source_start(start),
+    .source_cancel(!smp_running),
+    .source_word({transfer_write, transfer_address, hwdata}),
+    .source_done(done),
+    .source_response(response),
+    .destination_clk(clk_smp),
+    .destination_rst_n(rst_smp_n),
+    .destination_enable(fab_running),
+    .destination_request(host_request),
+    .destination_word(host_word),
+    .destination_done(host_done),
+    .destination_response({host_error, host_read_data})
+  );
+
+  assign host_write = host_word[46];
+  assign host_address = {host_word[45:32], 2'b00};
+  assign host_write_data = host_word[31:0];
 
 endmodule
