@@ -94,8 +94,9 @@ AHB-Lite
 The slave serves single 32-bit transfers. A transfer is taken in a clk_fab
 cycle with ahb_hsel, ahb_hready and ahb_htrans[1] high. BUSY and IDLE get a
 zero-wait OKAY. A transfer with ahb_hsize other than word, an address with
-bits 1:0 set, an unmapped address, a write to a read-only register, or any
-transfer while clk_smp is in reset gets the two-cycle ERROR response. Every
+bits 1:0 set, or any transfer while clk_smp is in reset gets the two-cycle
+ERROR response at once. An unmapped address or a write to a read-only
+register is found in clk_smp and gets the ERROR response after the crossing. Every
 other transfer crosses to clk_smp and holds ahb_hreadyout low until its
 response; a transfer with no error then ends with OKAY in one cycle.
 
@@ -104,33 +105,130 @@ Register map
 
 All registers reset with rst_smp_n. Reset values are zero unless stated.
 
-=========  ==============  ====  ===========  ================================================
-address    name            type  reset        function
-=========  ==============  ====  ===========  ================================================
-0x0000     ID              RO    0x504E_4101  design identifier
-0x0004     CTRL            RW                 bit 0: loop closed
-0x0008     STATUS          RO/W1C             see below
-0x000C     EPOCH           RW                 read: EC, the count of the next pass; write: load at the next boundary
-0x0010     CUT_FRAMES      RO                 markers sent, wraps at 2^32
-0x0014     OFFSET_WORD     RW                 open-loop offset word
-0x0018     SPACING_WORD    RW                 open-loop spacing word
-0x001C     OFFSET_NOW      RO                 offset word sent at the last t = 115
-0x0020     SPACING_NOW     RO                 spacing word sent at the last t = 115
-0x0024     C00             RW    0x0200_0000  fit coefficient, Q2.30 (reset 1/32)
-0x0028     C01             RW                 fit coefficient, Q2.30
-0x002C     C10             RW                 fit coefficient, Q2.30
-0x0030     C11             RW                 fit coefficient, Q2.30
-0x0034     KP_OFFSET       RW                 proportional gain of the offset loop
-0x0038     KI_OFFSET       RW                 integral gain of the offset loop
-0x003C     KP_SPACING      RW                 proportional gain of the spacing loop
-0x0040     KI_SPACING      RW                 integral gain of the spacing loop
-0x0044     LIMIT_OFFSET    RW    0x0010_0000  largest change of the offset word per epoch
-0x0048     LIMIT_SPACING   RW    0x0000_1000  largest change of the spacing word per epoch
-0x004C     A_WORD          RO                 word A of the last epoch
-0x0050     B_WORD          RO                 word B of the last epoch
-0x0100+4j  LINE_INDEX j    RW                 n_j in bits 15:0, j = 0..31 (line k of tile j / LINES); reads give the written value, sign-extended
-0x4000+    ENTRY           RW                 accumulator entries, see below
-=========  ==============  ====  ===========  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 13 53
+
+   * - address
+     - name
+     - type
+     - reset
+     - function
+   * - 0x0000
+     - ID
+     - RO
+     - 0x504E_4101
+     - design identifier
+   * - 0x0004
+     - CTRL
+     - RW
+     - 
+     - bit 0: loop closed
+   * - 0x0008
+     - STATUS
+     - RO/W1C
+     - 
+     - see below
+   * - 0x000C
+     - EPOCH
+     - RW
+     - 
+     - read: EC, the count of the next pass; write: load at the next boundary
+   * - 0x0010
+     - CUT_FRAMES
+     - RO
+     - 
+     - markers sent, wraps at 2^32
+   * - 0x0014
+     - OFFSET_WORD
+     - RW
+     - 
+     - open-loop offset word
+   * - 0x0018
+     - SPACING_WORD
+     - RW
+     - 
+     - open-loop spacing word
+   * - 0x001C
+     - OFFSET_NOW
+     - RO
+     - 
+     - offset word sent at the last t = 115
+   * - 0x0020
+     - SPACING_NOW
+     - RO
+     - 
+     - spacing word sent at the last t = 115
+   * - 0x0024
+     - C00
+     - RW
+     - 0x0200_0000
+     - fit coefficient, Q2.30 (reset 1/32)
+   * - 0x0028
+     - C01
+     - RW
+     - 
+     - fit coefficient, Q2.30
+   * - 0x002C
+     - C10
+     - RW
+     - 
+     - fit coefficient, Q2.30
+   * - 0x0030
+     - C11
+     - RW
+     - 
+     - fit coefficient, Q2.30
+   * - 0x0034
+     - KP_OFFSET
+     - RW
+     - 
+     - proportional gain of the offset loop
+   * - 0x0038
+     - KI_OFFSET
+     - RW
+     - 
+     - integral gain of the offset loop
+   * - 0x003C
+     - KP_SPACING
+     - RW
+     - 
+     - proportional gain of the spacing loop
+   * - 0x0040
+     - KI_SPACING
+     - RW
+     - 
+     - integral gain of the spacing loop
+   * - 0x0044
+     - LIMIT_OFFSET
+     - RW
+     - 0x0010_0000
+     - largest change of the offset word per epoch
+   * - 0x0048
+     - LIMIT_SPACING
+     - RW
+     - 0x0000_1000
+     - largest change of the spacing word per epoch
+   * - 0x004C
+     - A_WORD
+     - RO
+     - 
+     - word A of the last epoch
+   * - 0x0050
+     - B_WORD
+     - RO
+     - 
+     - word B of the last epoch
+   * - 0x0100+4j
+     - LINE_INDEX j
+     - RW
+     - 
+     - n_j in bits 15:0 for global line j (line j mod LINES of tile j / LINES); reads give the written value, sign-extended
+   * - 0x4000+
+     - ENTRY
+     - RW
+     - 
+     - accumulator entries, see below
 
 STATUS:
 
@@ -161,7 +259,9 @@ get ERROR.
 A read of slice 0 takes a snapshot of all five slices of the entry, in one
 cycle, and returns slice 0. Reads of slices 1 to 4 return the snapshot of the
 last slice-0 read, whatever entry they name, so a reader that reads slices 0
-to 4 in order sees one coherent entry. A write of slice w writes that slice
+to 4 in order sees one coherent entry. The snapshot register has no reset,
+and a read of slices 1 to 4 before the first slice-0 read after reset returns
+an unspecified value. A write of slice w writes that slice
 of the entry and leaves the others unchanged.
 
 Entry accesses wait, with ahb_hreadyout low, while a clear runs, while an
@@ -205,7 +305,8 @@ Access while clk_smp is in reset           ERROR; a request in flight is withdra
                                            entry accesses wait for the post-reset clear.
 Access while clk_fab is in reset           Not taken. An access whose request had reached
                                            clk_smp completes there once; others never happen.
-Transfer in the first two clk_fab cycles   Ignored: OKAY, read data zero, no write.
-after rst_fab_n rises
+Transfer whose address phase is sampled    Ignored: OKAY, read data zero, no write.
+by one of the first two clk_fab edges      From the third edge on, transfers are
+at which rst_fab_n is high                 served.
 ADC strobe while clk_smp is in reset       Ignored.
 =========================================  ==================================================

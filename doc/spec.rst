@@ -125,9 +125,11 @@ both                     Both of the above. Nothing crosses until both have
                          been released.
 =======================  =====================================================
 
-A transfer whose address phase comes in the first two clk_fab cycles after
-rst_fab_n rises is ignored: it completes with OKAY, a read returns zero and a
-write has no effect. From the third cycle on, transfers are served.
+A transfer whose address phase is sampled by one of the first two rising
+edges of clk_fab at which rst_fab_n is high is ignored: it completes with
+OKAY, a read returns zero and a write has no effect. From the third edge on,
+transfers are served. After rst_smp_n rises the slave likewise answers ERROR
+until the second clk_fab edge at which rst_smp_n is high.
 
 Epoch timing
 ------------
@@ -151,7 +153,11 @@ of an epoch (p = 507), which is cycle t = 0.
 
 A group of four cycles that registers no strobe sets the sticky
 *strobe missing* flag and reuses the held sample. A group that registers two or
-more sets the sticky *strobe extra* flag and keeps the last.
+more sets the sticky *strobe extra* flag and keeps the last. The held sample
+register has no reset and loads on every strobe, also in the last cycles
+before the tile leaves reset, so a strobe there gives sample 0 of epoch 0.
+The first group after reset is not checked. When a flag event and a clear
+command fall in one cycle, the event wins.
 
 Schedule from the epoch-closing strobe
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,7 +166,7 @@ Schedule from the epoch-closing strobe
 t      event
 =====  =================================================================
 0      closing strobe at the west port (p = 507)
-1-4    closing sample mixed (lane 0 line s and lane 1 line LINES/2 + s in t = 1 + s)
+1-5    closing sample mixed (lane 0 line s in t = 1 + s, lane 1 line LINES/2 + s in t = 2 + s)
 <= 16  CIC outputs of all lines
 <= 30  FIR outputs of all lines
 51+k   tile output of line k: phase_valid, phase_line = k, phase_data
@@ -202,7 +208,8 @@ sign-extended) for every line with one shared multiplier. The new words are
 used first in the accumulator step of the group that starts at t = 133, so
 the first sample mixed with a phase that contains them starts at t = 137. A
 freq_valid that arrives at another time takes effect 18 cycles after it,
-rounded up to the next group start.
+rounded up to the next group start. A second freq_valid before the first has
+taken effect restarts the wait, and the newer words win.
 
 Sine and cosine come from a quarter-wave table of 256 entries,
 T[i] = round(2047 sin(2 pi (i + 0.5) / 1024)). With u = acc[31:22],
@@ -234,10 +241,11 @@ slots. Per channel and sample:
 
 ``s1 = s1 + u`` then ``s2 = s2 + s1`` (36 bits, the new s1 is used).
 
-After samples 63 and 127 of each epoch, the combs run on s2:
+After samples 63 and 127 of each epoch, the combs run on s2 (any structure
+that gives the same output, such as integrate and dump, is equivalent):
 ``c1 = s2 - s2_prev``, ``c2 = c1 - c1_prev``, and the CIC output is
-``c2 >>> 19`` in 16 bits. The gain is 64^2 = 2^12 and |u| < 2^22, so
-|c2| < 2^34 and the output always fits.
+``c2 >>> 19`` in 16 bits. The gain is 64^2 = 2^12 and abs(u) < 2^22, so
+abs(c2) < 2^34 and the output always fits.
 
 We number the CIC outputs of a line from reset: m = 2e for the one after
 sample 63 of epoch e, and m = 2e + 1 for the one after sample 127.
@@ -312,9 +320,11 @@ Unwrap
 ~~~~~~
 
 Per line the tile keeps the previous wrapped phase w_prev (16 bits) and the
-unwrapped phase P (32 bits), both zero after reset:
+unwrapped phase P (32 bits), both zero after reset. The first phase after
+reset is measured from zero, so status bit 3 usually sets in epoch 1 and is
+cleared by the host before measurement:
 ``d = (w - w_prev) mod 2^16`` taken as signed, ``P = P + d``,
-``w_prev = w``. A step with |d| > 2^14 (over a quarter turn) sets the sticky
+``w_prev = w``. A step with abs(d) > 2^14 (over a quarter turn) sets the sticky
 tile status bit 3, because the unwrap is then near the end of its range.
 
 Tile registers
@@ -377,7 +387,8 @@ Each epoch at t = 101 the loop unit runs once for each word:
 - closed: ``e = sat32((a - held) mod 2^44 as signed)``,
   ``integ = integ + ((e Ki) >>> 28)``,
   ``target = integ + ((e Kp) >>> 28)``,
-  ``word = word + clamp(target - word, -LIMIT, +LIMIT)``, all 32-bit modulo
+  ``word = word + max(-LIMIT, min(LIMIT, target - word))``, all 32-bit
+  modulo, with LIMIT, ``target - word`` and the bounds taken as signed
 
 The loop closes when CTRL bit 0 is seen high at t = 101. The error is then
 measured from a and b of the last open epoch, and the integrators start from
@@ -388,6 +399,11 @@ by more than a quarter turn (a change of 2^23 in f moves a line's phase by
 2^23 x 128 / 2^32 = 1/4 turn per epoch) and the unwrap keeps up.
 
 Both words go to all four tiles in one cycle, t = 115, every epoch.
+
+The FIR's group delay of about 7.75 epochs sits inside the loop, so the loop
+gain per epoch must stay small. With Kp = 1,677,722 and Ki = 3,355 (a gain of
+about 0.05 per epoch) the loop locks about 30 epochs after closing; larger
+gains overshoot.
 
 Line indices
 ~~~~~~~~~~~~
@@ -426,7 +442,8 @@ busy with an older one:
 5. Markers go out in epoch order ahead of the new frame, which then starts
    with word A.
 
-The CUT_FRAMES counter counts every marker sent. While clk_smp is in reset
+The rule is applied after the transfer, if any, of the load cycle t = 159.
+The CUT_FRAMES counter counts every marker when it is transferred. While clk_smp is in reset
 res_valid is low. Owed markers are counted to 255 and then saturate.
 
 Octave engine
@@ -475,7 +492,9 @@ A cleared entry is all zero. The first two updates after a clear only fill
 x1 and x2, and terms are added from the third on.
 
 The pass starts at t = 144 and holds both banks from its first read to its
-last write. Its reads and writes of one entry never share a cycle with an
+last write. It makes one update every third cycle, in the order octave 0 of
+channels 2p and 2p + 1, then their higher octave if the epoch has one, and
+takes about 210 cycles. A frozen entry is written back unchanged. Its reads and writes of one entry never share a cycle with an
 AHB access, because AHB entry accesses wait while a pass, a clear or a
 pending epoch-counter load is in progress.
 
@@ -510,7 +529,7 @@ every access crosses as a held word with a four-phase handshake
 Held words have no reset. A reset on either side can only withdraw a request:
 the clk_smp side acts on a rising req only, and the slave raises a new req
 only after ack has fallen. HREADYOUT is low from the data phase until the
-response arrives. An access takes about eight clk_fab cycles, longer when it
+response arrives. An access takes 9 to 13 clk_fab cycles, longer when it
 waits for the engine.
 
 Clock gating and scan
