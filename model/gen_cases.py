@@ -573,7 +573,7 @@ def run_stall(adc):
         (t(4, 150), t(4, 163)),                 # before the first word
         (t(5, 170), t(5, 600)),                 # over the next raw phases, ends before the load
         (t(7, 175), t(7, 687)),                 # one load: cut after the presented word
-        (t(9, 193), t(9, 682)),                 # 34th word presented over a load
+        (t(9, 159 + WORDS), t(9, 682)),         # last word presented over a load
         (t(11, 180), t(11, 1024 + 175)),        # two loads: one cut, one lost
         (t(14, 186), t(14, 1536 + 175)),        # three loads: one cut, two lost
         (t(18, 175), t(18, 680)),               # cut, then the marker presented
@@ -642,8 +642,8 @@ def run_strobe(adc):
 LOOP_GAIN = 0.05
 LOOP_INTEGRAL = 0.002
 LOOP_CLOSE = 4
-LOOP_END = 40
-LOOP_LOCK = (34, LOOP_END - 1, 400, 16)
+LOOP_END = 58
+LOOP_LOCK = (LOOP_END - 6, LOOP_END - 1, 400, 16)
 
 
 def run_loop(adc):

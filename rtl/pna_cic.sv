@@ -2,7 +2,7 @@
 // We build it in integrate-and-dump form: both integrators restart with every block of
 // 64 samples, and the output is the block's second sum s2 plus a carry of 64 s1 - s2
 // left by the block before. This is exactly the comb output of the specification, in
-// fewer bits. Each lane's integrators form rings of four that turn every cycle, and
+// fewer bits. Each lane's integrators form rings that turn once per line of the lane, and
 // one shared output stage takes the lines in order after samples 63 and 127.
 module pna_cic
   import pna_pkg::*;
@@ -23,9 +23,10 @@ module pna_cic
   localparam int SECOND_WIDTH = 35;
 
   // Integrators
-  // Lane 1 runs one cycle behind lane 0, and the second integrator one cycle
-  // behind the first, so each restarts on its own cycles of the block's first
-  // sample group.
+  // Lane 1 runs LANE_LAG cycles behind lane 0, and the second integrator one
+  // cycle behind the first, so each restarts on its own cycles of the block's
+  // first sample group. With three lines a lane each ring holds for one cycle
+  // in four, while the idle slot's product passes it.
   logic signed [FIRST_WIDTH-1:0]  first_i [2][LANE_LINES];
   logic signed [FIRST_WIDTH-1:0]  first_q [2][LANE_LINES];
   logic signed [SECOND_WIDTH-1:0] second_i [2][LANE_LINES];
@@ -38,6 +39,8 @@ module pna_cic
     logic signed [FIRST_WIDTH-1:0]  first_last_q;
     logic signed [SECOND_WIDTH-1:0] second_last_i;
     logic signed [SECOND_WIDTH-1:0] second_last_q;
+    logic                           first_clk;
+    logic                           second_clk;
 
     // Restart flags, decoded a cycle ahead because each fans out to a whole ring
     always_ff @(posedge clk or negedge rst_n) begin
@@ -45,8 +48,8 @@ module pna_cic
         first_dump <= 1'b0;
         second_dump <= 1'b0;
       end else begin
-        first_dump <= (8'(cycle[7:0] - 8'(lane)) < 8'd4);
-        second_dump <= (8'(cycle[7:0] - 8'(lane + 1)) < 8'd4);
+        first_dump <= (8'(cycle[7:0] - 8'(LANE_LAG * lane)) < 8'd4);
+        second_dump <= (8'(cycle[7:0] - 8'(LANE_LAG * lane + 1)) < 8'd4);
       end
     end
 
@@ -55,22 +58,57 @@ module pna_cic
     assign second_last_i = second_dump ? '0 : second_i[lane][LANE_LINES - 1];
     assign second_last_q = second_dump ? '0 : second_q[lane][LANE_LINES - 1];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    if (LANE_LINES < 4) begin : g_ring_gate
+      logic [1:0] first_position;
+      logic [1:0] second_position;
+
+      assign first_position = cycle[1:0] - 2'(LANE_LAG * lane + 1);
+      assign second_position = cycle[1:0] - 2'(LANE_LAG * lane + 2);
+
+      pna_clock_gate u_first_gate (
+        .clk(clk),
+        .enable(3'(first_position) < 3'(LANE_LINES)),
+        .scan_en(scan_en),
+        .gated_clk(first_clk)
+      );
+
+      pna_clock_gate u_second_gate (
+        .clk(clk),
+        .enable(3'(second_position) < 3'(LANE_LINES)),
+        .scan_en(scan_en),
+        .gated_clk(second_clk)
+      );
+    end else begin : g_ring_clock
+      assign first_clk = clk;
+      assign second_clk = clk;
+    end
+
+    always_ff @(posedge first_clk or negedge rst_n) begin
       if (!rst_n) begin
         for (int position = 0; position < LANE_LINES; position++) begin
           first_i[lane][position] <= '0;
           first_q[lane][position] <= '0;
-          second_i[lane][position] <= '0;
-          second_q[lane][position] <= '0;
         end
       end else begin
         first_i[lane][0] <= first_last_i + FIRST_WIDTH'(signed'(mix_i[lane]));
         first_q[lane][0] <= first_last_q + FIRST_WIDTH'(signed'(mix_q[lane]));
-        second_i[lane][0] <= second_last_i + SECOND_WIDTH'(first_i[lane][0]);
-        second_q[lane][0] <= second_last_q + SECOND_WIDTH'(first_q[lane][0]);
         for (int position = 1; position < LANE_LINES; position++) begin
           first_i[lane][position] <= first_i[lane][position - 1];
           first_q[lane][position] <= first_q[lane][position - 1];
+        end
+      end
+    end
+
+    always_ff @(posedge second_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int position = 0; position < LANE_LINES; position++) begin
+          second_i[lane][position] <= '0;
+          second_q[lane][position] <= '0;
+        end
+      end else begin
+        second_i[lane][0] <= second_last_i + SECOND_WIDTH'(first_i[lane][0]);
+        second_q[lane][0] <= second_last_q + SECOND_WIDTH'(first_q[lane][0]);
+        for (int position = 1; position < LANE_LINES; position++) begin
           second_i[lane][position] <= second_i[lane][position - 1];
           second_q[lane][position] <= second_q[lane][position - 1];
         end
@@ -78,7 +116,7 @@ module pna_cic
     end
   end
 
-  // Output sequence, lines 0 to 7 from cycles 254 and 510
+  // Output sequence, lines 0 to LINES - 1 from cycles 254 and 510
   logic       block_run;
   logic [2:0] block_line;
   logic       sum_valid;
@@ -95,11 +133,11 @@ module pna_cic
     end else begin
       if (cycle == 9'd253 || cycle == 9'd509)
         block_run <= 1'b1;
-      else if (block_line == 3'd7)
+      else if (block_line == 3'(LINES - 1))
         block_run <= 1'b0;
       block_line <= block_run ? block_line + 3'd1 : 3'd0;
       sum_valid <= block_run;
-      sum_lane <= block_line[2];
+      sum_lane <= block_line >= 3'(LANE_LINES);
       out_valid <= sum_valid;
     end
   end
@@ -107,7 +145,7 @@ module pna_cic
   // Block sums
   // A lane's first sum is overwritten one cycle before its second sum, so the
   // first is taken a cycle ahead. Lane 0 is read at the head of its rings and
-  // lane 1, three cycles later, at their end.
+  // lane 1, LANE_LINES cycles later, at their end.
   logic signed [FIRST_WIDTH-1:0] total_i;
   logic signed [FIRST_WIDTH-1:0] total_q;
   logic                          total_clk;
@@ -123,7 +161,7 @@ module pna_cic
     if (!rst_n) begin
       total_i <= '0;
       total_q <= '0;
-    end else if (block_line[2]) begin
+    end else if (block_line >= 3'(LANE_LINES)) begin
       total_i <= first_i[1][LANE_LINES - 1];
       total_q <= first_q[1][LANE_LINES - 1];
     end else begin

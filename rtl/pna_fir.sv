@@ -59,12 +59,12 @@ module pna_fir
   logic       last_next;
 
   assign clear_next = first_epoch && (cycle < 9'd255);
-  assign closing_next = !first_epoch && (cycle < 9'd8);
-  assign store_next = (cycle[8:3] == 6'b100000);
+  assign closing_next = !first_epoch && (cycle < 9'(LINES));
+  assign store_next = (cycle[8:3] == 6'b100000) && (4'(cycle[2:0]) < 4'(LINES));
   assign even_start = !first_epoch && (cycle == 9'd8);
   assign odd_start = (cycle == 9'd264);
-  assign even_next = even_start || (op_even && !(op_last && op_line == 3'd7));
-  assign odd_next = odd_start || (op_odd && !(op_last && op_line == 3'd7));
+  assign even_next = even_start || (op_even && !(op_last && op_line == 3'(LINES - 1)));
+  assign odd_next = odd_start || (op_odd && !(op_last && op_line == 3'(LINES - 1)));
 
   always_comb begin
     if (even_start || odd_start) begin

@@ -87,6 +87,7 @@ module pna_fit
   // Chain read: step s takes line s of tiles 0 and 1, then line s - LINES of tiles 2 and 3
   logic [3:0] read_step;
   logic [2:0] read_line;
+  logic [4:0] read_base;
 
   assign read_step = residual_load ? residual_offset[3:0] : line_offset[3:0];
   assign read_line = read_half ? 3'(read_step - 4'(LINES)) : read_step[2:0];
@@ -101,8 +102,9 @@ module pna_fit
       read_half <= 1'b0;
   end
   assign previous_shift = line_load;
-  assign read_index[0] = line_index[{read_half, 1'b0, read_line}];
-  assign read_index[1] = line_index[{read_half, 1'b1, read_line}];
+  assign read_base = read_half ? 5'(2 * LINES) : 5'd0;
+  assign read_index[0] = line_index[read_base + 5'(read_line)];
+  assign read_index[1] = line_index[read_base + 5'(LINES) + 5'(read_line)];
 
   // Epoch 0 priming
   logic primed;

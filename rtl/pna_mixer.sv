@@ -1,5 +1,7 @@
 // Two mixer lanes, I = x cos and Q = x (-sin), one line per lane and cycle
-module pna_mixer (
+module pna_mixer
+  import pna_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic [1:0]       slot,
@@ -11,7 +13,7 @@ module pna_mixer (
 );
 
   // The held sample can change from slot 1 on, so a copy taken in slot 0
-  // serves the rest of the group. Lane 1 runs one cycle behind lane 0 and
+  // serves the rest of the group. When lane 1 runs a cycle behind lane 0 it
   // mixes its last line in the next group's slot 0, still from the copy.
   logic signed [11:0] sample_copy;
   logic signed [11:0] operand [2];
@@ -24,7 +26,7 @@ module pna_mixer (
   end
 
   assign operand[0] = (slot == 2'd0) ? signed'(sample) : sample_copy;
-  assign operand[1] = sample_copy;
+  assign operand[1] = (LANE_LAG == 0) ? operand[0] : sample_copy;
 
   // Products
   always_ff @(posedge clk or negedge rst_n) begin

@@ -293,11 +293,12 @@ module pna_nco
 
   // Update start
   // Lane 0 steps line s two cycles before slot s, and lane 1 steps line
-  // LANE_LINES + s one cycle later. Words written one per cycle in that order,
-  // from the end of slot 2 on, therefore all change between the same two steps
-  // of their lines. A run starts on the first slot 0 at least nine cycles after
-  // the registered freq_valid, so the new words are first used by the group
-  // that starts 18 or more cycles after freq_valid at the port.
+  // LANE_LINES + s LANE_LAG cycles later. Words written one per cycle in the
+  // order 0, LANE_LINES, 1, LANE_LINES + 1 and so on, from the end of slot 2
+  // on, therefore all change between the same two steps of their lines. A run
+  // starts on the first slot 0 at least nine cycles after the registered
+  // freq_valid, so the new words are first used by the group that starts 18
+  // or more cycles after freq_valid at the port.
   logic       waiting;
   logic [3:0] wait_count;
   logic       start;
@@ -321,11 +322,13 @@ module pna_nco
   logic               run;
   logic [2:0]         step;
   logic [2:0]         order;
+  logic [2:0]         order_line;
   logic               select_valid;
   logic [2:0]         select_line;
   logic signed [15:0] select_index;
 
   assign order = start ? 3'd0 : step;
+  assign order_line = order[0] ? 3'(LANE_LINES) + 3'(order[2:1]) : 3'(order[2:1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -335,11 +338,11 @@ module pna_nco
       select_line <= '0;
       select_index <= '0;
     end else begin
-      run <= (start || run) && (order != 3'd7);
+      run <= (start || run) && (order != 3'(LINES - 1));
       step <= order + 3'd1;
       select_valid <= start || run;
-      select_line <= {order[0], order[2:1]};
-      select_index <= line_index[{order[0], order[2:1]}];
+      select_line <= order_line;
+      select_index <= line_index[order_line];
     end
   end
 
@@ -399,27 +402,56 @@ module pna_nco
   end
 
   // Phase accumulators
-  // Each lane's accumulators form a ring of four that turns every cycle, so
-  // the line being stepped is always at the ring's end.
+  // Each lane's accumulators form a ring that turns on every step of one of
+  // its lines, so the line being stepped is always at the ring's end. With
+  // three lines a lane the ring holds in the idle slot.
   logic [31:0] accumulator [2][LANE_LINES];
   logic [31:0] step_word [2];
   logic [9:0]  phase [2];
 
-  assign step_word[0] = word[{1'b0, slot + 2'd2}];
-  assign step_word[1] = word[{1'b1, slot + 2'd1}];
-
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [1:0] position;
+    logic       ring_clk;
+
+    assign position = slot + 2'd2 - 2'(LANE_LAG * lane);
+
+    always_comb begin
+      step_word[lane] = '0;
+      for (int line = 0; line < LANE_LINES; line++) begin
+        if (position == 2'(line))
+          step_word[lane] = word[lane * LANE_LINES + line];
+      end
+    end
+
+    if (LANE_LINES < 4) begin : g_ring_gate
+      pna_clock_gate u_ring_gate (
+        .clk(clk),
+        .enable(3'(position) < 3'(LANE_LINES)),
+        .scan_en(scan_en),
+        .gated_clk(ring_clk)
+      );
+    end else begin : g_ring_clock
+      assign ring_clk = clk;
+    end
+
+    always_ff @(posedge ring_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int index = 0; index < LANE_LINES; index++)
+          accumulator[lane][index] <= '0;
+      end else begin
+        accumulator[lane][0] <= accumulator[lane][LANE_LINES - 1] + step_word[lane];
+        for (int index = 1; index < LANE_LINES; index++)
+          accumulator[lane][index] <= accumulator[lane][index - 1];
+      end
+    end
+
+    // The idle slot's phase is never mixed into a line
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        for (int position = 0; position < LANE_LINES; position++)
-          accumulator[lane][position] <= '0;
         phase[lane] <= '0;
         cosine[lane] <= cosine_of(10'd0);
         sine_negated[lane] <= sine_negated_of(10'd0);
       end else begin
-        accumulator[lane][0] <= accumulator[lane][LANE_LINES - 1] + step_word[lane];
-        for (int position = 1; position < LANE_LINES; position++)
-          accumulator[lane][position] <= accumulator[lane][position - 1];
         phase[lane] <= accumulator[lane][LANE_LINES - 1][31:22];
         cosine[lane] <= cosine_of(phase[lane]);
         sine_negated[lane] <= sine_negated_of(phase[lane]);

@@ -1,7 +1,7 @@
 package pna_pkg;
 
-  // Sizing
-  localparam int LINES = 8;
+  // Sizing, with LINES at 6 or 8
+  localparam int LINES = 6;
   localparam int TILES = 4;
   localparam int LANE_LINES = LINES / 2;
   localparam int ALL_LINES = TILES * LINES;
@@ -9,6 +9,11 @@ package pna_pkg;
   localparam int OCTAVES = 15;
   localparam int ENTRY_SLICES = 5;
   localparam int SCAN_CHAINS = 8;
+
+  // Lane 1 runs one cycle behind lane 0 only when each lane fills all four slots. The CIC then
+  // finds lane 1's block sums at its ring ends in the cycles after lane 0's. With three lines a
+  // lane the idle slot gives the same spacing, and both lanes mix in slots 0 to 2.
+  localparam int LANE_LAG = (LANE_LINES == 4) ? 1 : 0;
 
   // Epoch timing
   localparam int EPOCH_CYCLES = 512;

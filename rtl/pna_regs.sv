@@ -154,7 +154,8 @@ module pna_regs
         read_only = 1'b1;
       end
       default: begin
-        read_value = {{16{host_index[line_select][15]}}, host_index[line_select]};
+        if (line_hit)
+          read_value = {{16{host_index[line_select][15]}}, host_index[line_select]};
         mapped = line_hit;
       end
     endcase

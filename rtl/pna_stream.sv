@@ -1,4 +1,4 @@
-// East-edge stream of the epoch's words A, B and r_0 to r_31 with valid/ready framing.
+// East-edge stream of the epoch's words A, B and the line residuals with valid/ready framing.
 // At t = 159 the words are copied into the stream's own frame buffer and, when the port is free,
 // word A goes out at t = 160. A frame that is still open when the next one is loaded is closed by
 // one marker word with res_last: after its presented word when some of it went out (cut), or alone
