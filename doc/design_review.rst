@@ -94,7 +94,7 @@ the bench run or flow run that shows the fault is gone.
      - A stalled stream read the next epoch's raw phases out of the shared
        phase buffer and sent them as residuals in a well-formed frame.
      - high
-     - The stream copies its 34 words into a frame buffer of its own at t = 159.
+     - The stream copies its words into a frame buffer of its own at t = 159.
      - bench run ``test=stall``
    * - R14
      - The clear after an EPOCH load overlapped that epoch's updates, so an
@@ -106,8 +106,8 @@ the bench run or flow run that shows the fault is gone.
      - bench run ``test=octaves``
    * - R15
      - A stall over more than one epoch left the number of markers undefined,
-       and a frame whose 34th word was presented still got a marker.
+       and a frame whose last word was presented still got a marker.
      - medium
      - Exactly one res_last per epoch: one marker per cut or lost frame, none
-       for a frame whose 34th word was presented.
+       for a frame whose last word was presented.
      - bench run ``test=stall``

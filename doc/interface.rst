@@ -79,7 +79,7 @@ Stream
 A word transfers in a clk_smp cycle where res_valid and res_ready are both
 high. Once res_valid is high, res_data and res_last hold until the word is
 taken. Each epoch gives exactly one res_last. A whole frame is A, B, then
-r_0 to r_31, with res_last on r_31, and its first word is presented at
+r_0 to r_23, with res_last on r_23 (word 2 + 4 LINES), and its first word is presented at
 t = 160 when the stream is idle. A frame that is still incomplete when the
 next one is loaded at t = 159 is cut or lost by the rules of the
 specification's stream section, and each cut or lost frame ends in the marker
@@ -223,7 +223,7 @@ All registers reset with rst_smp_n. Reset values are zero unless stated.
      - LINE_INDEX j
      - RW
      - 
-     - n_j in bits 15:0 for global line j (line j mod LINES of tile j / LINES); reads give the written value, sign-extended
+     - n_j in bits 15:0 for global line j = 0..23 (line j mod LINES of tile j / LINES); 0x0160 to 0x017C give ERROR; reads give the written value, sign-extended
    * - 0x4000+
      - ENTRY
      - RW
@@ -252,9 +252,9 @@ t = 4 + LINES.
 Accumulator entries
 ~~~~~~~~~~~~~~~~~~~
 
-Slice w (0 to 4) of the entry of channel c (0 to 33) and octave k (0 to 14)
-is at ``0x4000 + 512 c + 32 k + 4 w``. Other addresses in 0x4000 to 0x83FF
-get ERROR.
+Slice w (0 to 4) of the entry of channel c (0 to 25) and octave k (0 to 14)
+is at ``0x4000 + 512 c + 32 k + 4 w``, up to 0x738C. Other addresses in
+0x4000 to 0x83FF get ERROR.
 
 A read of slice 0 takes a snapshot of all five slices of the entry, in one
 cycle, and returns slice 0. Reads of slices 1 to 4 return the snapshot of the

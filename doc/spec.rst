@@ -3,12 +3,12 @@ Mitewort-PNA specification
 
 Mitewort-PNA measures the phase noise of a frequency comb against a reference
 comb. Four 12-bit ADCs at 34 MS/s digitize the beat between the two combs.
-Each of four identical tiles takes one ADC, mixes eight comb lines down to
+Each of four identical tiles takes one ADC, mixes six comb lines down to
 zero frequency, filters and decimates them, and gives each line's unwrapped
-phase once per epoch. The top fits a common offset and spacing to the 32
+phase once per epoch. The top fits a common offset and spacing to the 24
 phases, closes the comb-lock loop by returning two frequency words to the
-tiles, streams 34 words per epoch to the east, and keeps second-difference
-variance sums of those 34 channels over 15 octaves of averaging time in SRAM
+tiles, streams 26 words per epoch to the east, and keeps second-difference
+variance sums of those 26 channels over 15 octaves of averaging time in SRAM
 for readback over AHB-Lite.
 
 The design has two levels. ``pna_tile`` is hardened once and placed four
@@ -23,15 +23,21 @@ Main sizes
 =========================  =============================================
 item                       value
 =========================  =============================================
-lines per tile (LINES)     8, set once in ``pna_pkg``
-lines in all               32
-channels                   34 (a, b, then residuals r_0 to r_31)
-stream words per epoch     2 + 4 x LINES = 34
+lines per tile (LINES)     6, set once in ``pna_pkg``
+lines in all               24
+channels                   26 (a, b, then residuals r_0 to r_23)
+stream words per epoch     2 + 4 x LINES = 26
 epoch                      512 cycles of clk_smp, 128 ADC samples
 octaves                    15 (0 to 14)
-accumulator entries        34 x 15 = 510, 160 bits each
+accumulator entries        26 x 15 = 390, 160 bits each
 SRAMs                      one 1P 256x32 per tile, ten 2P 256x32 at the top
 =========================  =============================================
+
+LINES may be 6, 7 or 8, and every unit takes its counts from the package.
+Trial synthesis put the tile at 25,760 cells with eight lines and 24,910 with
+six, against a plan of 19,000, so six lines were chosen. Most of the tile's
+logic (multipliers, sine tables, CORDIC) is per lane and not per line, which
+is why the saving is small. The examples below are for six lines.
 
 Number formats
 --------------
@@ -114,7 +120,7 @@ rst_smp_n alone          Clears every clk_smp register of the top and the
                          two clk_fab edges after it rises, and withdraws a
                          request in flight. After release the tiles clear their
                          FIR history in the first 256 cycles of epoch 0, and the
-                         top clears all 510 accumulator entries in 255 cycles.
+                         top clears all 255 addresses of both banks in 255 cycles.
 rst_fab_n alone          Clears the AHB slave and the clk_fab side of the
                          crossing. An access in flight is abandoned: if the
                          clk_smp side had already taken the request it completes
@@ -166,10 +172,10 @@ Schedule from the epoch-closing strobe
 t      event
 =====  =================================================================
 0      closing strobe at the west port (p = 507)
-1-5    closing sample mixed (lane 0 line s in t = 1 + s, lane 1 line LINES/2 + s in t = 2 + s)
+1-4    closing sample mixed (lane 0 line s in slot s, lane 1 line LINES/2 + s in slot s)
 <= 16  CIC outputs of all lines
 <= 30  FIR outputs of all lines
-51+k   tile output of line k: phase_valid, phase_line = k, phase_data
+51+k   tile output of line k (k < LINES): phase_valid, phase_line = k, phase_data
 52+k   tile word in the top's transport register beside the tile
 53+k   line k of every tile written into the phase buffer
 61     fit starts; coefficients and line indices are read
@@ -181,7 +187,7 @@ t      event
 144    octave engine pass starts (later when a clear is running)
 159    stream frame buffer loaded
 160    first east-edge word, res_valid high with word a (output latency)
-193    34th word with res_last, when res_ready stays high
+185    26th word with res_last, when res_ready stays high (159 + WORDS)
 512    next closing strobe
 =====  =================================================================
 
@@ -194,7 +200,9 @@ Tile
 
 Data flows west to east. Two mixer lanes each serve LINES/2 lines, one per
 slot, so every line is mixed once per sample. Lane 0 takes lines 0 to
-LINES/2 - 1 in slots 0 to LINES/2 - 1, lane 1 takes the rest.
+LINES/2 - 1 in slots 0 to LINES/2 - 1, lane 1 takes the rest. With six lines
+slot 3 is idle. With eight lines lane 1 runs one cycle behind lane 0, which
+lets the two lanes share the CIC output stage; nothing changes at the ports.
 
 NCO bank
 ~~~~~~~~
@@ -236,7 +244,7 @@ CIC
 ~~~
 
 A second-order CIC with decimation 64 and differential delay 1 runs on I and
-Q of every line (16 channels), with the integrator state rotating with the
+Q of every line (12 channels), with the integrator state rotating with the
 slots. Per channel and sample:
 
 ``s1 = s1 + u`` then ``s2 = s2 + s1`` (36 bits, the new s1 is used).
@@ -280,9 +288,10 @@ line, x(2e - 1), x(2e - 3) ... x(2e - 29), 15 reads a line, and adds h_i x.
 When x(2e) arrives after sample 63 it is written, and in the second half the
 FIR reads the odd taps 1 to 31, x(2e), x(2e - 2) ... x(2e - 30), 16 reads a
 line with x(2e) among them. When the epoch-closing output x(2e + 1) arrives
-only h_0 x(2e + 1) is left, eight multiply-accumulates for the tile, and
+only h_0 x(2e + 1) is left, one multiply-accumulate per line, and
 x(2e + 1) is written over x(2e - 31), which is no longer needed. The macro is
-thus busy 248 read cycles and 16 write cycles per epoch, in a fixed schedule
+thus busy 31 LINES read cycles and 2 LINES write cycles per epoch (186 and
+12 with six lines), in a fixed schedule
 in which the single port never sees two requests at once.
 
 After reset the history is cleared: the tile writes zero to all 256 words in
@@ -341,15 +350,15 @@ Gather
 ~~~~~~
 
 Each tile's phase output is registered once beside the tile's east edge and
-written into the phase buffer (32 words) at line ``LINES x tile + k``. The
-buffer of the previous epoch's raw phases (32 words) is kept beside it for the
+written into the phase buffer (24 words) at line ``LINES x tile + k``. The
+buffer of the previous epoch's raw phases (24 words) is kept beside it for the
 fit. Both are flip-flops.
 
 Fit
 ~~~
 
 The fit works on increments, so a line's phase may wrap any number of times.
-With phase_k the raw phase of line k (0 to 31) and prev_k that of the last
+With phase_k the raw phase of line k (0 to 23) and prev_k that of the last
 epoch:
 
 - ``d_k = (phase_k - prev_k) mod 2^32``, signed
@@ -360,7 +369,7 @@ epoch:
 The C_ij are Q2.30, so da and db carry 12 fractional bits below the phase
 unit and are accumulated exactly. For a least-squares fit of phase = a + b n
 the host writes C as the inverse of [[N, sum n], [sum n, sum n^2]]; with line
-indices centred on zero C00 is about 1/32 and C01 and C10 are near zero, and
+indices centred on zero C00 is about 1/24 and C01 and C10 are near zero, and
 every entry fits Q2.30. Only the low 62 bits of each product reach a and b,
 so the hardware may drop the rest.
 
@@ -416,7 +425,7 @@ configuration bus in t = 1 to LINES, every epoch.
 Stream
 ~~~~~~
 
-At t = 159 the 34 words of the epoch (A, B, r_0 to r_31) are copied into the
+At t = 159 the 26 words of the epoch (A, B, r_0 to r_23) are copied into the
 stream's own frame buffer, so a stall never lets the next epoch's raw phases
 reach the stream. At t = 160 word A is presented when the stream is idle.
 Once res_valid is high, res_data and res_last hold until res_ready takes the
@@ -425,7 +434,7 @@ high at the port.
 
 Every epoch gives exactly one res_last on the stream:
 
-- a whole frame of 34 words, res_last on the 34th, or
+- a whole frame of 26 words, res_last on the 26th, or
 - a cut frame: some data words, then the marker 0x8000_0000 with res_last, or
 - a lost frame: the marker alone with res_last.
 
@@ -433,7 +442,7 @@ The rule acts when a new frame is loaded at t = 159 while the stream is still
 busy with an older one:
 
 1. A word that is presented stays presented until it is taken.
-2. If the older frame's 34th word has been presented, that frame ends
+2. If the older frame's last word has been presented, that frame ends
    normally and needs no marker.
 3. Otherwise the older frame is cut: after the presented word, if any, one
    marker with res_last closes it, and its other words are dropped.
@@ -449,7 +458,7 @@ res_valid is low. Owed markers are counted to 255 and then saturate.
 Octave engine
 ~~~~~~~~~~~~~
 
-The engine keeps, for channel c (0 to 33: A, B, r_0 to r_31) and octave k
+The engine keeps, for channel c (0 to 25: A, B, r_0 to r_23) and octave k
 (0 to 14), an entry of 160 bits in five 32-bit slices:
 
 =======  ===========================================
@@ -463,7 +472,8 @@ slice    content
 =======  ===========================================
 
 Each slice lives in one SRAM of the bank. Channel c lives in bank c mod 2 at
-address ``15 (c >> 1) + k``, so each bank holds 17 x 15 = 255 entries.
+address ``15 (c >> 1) + k``, so each bank holds 13 x 15 = 195 entries and
+has room for 17 x 15 = 255 at eight lines.
 Banks are two groups of five RM_IHPSG13_2P_256x32 macros behind
 ``pna_sram_2p``; port A serves the engine and the clear, port B the AHB
 slave.
@@ -471,7 +481,7 @@ slave.
 The epoch counter EC gives the schedule. In the pass for an epoch, octave 0
 of every channel is updated, and octave k >= 1 is updated when
 EC mod 2^k = 2^(k-1) - 1. The conditions for different k exclude each other,
-so a pass makes at most 68 updates, and samples of octave k are 2^k epochs
+so a pass makes at most 52 updates, and samples of octave k are 2^k epochs
 apart. EC increases by one after every pass, and wraps at 2^32.
 
 An update with sample s (the channel's word of the epoch) does:
