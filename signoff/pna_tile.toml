@@ -6,6 +6,24 @@ synth = "build/pna_tile/1_synth.v"
 odb = "build/pna_tile/6_final.odb"
 gds = "build/pna_tile/6_final.gds"
 
+# Tile port budgets: every input goes to a register and every output comes
+# from one, so the outside gets 5.0 ns of the cycle and the tile keeps 2.13 ns
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

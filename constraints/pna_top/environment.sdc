@@ -1,0 +1,16 @@
+# pna_top electrical environment, both modes
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# Loads by edge
+set_load 0.020 [get_ports {adc*}]
+set_load 0.020 [get_ports {res_*}]
+set_load 0.040 [get_ports {ahb_*}]
+set_load 0.020 [get_ports {scan_out[*]}]

@@ -1,0 +1,138 @@
+# Implementation flow for pna_tile and pna_top, run as `make -C flow <target>`
+
+ROOT := $(abspath ..)
+FLOW_DIR := $(ROOT)/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_STDCELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+THREADS := 6
+TIMEOUT ?= 3600
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+export FLOW_DIR PLATFORM_DIR SRAM_VIEWS SLOW_STDCELL_LIB
+
+.SUFFIXES:
+.SECONDARY:
+.DELETE_ON_ERROR:
+.PHONY: all tile top ci-tile check-tile check-top check-plan-fault views-tile clean-tile clean-top FORCE
+
+all: tile top
+
+# Levels and stage order
+TILE := $(ROOT)/build/pna_tile
+TOP := $(ROOT)/build/pna_top
+STAGES := 1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_floorplan.odb 3_1_global.odb 3_2_stitch.odb 3_place.odb
+
+tile: $(TILE)/3_place.odb check-tile views-tile
+top: $(TOP)/3_place.odb check-top
+
+# Continuous integration: the tile to global placement, then the plan check
+ci-tile: $(TILE)/3_1_global.odb
+	$(MAKE) check-tile CHECK_STAGE=3_1_global
+
+# RTL sources from the design files; the top reads the tile as a black box
+json_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/$(1).json)
+TILE_RTL ?= $(call json_files,pna_tile)
+TOP_RTL ?= $(call json_files,pna_top)
+
+# Content stamps: a stage reruns only when the checksum of its inputs changes
+define stamp
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS = flow/synth.tcl
+COMMON_INPUTS = flow/load.tcl flow/settings/$(1).tcl constraints/$(1)/func.sdc constraints/$(1)/environment.sdc
+
+$(TILE)/stamps/1_synth.sum: FORCE
+	$(call stamp,$(SYNTH_INPUTS) $(TILE_RTL))
+$(TOP)/stamps/1_synth.sum: FORCE
+	$(call stamp,$(SYNTH_INPUTS) $(TOP_RTL))
+
+$(TILE)/stamps/2_1_floorplan.sum: $(TILE)/1_synth.v FORCE
+	$(call stamp,flow/floorplan_tile.tcl $(call COMMON_INPUTS,pna_tile) build/pna_tile/1_synth.v)
+$(TOP)/stamps/2_1_floorplan.sum: $(TOP)/1_synth.v $(TILE)/views/pna_tile.lef FORCE
+	$(call stamp,flow/floorplan_top.tcl $(call COMMON_INPUTS,pna_top) build/pna_top/1_synth.v build/pna_tile/views/pna_tile.lef build/pna_tile/views/pna_tile_slow.lib)
+
+define later_stamp
+$(1)/stamps/$(2).sum: $(1)/$(5) FORCE
+	$$(call stamp,flow/$(3).tcl $$(call COMMON_INPUTS,$(4)) build/$(4)/$(5))
+endef
+$(foreach level,pna_tile pna_top,\
+  $(eval $(call later_stamp,$(ROOT)/build/$(level),2_2_scan,scan_replace,$(level),2_1_floorplan.odb))\
+  $(eval $(call later_stamp,$(ROOT)/build/$(level),2_floorplan,power_grid,$(level),2_2_scan.odb))\
+  $(eval $(call later_stamp,$(ROOT)/build/$(level),3_1_global,place_global,$(level),2_floorplan.odb))\
+  $(eval $(call later_stamp,$(ROOT)/build/$(level),3_2_stitch,scan_stitch,$(level),3_1_global.odb))\
+  $(eval $(call later_stamp,$(ROOT)/build/$(level),3_place,place_detail,$(level),3_2_stitch.odb)))
+
+# Tool invocations
+run_yosys = cd $(ROOT) && mkdir -p $(1)/logs $(1)/reports && \
+  DESIGN=$(2) BUILD_DIR=$(1) RTL_FILES="$(3)" BLACKBOX_MODULES="$(4)" SLOW_MACRO_LIBS="$(5)" ABC_PERIOD_PS=7352 \
+  timeout $(TIMEOUT) $(YOSYS) -q -l $(1)/logs/1_synth.log -c flow/synth.tcl
+run_openroad = cd $(ROOT) && mkdir -p $(1)/logs $(1)/reports && \
+  DESIGN=$(2) BUILD_DIR=$(1) $(4) timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+  -log $(1)/logs/$(3).log flow/$(3).tcl
+
+SRAM_1P_LIB := $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_2P_LIB := $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Synthesis
+$(TILE)/1_synth.v: $(TILE)/stamps/1_synth.sum
+	$(call run_yosys,$(TILE),pna_tile,$(TILE_RTL),,$(SRAM_1P_LIB))
+$(TOP)/1_synth.v: $(TOP)/stamps/1_synth.sum
+	$(call run_yosys,$(TOP),pna_top,$(TOP_RTL),pna_tile,$(SRAM_1P_LIB) $(SRAM_2P_LIB))
+
+# Floorplan, scan replacement and power grid
+$(TILE)/2_1_floorplan.odb: $(TILE)/stamps/2_1_floorplan.sum $(TILE)/1_synth.v
+	$(call run_openroad,$(TILE),pna_tile,floorplan_tile)
+$(TOP)/2_1_floorplan.odb: $(TOP)/stamps/2_1_floorplan.sum $(TOP)/1_synth.v
+	$(call run_openroad,$(TOP),pna_top,floorplan_top)
+
+$(ROOT)/build/%/2_2_scan.odb: $(ROOT)/build/%/stamps/2_2_scan.sum $(ROOT)/build/%/2_1_floorplan.odb
+	$(call run_openroad,$(ROOT)/build/$*,$*,scan_replace)
+$(ROOT)/build/%/2_floorplan.odb: $(ROOT)/build/%/stamps/2_floorplan.sum $(ROOT)/build/%/2_2_scan.odb
+	$(call run_openroad,$(ROOT)/build/$*,$*,power_grid)
+
+# Placement and scan stitching
+$(ROOT)/build/%/3_1_global.odb: $(ROOT)/build/%/stamps/3_1_global.sum $(ROOT)/build/%/2_floorplan.odb
+	$(call run_openroad,$(ROOT)/build/$*,$*,place_global)
+$(ROOT)/build/%/3_2_stitch.odb: $(ROOT)/build/%/stamps/3_2_stitch.sum $(ROOT)/build/%/3_1_global.odb
+	$(call run_openroad,$(ROOT)/build/$*,$*,scan_stitch)
+$(ROOT)/build/%/3_place.odb: $(ROOT)/build/%/stamps/3_place.sum $(ROOT)/build/%/3_2_stitch.odb
+	$(call run_openroad,$(ROOT)/build/$*,$*,place_detail)
+
+# Abstract views of the placed tile for the top
+views-tile: $(TILE)/views/pna_tile.lef
+$(TILE)/views/pna_tile.lef: $(TILE)/3_place.odb $(FLOW_DIR)/abstract.tcl
+	for corner in slow typ fast; do \
+	  $(call run_openroad,$(TILE),pna_tile,abstract,CORNER=$$corner) || exit 1; \
+	done
+
+# Floorplan and scan plan check
+CHECK_STAGE ?= 3_place
+check-tile: $(TILE)/$(CHECK_STAGE).odb
+	$(call run_openroad,$(TILE),pna_tile,check_plan,CHECK_ODB=$(TILE)/$(CHECK_STAGE).odb CHECK_STAGE=$(CHECK_STAGE))
+check-top: $(TOP)/$(CHECK_STAGE).odb
+	$(call run_openroad,$(TOP),pna_top,check_plan,CHECK_ODB=$(TOP)/$(CHECK_STAGE).odb CHECK_STAGE=$(CHECK_STAGE))
+
+# The check must reject a plan with the SRAM turned R90, and say why
+check-plan-fault: $(TILE)/3_1_global.odb
+	mkdir -p $(TILE)/fault
+	sed 's/^set settings(sram_orientation) .*/set settings(sram_orientation) R90/' settings/pna_tile.tcl > $(TILE)/fault/pna_tile.tcl
+	if cd $(ROOT) && DESIGN=pna_tile BUILD_DIR=$(TILE) SETTINGS=$(TILE)/fault/pna_tile.tcl \
+	  CHECK_ODB=$(TILE)/3_1_global.odb CHECK_STAGE=3_1_global \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(TILE)/fault/check_plan.log flow/check_plan.tcl; then \
+	  echo "check_plan accepted a macro turned R90"; exit 1; \
+	fi
+	grep -q "VIOLATION: settings(sram_orientation) asks for R90" $(TILE)/fault/check_plan.log
+	grep -q "^check_plan: 1 violations" $(TILE)/fault/check_plan.log
+	@echo "check_plan rejected the SRAM turned R90, as it must"
+
+clean-tile:
+	rm -rf $(TILE)
+clean-top:
+	rm -rf $(TOP)

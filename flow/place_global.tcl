@@ -1,0 +1,21 @@
+# Global placement with the scan flops in place
+
+source $::env(FLOW_DIR)/load.tcl
+
+read_db $build/2_floorplan.odb
+read_constraints $settings(sdc_func)
+source $kit/setRC.tcl
+set_routing_layers -signal $settings(signal_layers)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$settings(top_signal_layer) 0.15
+
+check_constrained 0
+global_placement -density $settings(place_density)
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+# Cells sit on rows only after detailed placement, so the grid is checked as at the floorplan
+check_supplies floorplan
+save_stage 3_1_global
