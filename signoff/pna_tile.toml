@@ -27,6 +27,10 @@ load_ff = 20
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The top's accumulator SRAMs, which the bench of the tile's instance needs
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pna_tile/func.sdc"]
