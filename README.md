@@ -1,0 +1,69 @@
+# Mitewort-PNA
+
+Mitewort-PNA is the multitone phase noise analyzer of a frequency-comb signal
+source analyzer, in IHP SG13G2 at 136 MHz. Four hardened `pna_tile` instances
+each take one 12-bit ADC at 34 MS/s, mix six comb lines down to zero
+frequency, filter and decimate them and give each line's unwrapped phase once
+per 512-cycle epoch. The top, `pna_top`, fits a common offset and spacing to
+the 24 phases, closes the comb-lock loop back to the tiles, streams 26 words
+per epoch to the east and keeps second-difference variance sums of 26
+channels over 15 octaves in ten two-port SRAMs, read over AHB-Lite.
+
+<img src="runs/pna_top_placed.png" width="300" alt="pna_top after placement: tiles at the west edge, spine, SRAM pairs at the east edge">
+
+The specification is `doc/spec.rst`, the ports and registers are in
+`doc/interface.rst`, and the review table is `doc/design_review.rst`.
+
+## Targets and results
+
+Figures come from commit ba4ae6c (RTL of commit 2978704) and name the run of
+`runs/runs.rst` that gave them. Nothing is routed yet, so the design is not
+signed off.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| lines per tile | 6 to 8 | 6 | S3 |
+| stream words per epoch | 2 + 4 x LINES = 26 | 26 | bench `test=workload` |
+| loop latency | at most 400 cycles | 137 | bench `test=workload` |
+| output latency | at most 448 cycles, fixed | 160 | bench `test=workload` |
+| tile cells (first synthesis) | plan 19,000; size limit 57,000 | 29,468 (24,908 with Booth multipliers) | P1, S3 |
+| top cells without tiles | plan 15,000; size limit 45,000 | 42,011 | P2 |
+| tile utilization at floorplan | 54% | 53.7% | P1 |
+| placed setup WNS, tile clk_smp | no worse than -0.37 ns | -6.084 ns | P1 |
+| placed setup WNS, top clk_smp | no worse than -0.37 ns | -12.167 ns | P2 |
+| placed setup WNS, top clk_fab | no worse than -0.5 ns | +2.827 ns | P2 |
+| mutants caught, top | 26 of 30 and 14 of 20 | 24 of 30 and 16 of 20 | M1 |
+| mutants caught, tile | 26 of 30 and 14 of 20 | passed | CI run of this commit |
+| skew, insertion, hold buffers, IR drop, DRC, LVS | specification | not reached | - |
+
+## Status
+
+Closed: specification and interface, reference model, RTL of every unit at
+full size (four tiles, 14 SRAMs), the self-checking testbench with ten runs
+that pass bit-exactly on the RTL, constraints of both levels and modes, the
+flow to placement of both levels, the plan check, early sign-off of both
+levels.
+
+Open: setup timing at both levels (the RTL needs more pipelining, see
+`runs/first_placement.rst`), four survivors of the top's mutants, clock
+trees, routing, lockup latches in the scan chains, hand-off views, and full
+sign-off. The open sign-off items stand in `signoff/pending`.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the project's
+sign-off: only `SIGNOFF PASS` at every level counts as signed off. It also
+uses Yosys (with `read_slang`), OpenROAD, Verilator, KLayout, Python 3 with
+NumPy, GNU make and the IHP SG13G2 PDK under `$PDK_ROOT`, with the OpenROAD
+platform files under `$FLOW_HOME/platforms/ihp-sg13g2`.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make test` | the test command of continuous integration (`.ci/run` calls it) |
+| `make bench` | lock, design and bench checks of both levels |
+| `make mutants` | mutant runs of both levels |
+| `make tile`, `make top` | the flow of a level to placement, in `build/` |
+| `make early` | the tile to global placement, the top's synthesis, and early sign-off of both |
+| `make cases` | regenerates `tests/cases` from the reference model |
