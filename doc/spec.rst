@@ -564,9 +564,11 @@ Floorplan
 ---------
 
 The tile is a 2:1 rectangle, wide east-west, at 54% starting utilization, so
-its core area is (cell area + 49,490 um2 of SRAM) / 0.54. With 4,500 scan
-flops at 63.5 um2 and 14,500 other cells of about 10 um2 the cells take
-430,000 um2 and the core comes to about 1,330 x 665 um. The SRAM
+its core area is (cell area + 49,490 um2 of SRAM) / 0.54. The plan took
+4,500 scan flops at 63.5 um2 and 14,500 other cells of about 10 um2, that is
+430,000 um2 of cells and a core near 1,330 x 665 um. The six-line tile came
+to 3,767 flops and 418,700 um2 of cells at synthesis, so the core is
+(418,700 + 49,490) / 0.54 = 867,000 um2, built as 1,317 x 661 um. The SRAM
 (416.64 x 118.78 um, pins on its bottom edge) sits flush with the north edge
 near the middle, pins facing south toward the FIR. Mixers lie at the west
 edge, the CORDIC and unwrap at the east edge. Signals use Metal1 to Metal5.
