@@ -181,21 +181,83 @@ module pna_fir
     end
   end
 
-  // Multiply
+  // Operand select
   // A closing output enters here in the cycle of its own SRAM write, taking
   // the place of a read that the schedule never has in flight at that time.
   logic               mac_2;
   logic signed [15:0] operand_i;
   logic signed [15:0] operand_q;
+  logic signed [15:0] factor_i;
+  logic signed [15:0] factor_q;
+  logic signed [15:0] factor_coefficient;
+  logic               mac_f;
+  logic               last_f;
+  logic               closing_f;
+
+  assign mac_2 = read_2 || op_closing;
+  assign operand_i = op_closing ? cic_i : history[31:16];
+  assign operand_q = op_closing ? cic_q : history[15:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_i <= '0;
+      factor_q <= '0;
+      factor_coefficient <= '0;
+      mac_f <= 1'b0;
+      last_f <= 1'b0;
+      closing_f <= 1'b0;
+    end else begin
+      factor_i <= operand_i;
+      factor_q <= operand_q;
+      factor_coefficient <= coefficient;
+      mac_f <= mac_2;
+      last_f <= last_2 || op_closing;
+      closing_f <= op_closing;
+    end
+  end
+
+  // Partial products
+  // The coefficient is split into an unsigned low byte and a signed high byte,
+  // so each partial product is a 16 x 9 multiply.
+  logic signed [8:0]  coefficient_low;
+  logic signed [7:0]  coefficient_high;
+  logic signed [24:0] partial_low_i;
+  logic signed [24:0] partial_low_q;
+  logic signed [23:0] partial_high_i;
+  logic signed [23:0] partial_high_q;
+  logic               mac_p;
+  logic               last_p;
+  logic               closing_p;
+
+  assign coefficient_low = {1'b0, factor_coefficient[7:0]};
+  assign coefficient_high = factor_coefficient[15:8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_low_i <= '0;
+      partial_low_q <= '0;
+      partial_high_i <= '0;
+      partial_high_q <= '0;
+      mac_p <= 1'b0;
+      last_p <= 1'b0;
+      closing_p <= 1'b0;
+    end else begin
+      partial_low_i <= factor_i * coefficient_low;
+      partial_low_q <= factor_q * coefficient_low;
+      partial_high_i <= factor_i * coefficient_high;
+      partial_high_q <= factor_q * coefficient_high;
+      mac_p <= mac_f;
+      last_p <= last_f;
+      closing_p <= closing_f;
+    end
+  end
+
+  // Product
   logic signed [31:0] product_i;
   logic signed [31:0] product_q;
   logic               mac_3;
   logic               last_3;
   logic               closing_3;
-
-  assign mac_2 = read_2 || op_closing;
-  assign operand_i = op_closing ? cic_i : history[31:16];
-  assign operand_q = op_closing ? cic_q : history[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,11 +267,11 @@ module pna_fir
       last_3 <= 1'b0;
       closing_3 <= 1'b0;
     end else begin
-      product_i <= operand_i * coefficient;
-      product_q <= operand_q * coefficient;
-      mac_3 <= mac_2;
-      last_3 <= last_2 || op_closing;
-      closing_3 <= op_closing;
+      product_i <= 32'(partial_low_i) + {partial_high_i, 8'd0};
+      product_q <= 32'(partial_low_q) + {partial_high_q, 8'd0};
+      mac_3 <= mac_p;
+      last_3 <= last_p;
+      closing_3 <= closing_p;
     end
   end
 

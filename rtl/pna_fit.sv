@@ -64,7 +64,41 @@ module pna_fit
     endcase
   endfunction
 
+  // Carry-select sum in four blocks, so no carry runs further than 16 bits before a select
+  function automatic logic [61:0] add_62(input logic [61:0] left, input logic [61:0] right);
+    logic [16:0] block_0;
+    logic [16:0] block_1;
+    logic [17:0] block_1_carry;
+    logic [16:0] block_2;
+    logic [17:0] block_2_carry;
+    logic [13:0] block_3;
+    logic [14:0] block_3_carry;
+    logic [16:0] sum_1;
+    logic [16:0] sum_2;
+    block_0 = {1'b0, left[15:0]} + {1'b0, right[15:0]};
+    block_1 = {1'b0, left[31:16]} + {1'b0, right[31:16]};
+    block_1_carry = {1'b0, left[31:16], 1'b1} + {1'b0, right[31:16], 1'b1};
+    block_2 = {1'b0, left[47:32]} + {1'b0, right[47:32]};
+    block_2_carry = {1'b0, left[47:32], 1'b1} + {1'b0, right[47:32], 1'b1};
+    block_3 = left[61:48] + right[61:48];
+    block_3_carry = {left[61:48], 1'b1} + {right[61:48], 1'b1};
+    sum_1 = block_0[16] ? block_1_carry[17:1] : block_1;
+    sum_2 = sum_1[16] ? block_2_carry[17:1] : block_2;
+    add_62 = {sum_2[16] ? block_3_carry[14:1] : block_3, sum_2[15:0], sum_1[15:0], block_0[15:0]};
+  endfunction
+
+  // Three-term sum as a carry-save row and one carry-select add
+  function automatic logic [61:0] add_three(input logic [61:0] first, input logic [61:0] second, input logic [61:0] third);
+    logic [61:0] partial;
+    logic [61:0] carry;
+    partial = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    add_three = add_62(partial, carry);
+  endfunction
+
   // Schedule
+  // The windows are decoded a cycle early and registered, because they steer the
+  // operand muxes. epoch_running stays high once set, so the early decode sees the same value.
   logic [8:0] line_offset;
   logic [8:0] chunk_offset;
   logic [8:0] residual_offset;
@@ -73,23 +107,34 @@ module pna_fit
   logic       chunk_load;
   logic [2:0] chunk;
   logic       update_step;
+  logic [3:0] read_step;
 
-  assign line_offset = epoch_time - T_LINES;
-  assign chunk_offset = epoch_time - T_CHUNKS;
-  assign residual_offset = epoch_time - T_RESIDUALS;
+  assign line_offset = epoch_time - (T_LINES - 9'd1);
+  assign chunk_offset = epoch_time - (T_CHUNKS - 9'd1);
+  assign residual_offset = epoch_time - (T_RESIDUALS - 9'd1);
   assign fit_begin = epoch_running && epoch_time == T_LINES;
-  assign line_load = epoch_running && line_offset < 9'(PAIRS);
-  assign chunk_load = epoch_running && chunk_offset < 9'(CHUNKS);
-  assign chunk = chunk_offset[2:0];
-  assign residual_load = epoch_running && residual_offset < 9'(PAIRS);
   assign update_step = epoch_running && epoch_time == T_UPDATE;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_load <= 1'b0;
+      chunk_load <= 1'b0;
+      chunk <= '0;
+      residual_load <= 1'b0;
+      read_step <= '0;
+    end else begin
+      line_load <= epoch_running && line_offset < 9'(PAIRS);
+      chunk_load <= epoch_running && chunk_offset < 9'(CHUNKS);
+      chunk <= chunk_offset[2:0];
+      residual_load <= epoch_running && residual_offset < 9'(PAIRS);
+      read_step <= (epoch_running && residual_offset < 9'(PAIRS)) ? residual_offset[3:0] : line_offset[3:0];
+    end
+  end
+
   // Chain read: step s takes line s of tiles 0 and 1, then line s - LINES of tiles 2 and 3
-  logic [3:0] read_step;
   logic [2:0] read_line;
   logic [4:0] read_base;
 
-  assign read_step = residual_load ? residual_offset[3:0] : line_offset[3:0];
   assign read_line = read_half ? 3'(read_step - 4'(LINES)) : read_step[2:0];
 
   // The half select fans out to every chain read mux, so it comes straight from a register
@@ -288,12 +333,12 @@ module pna_fit
       product_b <= ROUND_HALF;
     end else begin
       if (line_operand)
-        sum0 <= sum0 + 37'(operand_y0) + 37'(operand_y1);
+        sum0 <= 37'(add_three(62'(sum0), 62'(operand_y0), 62'(operand_y1)));
       if (line_product)
-        sum1 <= sum1 + 53'(product0) + 53'(product1);
+        sum1 <= 53'(add_three(62'(sum1), 62'(product0), 62'(product1)));
       if (chunk_product) begin
-        product_a <= product_a + chunk_term(product0, product_shift);
-        product_b <= product_b + chunk_term(product1, product_shift);
+        product_a <= add_62(product_a, chunk_term(product0, product_shift));
+        product_b <= add_62(product_b, chunk_term(product1, product_shift));
       end
     end
   end
@@ -313,8 +358,8 @@ module pna_fit
       fit_a <= '0;
       fit_b <= '0;
     end else begin
-      fit_a <= fit_a + product_a[61:18];
-      fit_b <= fit_b + product_b[61:18];
+      fit_a <= 44'(add_62(62'(fit_a), 62'(product_a[61:18])));
+      fit_b <= 44'(add_62(62'(fit_b), 62'(product_b[61:18])));
     end
   end
 

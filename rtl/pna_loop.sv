@@ -48,18 +48,49 @@ module pna_loop
       saturate_error = 32'h7FFF_FFFF;
   endfunction
 
-  // Limit is read as a signed value, and the bounds are applied as max(-limit, min(limit, change))
-  function automatic logic [31:0] clamp_change(input logic [31:0] change, input logic [31:0] limit);
+  // Limit is read as a signed value, and the bounds are applied as max(-limit, min(limit, change)).
+  // Both compares work on the change itself. A negative limit puts upper below lower, and
+  // then a change above upper still ends at lower.
+  function automatic logic [31:0] clamp_change(input logic [31:0] change, input logic [32:0] upper, input logic [32:0] lower);
     logic signed [32:0] value;
-    logic signed [32:0] upper;
-    logic signed [32:0] lower;
-    logic signed [32:0] bounded;
+    logic               over;
+    logic               under;
     value = {change[31], change};
-    upper = {limit[31], limit};
-    lower = -upper;
-    bounded = (value > upper) ? upper : value;
-    bounded = (bounded < lower) ? lower : bounded;
-    clamp_change = bounded[31:0];
+    over = value > signed'(upper);
+    under = value < signed'(lower);
+    if (over && !upper[32])
+      clamp_change = upper[31:0];
+    else if (over || under)
+      clamp_change = lower[31:0];
+    else
+      clamp_change = change;
+  endfunction
+
+  // Carry-select sums, so no carry runs through more than 16 bits before a select
+  function automatic logic [31:0] add_32(input logic [31:0] left, input logic [31:0] right, input logic carry);
+    logic [17:0] low;
+    logic [16:0] high_carry;
+    logic [15:0] high;
+    low = {1'b0, left[15:0], 1'b1} + {1'b0, right[15:0], carry};
+    high_carry = {left[31:16], 1'b1} + {right[31:16], 1'b1};
+    high = left[31:16] + right[31:16];
+    add_32 = {low[17] ? high_carry[16:1] : high, low[16:1]};
+  endfunction
+
+  function automatic logic [43:0] add_44(input logic [43:0] left, input logic [43:0] right, input logic carry);
+    logic [16:0] low;
+    logic [15:0] middle;
+    logic [16:0] middle_carry;
+    logic [13:0] high;
+    logic [14:0] high_carry;
+    logic [15:0] middle_sum;
+    low = {1'b0, left[14:0], 1'b1} + {1'b0, right[14:0], carry};
+    middle = {1'b0, left[29:15]} + {1'b0, right[29:15]};
+    middle_carry = {1'b0, left[29:15], 1'b1} + {1'b0, right[29:15], 1'b1};
+    high = left[43:30] + right[43:30];
+    high_carry = {left[43:30], 1'b1} + {right[43:30], 1'b1};
+    middle_sum = low[16] ? middle_carry[16:1] : middle;
+    add_44 = {middle_sum[15] ? high_carry[14:1] : high, middle_sum[14:0], low[15:1]};
   endfunction
 
   // Steps of lane 0; lane 1 takes each step two cycles later
@@ -67,20 +98,61 @@ module pna_loop
   localparam logic [8:0] T_SUM = 9'd105;
   localparam logic [8:0] T_INTEG = 9'd106;
   localparam logic [8:0] T_TARGET = 9'd107;
-  localparam logic [8:0] T_CHANGE = 9'd108;
-  localparam logic [8:0] T_WORD = 9'd109;
+  localparam logic [8:0] T_DIFFERENCE = 9'd108;
+  localparam logic [8:0] T_CHANGE = 9'd109;
+  localparam logic [8:0] T_WORD = 9'd110;
 
-  logic        loop_start;
-  logic        send_step;
-  logic        closed_step;
-  logic [8:0]  operand_offset;
-  logic        operand_lane;
+  logic       loop_start;
+  logic       send_step;
+  logic       closed_step;
+  logic       operand_window;
+  logic [1:0] operand_offset;
+  logic       operand_lane;
+  logic       error_load;
+  logic       error_lane;
+  logic [1:0] low_lane;
+  logic [1:0] sum_lane;
+  logic [1:0] integ_lane;
+  logic [1:0] target_lane;
+  logic [1:0] difference_lane;
+  logic [1:0] change_lane;
+  logic [1:0] word_lane;
 
-  assign loop_start = epoch_running && epoch_time == T_START;
   assign send_step = epoch_running && epoch_time == T_SEND;
   assign closed_step = epoch_running && loop_closed;
-  assign operand_offset = epoch_time - T_OPERANDS;
-  assign operand_load = closed_step && operand_offset < 9'd4;
+
+  // Step flags are decoded a cycle early and registered, because they steer wide muxes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_start <= 1'b0;
+      operand_window <= 1'b0;
+      operand_offset <= '0;
+      error_load <= 1'b0;
+      error_lane <= 1'b0;
+      low_lane <= '0;
+      sum_lane <= '0;
+      integ_lane <= '0;
+      target_lane <= '0;
+      difference_lane <= '0;
+      change_lane <= '0;
+      word_lane <= '0;
+    end else begin
+      loop_start <= epoch_running && epoch_time == T_START - 9'd1;
+      operand_window <= (epoch_time >= T_OPERANDS - 9'd1) && (epoch_time <= T_OPERANDS + 9'd2);
+      operand_offset <= 2'(epoch_time - (T_OPERANDS - 9'd1));
+      error_load <= (epoch_time == T_START - 9'd1) || (epoch_time == T_OPERANDS);
+      error_lane <= epoch_time == T_OPERANDS;
+      low_lane <= {epoch_time == T_LOW + 9'd1, epoch_time == T_LOW - 9'd1};
+      sum_lane <= {epoch_time == T_SUM + 9'd1, epoch_time == T_SUM - 9'd1};
+      integ_lane <= {epoch_time == T_INTEG + 9'd1, epoch_time == T_INTEG - 9'd1};
+      target_lane <= {epoch_time == T_TARGET + 9'd1, epoch_time == T_TARGET - 9'd1};
+      difference_lane <= {epoch_time == T_DIFFERENCE + 9'd1, epoch_time == T_DIFFERENCE - 9'd1};
+      change_lane <= {epoch_time == T_CHANGE + 9'd1, epoch_time == T_CHANGE - 9'd1};
+      word_lane <= {epoch_time == T_WORD + 9'd1, epoch_time == T_WORD - 9'd1};
+    end
+  end
+
+  assign operand_load = closed_step && operand_window;
   assign operand_lane = operand_offset[1];
 
   // Closed flag as seen at t = 101
@@ -90,20 +162,6 @@ module pna_loop
     else if (loop_start)
       loop_closed <= ctrl_closed;
   end
-
-  logic [1:0] low_lane;
-  logic [1:0] sum_lane;
-  logic [1:0] integ_lane;
-  logic [1:0] target_lane;
-  logic [1:0] change_lane;
-  logic [1:0] word_lane;
-
-  assign low_lane = {epoch_time == T_LOW + 9'd2, epoch_time == T_LOW};
-  assign sum_lane = {epoch_time == T_SUM + 9'd2, epoch_time == T_SUM};
-  assign integ_lane = {epoch_time == T_INTEG + 9'd2, epoch_time == T_INTEG};
-  assign target_lane = {epoch_time == T_TARGET + 9'd2, epoch_time == T_TARGET};
-  assign change_lane = {epoch_time == T_CHANGE + 9'd2, epoch_time == T_CHANGE};
-  assign word_lane = {epoch_time == T_WORD + 9'd2, epoch_time == T_WORD};
 
   // Lane inputs
   logic [1:0][43:0]      fit_value;
@@ -127,7 +185,8 @@ module pna_loop
   logic             start_clk;
   logic [1:0][31:0] gain_p;
   logic [1:0][31:0] gain_i;
-  logic [1:0][31:0] limit;
+  logic [1:0][32:0] upper;
+  logic [1:0][32:0] lower;
 
   pna_clock_gate u_start_gate (
     .clk(clk),
@@ -139,7 +198,10 @@ module pna_loop
   always_ff @(posedge start_clk) begin
     gain_p <= gain_p_in;
     gain_i <= gain_i_in;
-    limit <= limit_in;
+    for (int lane = 0; lane < 2; lane++) begin
+      upper[lane] <= {limit_in[lane][31], limit_in[lane]};
+      lower[lane] <= -{limit_in[lane][31], limit_in[lane]};
+    end
   end
 
   // Lane state
@@ -154,32 +216,50 @@ module pna_loop
   logic        sum_select;
   logic        integ_select;
   logic        target_select;
+  logic        difference_select;
   logic        change_select;
   logic        word_select;
+  logic [43:0] error_difference;
   logic [31:0] error;
   logic [43:0] sum_i;
   logic [43:0] sum_p;
   logic [31:0] integ_next;
   logic [31:0] target_next;
+  logic [31:0] difference_next;
   logic [31:0] change_next;
   logic [31:0] word_next;
 
   assign sum_select = sum_lane[1];
   assign integ_select = integ_lane[1];
   assign target_select = target_lane[1];
+  assign difference_select = difference_lane[1];
   assign change_select = change_lane[1];
   assign word_select = word_lane[1];
 
-  // Error against the held value, read only while the loop is closed and held is steady
-  assign error = saturate_error(fit_value[operand_lane] - held[operand_lane]);
+  // Error against the held value, taken at t = 101 for lane 0 and t = 103 for lane 1.
+  // Both values are steady then while the loop is closed.
+  logic error_clk;
+
+  pna_clock_gate u_error_gate (
+    .clk(clk),
+    .enable(error_load),
+    .scan_en(scan_en),
+    .gated_clk(error_clk)
+  );
+
+  always_ff @(posedge error_clk)
+    error_difference <= add_44(fit_value[error_lane], ~held[error_lane], 1'b1);
+
+  assign error = saturate_error(error_difference);
 
   // (e K) >>> 28 from the high half product and the low half product >>> 16
-  assign sum_i = product[0][43:0] + {{10{step_i[sum_select][33]}}, step_i[sum_select]};
-  assign sum_p = product[1][43:0] + {{10{step_p[sum_select][33]}}, step_p[sum_select]};
-  assign integ_next = integ[integ_select] + step_i[integ_select][31:0];
-  assign target_next = integ[target_select] + step_p[target_select][31:0];
-  assign change_next = clamp_change(target[change_select] - word[change_select], limit[change_select]);
-  assign word_next = word[word_select] + target[word_select];
+  assign sum_i = add_44(product[0][43:0], {{10{step_i[sum_select][33]}}, step_i[sum_select]}, 1'b0);
+  assign sum_p = add_44(product[1][43:0], {{10{step_p[sum_select][33]}}, step_p[sum_select]}, 1'b0);
+  assign integ_next = add_32(integ[integ_select], step_i[integ_select][31:0], 1'b0);
+  assign target_next = add_32(integ[target_select], step_p[target_select][31:0], 1'b0);
+  assign difference_next = add_32(target[difference_select], ~word[difference_select], 1'b1);
+  assign change_next = clamp_change(target[change_select], upper[change_select], lower[change_select]);
+  assign word_next = add_32(word[word_select], target[word_select], 1'b0);
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic        step_clk;
@@ -210,10 +290,10 @@ module pna_loop
       end
     end
 
-    // Target, then the limited change in the same register
+    // Target, its difference to the word and the limited change in one register
     pna_clock_gate u_target_gate (
       .clk(clk),
-      .enable(closed_step && (target_lane[lane] || change_lane[lane])),
+      .enable(closed_step && (target_lane[lane] || difference_lane[lane] || change_lane[lane])),
       .scan_en(scan_en),
       .gated_clk(target_clk)
     );
@@ -221,6 +301,8 @@ module pna_loop
     always_ff @(posedge target_clk) begin
       if (target_lane[lane])
         lane_target <= target_next;
+      else if (difference_lane[lane])
+        lane_target <= difference_next;
       else
         lane_target <= change_next;
     end

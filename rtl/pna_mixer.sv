@@ -17,15 +17,25 @@ module pna_mixer
   // mixes its last line in the next group's slot 0, still from the copy.
   logic signed [11:0] sample_copy;
   logic signed [11:0] operand [2];
+  logic               first_slot;
+
+  // Slot 0 flag from a register, because it steers every multiplier operand.
+  // The cycle count resets to slot 0, and so does the flag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      first_slot <= 1'b1;
+    else
+      first_slot <= slot == 2'd3;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       sample_copy <= '0;
-    else if (slot == 2'd0)
+    else if (first_slot)
       sample_copy <= sample;
   end
 
-  assign operand[0] = (slot == 2'd0) ? signed'(sample) : sample_copy;
+  assign operand[0] = first_slot ? signed'(sample) : sample_copy;
   assign operand[1] = (LANE_LAG == 0) ? operand[0] : sample_copy;
 
   // Products

@@ -104,23 +104,22 @@ module pna_top
       tile_reset_n <= '1;
   end
 
-  // Epoch schedule: cycle_count equals the tiles' p, epoch_time is t
+  // Epoch schedule: epoch_time is t, which reads 0 when the tiles' p reads 507
   localparam int BOUNDARY_P = 507;
 
-  logic [8:0] cycle_count;
   logic [8:0] epoch_time;
   logic       epoch_boundary;
   logic       epoch_running;
   logic       pass_start;
 
+  // Reset to p = 510
   always_ff @(posedge clk_smp_tree or negedge smp_reset_n) begin
     if (!smp_reset_n)
-      cycle_count <= 9'(EPOCH_CYCLES - 2);
+      epoch_time <= 9'(2 * EPOCH_CYCLES - 2 - BOUNDARY_P);
     else
-      cycle_count <= cycle_count + 9'd1;
+      epoch_time <= epoch_time + 9'd1;
   end
 
-  assign epoch_time = cycle_count + 9'(EPOCH_CYCLES - BOUNDARY_P);
   assign epoch_boundary = epoch_time == 9'd0;
   assign pass_start = epoch_running && epoch_time == 9'd144;
 
