@@ -60,7 +60,8 @@
       "+test=loop",
       "+test=reset_smp",
       "+test=reset_fab",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -41,7 +41,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -77,7 +77,8 @@
       "+test=loop",
       "+test=reset_smp",
       "+test=reset_fab",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

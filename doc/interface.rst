@@ -99,6 +99,10 @@ ERROR response at once. An unmapped address or a write to a read-only
 register is found in clk_smp and gets the ERROR response after the crossing. Every
 other transfer crosses to clk_smp and holds ahb_hreadyout low until its
 response; a transfer with no error then ends with OKAY in one cycle.
+ahb_hrdata is zero after rst_fab_n and changes only when a transfer that
+crossed to clk_smp ends, in the cycle in which ahb_hreadyout rises or, for an
+ERROR response, in its first cycle. Between transfers it holds its value.
+ahb_hwdata is not read in the data phase of a read.
 
 Register map
 ------------

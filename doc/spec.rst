@@ -83,6 +83,16 @@ clk_scan while ``test_mode`` is high. In shift mode every register of both
 domains, the tiles included, shifts on clk_scan. Capture is not a signed-off
 mode.
 
+With test_mode high and scan_en low both domains run on clk_scan, and the
+reset ports act on the registers directly, bypassing the synchronizers and
+the tiles' own reset register. The design then works as in functional mode,
+except that the tiles' p reads 0 in the cycle that begins at the first rising
+edge of clk_scan at which rst_smp_n is sampled high, and the top's schedule
+runs one cycle behind the tiles. freq_valid then reaches the tiles at their
+t = 116, and the new frequency words are first used by the group that starts
+at t = 137 (a loop latency of 141 cycles). The bench's test-mode run checks
+this.
+
 rst_smp_n and rst_fab_n are active low. Each domain has one
 ``pna_reset_sync`` at the top: asynchronous assertion, release after two
 rising edges of its clock. While ``test_mode`` is high the synchronizer is

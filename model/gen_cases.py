@@ -382,23 +382,24 @@ def run_ahb(adc):
             sc.read(address, mask=0xFFFFF0FF)
         else:
             sc.read(address)
-    sc.at(1, 150)
-    for g in range(LINE_COUNT // 2):
-        sc.read(pm.LINE_INDEX_BASE + 4 * g)
-    sc.at(2, 150)
-    for g in range(LINE_COUNT // 2, LINE_COUNT):
-        sc.read(pm.LINE_INDEX_BASE + 4 * g)
+    # Each index is read twice, since the bench drives other data on ahb_hwdata during reads
+    quarter = LINE_COUNT // 4
+    for block in range(1, 5):
+        sc.at(block, 150)
+        for g in range(quarter * (block - 1), quarter * block):
+            sc.read(pm.LINE_INDEX_BASE + 4 * g)
+            sc.read(pm.LINE_INDEX_BASE + 4 * g)
 
     # Patterns on every read-write register, then reset values again
     rw = [a for a, (name, kind, _) in pm.REGISTERS.items() if kind == "rw" and name != "EPOCH"]
-    for block, part in ((3, rw[:5]), (4, rw[5:10]), (5, rw[10:])):
+    for block, part in ((5, rw[:5]), (6, rw[5:10]), (7, rw[10:])):
         sc.at(block, 120)
         for address in part:
             sc.write(address, rng.getrandbits(32))
             sc.read(address)
             sc.write(address, pm.REGISTERS[address][2])
     groups = [list(range(0, 16)), list(range(16, LINE_COUNT))]
-    block = 6
+    block = 8
     for group in groups:
         sc.at(block, 120)
         for g in group:
@@ -679,6 +680,26 @@ def run_loop(adc):
     return kp, ki
 
 
+def run_test_mode(adc):
+    # Both domains run on clk_scan, and the tiles run one cycle ahead of the top
+    sc = Scenario("test_mode", adc, freq_groups=[33])
+    sc.setup()
+    sc.at(4, 200)
+    sc.write(pm.ADDRESS["OFFSET_WORD"], OFFSET_IN + (1 << 21))
+    sc.read(pm.ADDRESS["ID"])
+    sc.at(5, 200)
+    sc.read(pm.ADDRESS["OFFSET_NOW"])
+    sc.read(pm.ADDRESS["C00"])
+    sc.read(pm.LINE_INDEX_BASE + 4 * (LINE_COUNT - 1))
+    sc.write(pm.ADDRESS["OFFSET_WORD"], OFFSET_IN)
+    sc.at(7, 200)
+    sc.read(pm.ADDRESS["OFFSET_NOW"])
+    sc.read(pm.ADDRESS["A_WORD"])
+    sc.read(pm.ADDRESS["B_WORD"])
+    sc.read(pm.ADDRESS["STATUS"], mask=0xFFFFC)
+    sc.finish(9)
+
+
 # Reset runs
 def reset_stream_expectation(adc, blocks):
     chip = pm.Chip(LINES, adc, 32, {}, BLOCKS)
@@ -725,9 +746,11 @@ def run_reset_smp(adc):
         emit(*ahb_row(REG_WRITE, kp, 0x1111_0001))
         emit(*ahb_row(REG_WRITE, ki, 0x2222_0002))
         emit(*ahb_row(REG_READ, kp, 0, pm.MASK32, 0x1111_0001))
-        # Reset assertion swept over every fab cycle of a write
+        # Reset assertion swept over every fab cycle of a write. The tiles' sticky flags from epoch 1
+        # must be cleared, and none can set again before the first phases of epoch 0 leave the tiles.
         for delay in range(12):
             emit(OP_XRESET, SMP, delay, REG_WRITE, kps, 0x3300_0000 + delay)
+            emit(*ahb_row(REG_READ, pm.ADDRESS["STATUS"], 0, 0xFFF00, 0))
             emit(*ahb_row(REG_READ, kps, 0, pm.MASK32, 0))
             emit(*ahb_row(REG_READ, kp, 0, pm.MASK32, 0))
             emit(*ahb_row(REG_READ, c00, 0, pm.MASK32, 0x0200_0000))
@@ -877,6 +900,7 @@ def main():
     run_stall(adc)
     run_strobe(adc)
     run_loop(adc)
+    run_test_mode(adc)
     run_reset_smp(adc)
     run_reset_fab(adc)
     run_reset_both(adc)

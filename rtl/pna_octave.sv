@@ -604,11 +604,13 @@ module pna_octave
     entry_read_data <= snapshot[snapshot_bank][request_slice];
   end
 
-  // Schedule checks
+  // Schedule checks, idle while the registers are still in reset
   always @(posedge clk) begin
-    assert (!(epoch_load && (pass_busy || pass_pending)));
-    assert (!(epoch_boundary && (pass_busy || pass_pending)));
-    assert (!(entry_request && request_waiting));
+    if (rst_n) begin
+      assert (!(epoch_load && (pass_busy || pass_pending)));
+      assert (!(epoch_boundary && (pass_busy || pass_pending)));
+      assert (!(entry_request && request_waiting));
+    end
   end
 
 endmodule

@@ -12,6 +12,8 @@ module pna_top_tb;
   localparam int MAX_EPOCHS = 64;
   localparam real FAB_PERIOD = 10.0;
   localparam real FAB_PHASE = 3.1;
+  localparam real SCAN_PERIOD = 40.0;
+  localparam real SCAN_PHASE = 5.3;
   localparam real RESET_NS = 30.0;
   localparam real EDGE_GUARD = 0.4;
 
@@ -46,23 +48,56 @@ module pna_top_tb;
   logic rst_fab_n = 1'b0;
   real smp_period = 7.352;
 
+  // Test mode runs both domains on clk_scan with the functional clocks stopped.
+  // The tiles then count p from the first edge after the reset port rises,
+  // three edges earlier than in functional mode.
+  bit scan_clocked = 1'b0;
+  int reset_cycle = -4;
+  real smp_edge_period;
+  real smp_edge_phase;
+  real fab_edge_period;
+  real fab_edge_phase;
+  wire smp_clock = scan_clocked ? clk_scan : clk_smp;
+  wire fab_clock = scan_clocked ? clk_scan : clk_fab;
+
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name)) scan_clocked = name == "test_mode";
+    if (scan_clocked) reset_cycle = -1;
     if ($value$plusargs("period_ns=%f", smp_period)) begin
       $display("clk_smp period %0.3f ns", smp_period);
     end
-    forever begin
-      #(smp_period / 2.0);
-      clk_smp = ~clk_smp;
+    smp_edge_period = scan_clocked ? SCAN_PERIOD : smp_period;
+    smp_edge_phase = scan_clocked ? SCAN_PHASE : smp_period / 2.0;
+    fab_edge_period = scan_clocked ? SCAN_PERIOD : FAB_PERIOD;
+    fab_edge_phase = scan_clocked ? SCAN_PHASE : FAB_PHASE;
+    if (scan_clocked) begin
+      $display("test mode, both domains on clk_scan at %0.1f ns", SCAN_PERIOD);
+    end else begin
+      forever begin
+        #(smp_period / 2.0);
+        clk_smp = ~clk_smp;
+      end
     end
   end
 
   initial begin
     #(FAB_PHASE);
     forever begin
-      clk_fab = 1'b1;
+      if (!scan_clocked) clk_fab = 1'b1;
       #(FAB_PERIOD / 2.0);
       clk_fab = 1'b0;
       #(FAB_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #(SCAN_PHASE);
+    forever begin
+      if (scan_clocked) clk_scan = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      clk_scan = 1'b0;
+      #(SCAN_PERIOD / 2.0);
     end
   end
 
@@ -119,13 +154,13 @@ module pna_top_tb;
     .res_last      (res_last),
     .res_ready     (res_ready),
     .clk_scan      (clk_scan),
-    .test_mode     (1'b0),
+    .test_mode     (scan_clocked),
     .scan_en       (1'b0),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
 
-  // Cycle count from p = 0 of the current segment, -4 while in reset
+  // Cycle count from p = 0 of the current segment, reset_cycle while in reset
   int cyc = -4;
   int segment = -1;
   bit quiet = 1'b1;
@@ -235,15 +270,15 @@ module pna_top_tb;
     $readmemh("tests/cases/adc.hex", adc_mem);
   endtask
 
-  always @(posedge clk_smp or negedge rst_smp_n) begin
-    if (!rst_smp_n) cyc <= -4;
+  always @(posedge smp_clock or negedge rst_smp_n) begin
+    if (!rst_smp_n) cyc <= reset_cycle;
     else cyc <= cyc + 1;
   end
 
   // ADC strobes: slot 3 of every group, faults of segment 0 from the case
   int free_count = 0;
 
-  always @(negedge clk_smp) begin
+  always @(negedge smp_clock) begin
     int slot;
     int group;
     int sample;
@@ -279,7 +314,7 @@ module pna_top_tb;
     return 1'b1;
   endfunction
 
-  always @(negedge clk_smp) res_ready <= ready_at(cyc);
+  always @(negedge smp_clock) res_ready <= ready_at(cyc);
 
   bit segment_open = 1'b0;
   int received = 0;
@@ -313,7 +348,7 @@ module pna_top_tb;
     for (int e = 0; e < MAX_EPOCHS; e++) whole_frame[e] = 1'b0;
   endtask
 
-  always @(negedge clk_smp) begin
+  always @(negedge smp_clock) begin
     logic [32:0] word;
     int row;
     int index;
@@ -378,6 +413,25 @@ module pna_top_tb;
     end
   end
 
+  // Read data holds between transfers. It may change only as a crossed
+  // transfer ends, which for an ERROR response is its first cycle.
+  logic [31:0] held_rdata = '0;
+  bit held_readyout = 1'b1;
+  bit fab_was_reset = 1'b1;
+
+  always @(negedge fab_clock) begin
+    if (!rst_fab_n) begin
+      fab_was_reset = 1'b1;
+    end else if (!fab_was_reset && ahb_hrdata !== held_rdata && !(ahb_hreadyout === 1'b1 && !held_readyout) &&
+                 !(ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1)) begin
+      fail($sformatf("ahb_hrdata changed from %h to %h outside the end of a transfer", held_rdata, ahb_hrdata));
+    end else begin
+      fab_was_reset = 1'b0;
+    end
+    held_rdata = ahb_hrdata;
+    held_readyout = ahb_hreadyout === 1'b1;
+  end
+
   // AHB-Lite master
   logic [31:0] last_rdata;
   bit last_resp;
@@ -398,18 +452,18 @@ module pna_top_tb;
     start_cycle = cyc;
     last_aborted = 1'b0;
 
-    @(negedge clk_fab);
+    @(negedge fab_clock);
     ahb_hsel <= 1'b1;
     ahb_htrans <= trans;
     ahb_haddr <= address[15:0];
     ahb_hwrite <= write;
     ahb_hsize <= control[3:1];
     hready_low <= control[6];
-    @(negedge clk_fab);
+    @(negedge fab_clock);
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
     hready_low <= 1'b0;
-    ahb_hwdata <= wdata;
+    ahb_hwdata <= write ? wdata : $urandom();
     if (!rst_fab_n) begin
       last_aborted = 1'b1;
       return;
@@ -428,7 +482,7 @@ module pna_top_tb;
     while (ahb_hreadyout !== 1'b1) begin
       if (ahb_hreadyout !== 1'b0) fail("ahb_hreadyout unknown");
       first_error = ahb_hresp === 1'b1;
-      @(negedge clk_fab);
+      @(negedge fab_clock);
       if (!rst_fab_n) begin
         last_aborted = 1'b1;
         return;
@@ -463,12 +517,12 @@ module pna_top_tb;
   // Resets
   function automatic bit clear_of_edges(input realtime moment);
     real phase;
-    phase = moment - smp_period / 2.0;
-    phase = phase - smp_period * $floor(phase / smp_period);
-    if (phase < EDGE_GUARD || smp_period - phase < EDGE_GUARD) return 1'b0;
-    phase = moment - FAB_PHASE;
-    phase = phase - FAB_PERIOD * $floor(phase / FAB_PERIOD);
-    if (phase < EDGE_GUARD || FAB_PERIOD - phase < EDGE_GUARD) return 1'b0;
+    phase = moment - smp_edge_phase;
+    phase = phase - smp_edge_period * $floor(phase / smp_edge_period);
+    if (phase < EDGE_GUARD || smp_edge_period - phase < EDGE_GUARD) return 1'b0;
+    phase = moment - fab_edge_phase;
+    phase = phase - fab_edge_period * $floor(phase / fab_edge_period);
+    if (phase < EDGE_GUARD || fab_edge_period - phase < EDGE_GUARD) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -495,11 +549,11 @@ module pna_top_tb;
 
   task automatic quiet_adc();
     quiet = 1'b1;
-    repeat (12) @(posedge clk_smp);
+    repeat (12) @(posedge smp_clock);
   endtask
 
   task automatic settle_after_reset();
-    repeat (4) @(posedge clk_fab);
+    repeat (4) @(posedge fab_clock);
   endtask
 
   task automatic run_xreset(input int unsigned row [9]);
@@ -511,8 +565,8 @@ module pna_top_tb;
     fork
       ahb_access(row[3], row[4], row[5], 1'b0, 0, 0, 0, 0);
       begin
-        @(negedge clk_fab);
-        repeat (delay) @(negedge clk_fab);
+        @(negedge fab_clock);
+        repeat (delay) @(negedge fab_clock);
         assert_resets(which);
       end
     join
@@ -531,7 +585,7 @@ module pna_top_tb;
         assert_resets(which);
         begin
           wait (!rst_fab_n);
-          @(posedge clk_fab);
+          @(posedge fab_clock);
           ahb_access(row[3], row[4], row[5], 1'b0, 0, 0, 0, 0);
         end
       join
@@ -539,8 +593,8 @@ module pna_top_tb;
       return;
     end
     assert_resets(which);
-    @(posedge clk_fab);
-    repeat (k) @(posedge clk_fab);
+    @(posedge fab_clock);
+    repeat (k) @(posedge fab_clock);
     ahb_access(row[3], row[4], row[5], 1'b1, row[6], row[7], row[8], 0);
     $display("access %h in fab cycle %0d after reset %0d: response %0d, data %h", row[4], k, which, last_resp,
              row[3][0] ? row[5] : last_rdata);
@@ -556,11 +610,11 @@ module pna_top_tb;
     fab_delay = $urandom_range(delay * 3 / 4 + 2, 0);
     fork
       begin
-        repeat (fab_delay) @(negedge clk_fab);
+        repeat (fab_delay) @(negedge fab_clock);
         ahb_access(32'h0000_0024, 32'h0000_0000, 0, 1'b0, 0, 0, 0, 0);
       end
       begin
-        repeat (delay) @(posedge clk_smp);
+        repeat (delay) @(posedge smp_clock);
         #($urandom_range(7000, 0) / 1000.0);
         if ((which & SMP) != 0) quiet_adc();
         assert_resets(which);
@@ -671,7 +725,7 @@ module pna_top_tb;
     #(7.0);
     align_reset();
     rst_smp_n = 1'b1;
-    repeat (30) @(posedge clk_smp);
+    repeat (30) @(posedge smp_clock);
     quiet_adc();
     assert_resets(SMP);
     settle_after_reset();
@@ -679,7 +733,7 @@ module pna_top_tb;
     for (int i = 0; i < script_rows; i++) begin
       row = script[i];
       case (row[0])
-        OP_WAIT: while (cyc < int'(row[1])) @(negedge clk_smp);
+        OP_WAIT: while (cyc < int'(row[1])) @(negedge smp_clock);
         OP_AHB: ahb_access(row[1], row[2], row[3], 1'b1, row[4], row[5], row[6], int'(row[7]));
         OP_POLL: run_poll(row);
         OP_XRESET: run_xreset(row);
