@@ -24,8 +24,8 @@ yosys select -set kit_cells {t:sg13g2_* t:RM_IHPSG13_*}
 yosys setattr -set keep 1 @kit_cells
 yosys select -clear
 
-# Generic synthesis
-yosys synth -top $top -noabc
+# Generic synthesis, with Booth multipliers: a third fewer cells and shorter product paths
+yosys synth -top $top -noabc -booth
 yosys opt -purge
 
 # Registers take the names of the signals they drive

@@ -72,3 +72,30 @@ without macros.
      - -
      - 24 of 30 caught, control 16 of 20
      - `first placement <first_placement.rst>`_
+   * - P3
+     - pna_tile, pipelined, Booth
+     - 3_place
+     - clk_smp -2.315 / -269.2
+     - -0.415
+     - not routed
+     - not run
+     - 396,033 (25,535 cells)
+     - `pipelining <pipelining.rst>`_
+   * - P4
+     - pna_top, pipelined, Booth
+     - 3_place
+     - clk_smp -10.734 / -3705.7; clk_fab +2.781
+     - -0.441
+     - not routed
+     - not run
+     - 696,167 (44,529 cells)
+     - `pipelining <pipelining.rst>`_
+   * - M2
+     - both levels
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - top 26 of 30, control 18 of 20; tile 30 of 30, control 19 of 20
+     - `pipelining <pipelining.rst>`_

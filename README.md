@@ -16,8 +16,8 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Targets and results
 
-Figures come from commit ba4ae6c (RTL of commit 2978704) and name the run of
-`runs/runs.rst` that gave them. Nothing is routed yet, so the design is not
+Figures name the run of `runs/runs.rst` that gave them; P3, P4 and M2 come
+from the RTL and flow of the commit that added the pipelining record. Nothing is routed yet, so the design is not
 signed off.
 
 | target | limit | measured | run |
@@ -26,28 +26,29 @@ signed off.
 | stream words per epoch | 2 + 4 x LINES = 26 | 26 | bench `test=workload` |
 | loop latency | at most 400 cycles | 137 | bench `test=workload` |
 | output latency | at most 448 cycles, fixed | 160 | bench `test=workload` |
-| tile cells (first synthesis) | plan 19,000; size limit 57,000 | 29,468 (24,908 with Booth multipliers) | P1, S3 |
-| top cells without tiles | plan 15,000; size limit 45,000 | 42,011 | P2 |
+| tile cells (first synthesis) | plan 19,000; size limit 57,000 | 29,468, then 25,535 with Booth multipliers | P1, P3 |
+| top cells without tiles | plan 15,000; size limit 45,000 | 42,011, then 44,529 after pipelining | P2, P4 |
 | tile utilization at floorplan | 54% | 53.7% | P1 |
-| placed setup WNS, tile clk_smp | no worse than -0.37 ns | -6.084 ns | P1 |
-| placed setup WNS, top clk_smp | no worse than -0.37 ns | -12.167 ns | P2 |
-| placed setup WNS, top clk_fab | no worse than -0.5 ns | +2.827 ns | P2 |
-| mutants caught, top | 26 of 30 and 14 of 20 | 24 of 30 and 16 of 20 | M1 |
-| mutants caught, tile | 26 of 30 and 14 of 20 | passed | CI run of this commit |
+| placed setup WNS, tile clk_smp | no worse than -0.37 ns | -2.315 ns | P3 |
+| placed setup WNS, top clk_smp | no worse than -0.37 ns | -10.734 ns | P4 |
+| placed setup WNS, top clk_fab | no worse than -0.5 ns | +2.781 ns | P4 |
+| mutants caught, top | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | M2 |
+| mutants caught, tile | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | M2 |
 | skew, insertion, hold buffers, IR drop, DRC, LVS | specification | not reached | - |
 
 ## Status
 
 Closed: specification and interface, reference model, RTL of every unit at
-full size (four tiles, 14 SRAMs), the self-checking testbench with ten runs
-that pass bit-exactly on the RTL, constraints of both levels and modes, the
+full size (four tiles, 14 SRAMs), the self-checking testbench with eleven runs
+that pass bit-exactly on the RTL, mutants at both levels, constraints of both levels and modes, the
 flow to placement of both levels, the plan check, early sign-off of both
 levels.
 
-Open: setup timing at both levels (the RTL needs more pipelining, see
-`runs/first_placement.rst`), four survivors of the top's mutants, clock
-trees, routing, lockup latches in the scan chains, hand-off views, and full
-sign-off. The open sign-off items stand in `signoff/pending`.
+Open: setup timing at both levels (the stream's output multiplexer, the
+octave sample select, register readback and the mixer need more pipelining,
+see `runs/pipelining.rst`), timing repair in the flow, clock trees, routing, lockup latches in the scan chains, hand-off views, and full
+sign-off. Items that fail a whole sign-off run will stand in `signoff/pending`; the
+checks that continuous integration runs pass without one.
 
 ## Tools
 
