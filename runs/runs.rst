@@ -26,7 +26,7 @@ without macros.
      - -
      - -
      - 37,123 cells
-     - `trial synthesis <trial_synthesis.rst>`_
+     - Trial synthesis and the number of lines
    * - S2
      - pna_tile, eight lines, reset pins
      - synthesis
@@ -35,7 +35,7 @@ without macros.
      - -
      - -
      - 25,758 cells, 422,500
-     - `trial synthesis <trial_synthesis.rst>`_
+     - Trial synthesis and the number of lines
    * - S3
      - pna_tile, six lines
      - synthesis
@@ -44,7 +44,7 @@ without macros.
      - -
      - -
      - 24,908 cells, 383,500
-     - `trial synthesis <trial_synthesis.rst>`_
+     - Trial synthesis and the number of lines
    * - P1
      - pna_tile, six lines
      - 3_place
@@ -53,7 +53,7 @@ without macros.
      - not routed
      - not run
      - 418,687 (flow synthesis, 29,468 cells)
-     - `first placement <first_placement.rst>`_
+     - First placement of both levels
    * - P2
      - pna_top, six lines
      - 3_place
@@ -62,7 +62,7 @@ without macros.
      - not routed
      - not run
      - 674,766 (42,011 cells)
-     - `first placement <first_placement.rst>`_
+     - First placement of both levels
    * - M1
      - pna_top
      - mutants
@@ -71,7 +71,7 @@ without macros.
      - -
      - -
      - 24 of 30 caught, control 16 of 20
-     - `first placement <first_placement.rst>`_
+     - First placement of both levels
    * - P3
      - pna_tile, pipelined, Booth
      - 3_place
@@ -80,7 +80,7 @@ without macros.
      - not routed
      - not run
      - 396,033 (25,535 cells)
-     - `pipelining <pipelining.rst>`_
+     - Pipelining and Booth multipliers
    * - P4
      - pna_top, pipelined, Booth
      - 3_place
@@ -89,7 +89,7 @@ without macros.
      - not routed
      - not run
      - 696,167 (44,529 cells)
-     - `pipelining <pipelining.rst>`_
+     - Pipelining and Booth multipliers
    * - M2
      - both levels
      - mutants
@@ -98,4 +98,4 @@ without macros.
      - -
      - -
      - top 26 of 30, control 18 of 20; tile 30 of 30, control 19 of 20
-     - `pipelining <pipelining.rst>`_
+     - Pipelining and Booth multipliers

@@ -11,12 +11,13 @@ channels over 15 octaves in ten two-port SRAMs, read over AHB-Lite.
 
 <img src="runs/pna_top_placed.png" width="300" alt="pna_top after placement: tiles at the west edge, spine, SRAM pairs at the east edge">
 
-The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, and the review table is `doc/design_review.rst`.
+The documents are in `doc/`: the Mitewort-PNA specification, the interface
+document with every port and register, and the design review table. Run
+records are in `runs/`.
 
 ## Targets and results
 
-Figures name the run of `runs/runs.rst` that gave them; P3, P4 and M2 come
+Figures name the run in the runs table (Runs) that gave them; P3, P4 and M2 come
 from the RTL and flow of the commit that added the pipelining record. Nothing is routed yet, so the design is not
 signed off.
 
@@ -46,7 +47,7 @@ levels.
 
 Open: setup timing at both levels (the stream's output multiplexer, the
 octave sample select, register readback and the mixer need more pipelining,
-see `runs/pipelining.rst`), timing repair in the flow, clock trees, routing, lockup latches in the scan chains, hand-off views, and full
+see the run record Pipelining and Booth multipliers), timing repair in the flow, clock trees, routing, lockup latches in the scan chains, hand-off views, and full
 sign-off. Items that fail a whole sign-off run will stand in `signoff/pending`; the
 checks that continuous integration runs pass without one.
 
