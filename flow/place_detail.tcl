@@ -1,4 +1,4 @@
-# Electrical repair, detailed placement and the placed timing report
+# Electrical and setup repair, detailed placement and the placed timing report
 
 source $::env(FLOW_DIR)/load.tcl
 
@@ -14,6 +14,11 @@ repair_design -max_wire_length 800
 global_connect
 
 # Legal rows
+detailed_placement
+
+# Setup repair with ideal clocks, then legal rows again
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization 75
 detailed_placement
 optimize_mirroring
 check_placement -verbose
