@@ -18,7 +18,8 @@ detailed_placement
 
 # Setup repair with ideal clocks, then legal rows again
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization 75
+repair_timing -setup -repair_tns 100
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
