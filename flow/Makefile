@@ -17,17 +17,17 @@ export FLOW_DIR PLATFORM_DIR SRAM_VIEWS SLOW_STDCELL_LIB
 .SUFFIXES:
 .SECONDARY:
 .DELETE_ON_ERROR:
-.PHONY: all tile top ci-tile check-tile check-top check-plan-fault views-tile clean-tile clean-top FORCE
+.PHONY: all tile top handoff ci-tile check-tile check-top check-plan-fault views-tile clean-tile clean-top FORCE
 
 all: tile top
 
 # Levels and stage order
 TILE := $(ROOT)/build/pna_tile
 TOP := $(ROOT)/build/pna_top
-STAGES := 1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_floorplan.odb 3_1_global.odb 3_2_stitch.odb 3_place.odb
+STAGES := 1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_floorplan.odb 3_1_global.odb 3_2_stitch.odb 3_place.odb 4_cts.odb
 
-tile: $(TILE)/3_place.odb check-tile views-tile
-top: $(TOP)/3_place.odb check-top
+tile: $(TILE)/6_final.gds check-tile views-tile
+top: $(TOP)/6_final.gds check-top
 
 # Continuous integration: the tile to global placement, then the plan check
 ci-tile: $(TILE)/3_1_global.odb
@@ -67,7 +67,11 @@ $(foreach level,pna_tile pna_top,\
   $(eval $(call later_stamp,$(ROOT)/build/$(level),2_floorplan,power_grid,$(level),2_2_scan.odb))\
   $(eval $(call later_stamp,$(ROOT)/build/$(level),3_1_global,place_global,$(level),2_floorplan.odb))\
   $(eval $(call later_stamp,$(ROOT)/build/$(level),3_2_stitch,scan_stitch,$(level),3_1_global.odb))\
-  $(eval $(call later_stamp,$(ROOT)/build/$(level),3_place,place_detail,$(level),3_2_stitch.odb)))
+  $(eval $(call later_stamp,$(ROOT)/build/$(level),3_place,place_detail,$(level),3_2_stitch.odb))\
+  $(eval $(call later_stamp,$(ROOT)/build/$(level),4_cts,cts,$(level),3_place.odb))\
+  $(eval $(call later_stamp,$(ROOT)/build/$(level),5_route,route,$(level),4_cts.odb))\
+  $(eval $(call later_stamp,$(ROOT)/build/$(level),5_2_eco,eco,$(level),5_route.odb))\
+  $(eval $(call later_stamp,$(ROOT)/build/$(level),6_final,final,$(level),5_2_eco.odb)))
 
 # Tool invocations
 run_yosys = cd $(ROOT) && mkdir -p $(1)/logs $(1)/reports && \
@@ -105,12 +109,77 @@ $(ROOT)/build/%/3_2_stitch.odb: $(ROOT)/build/%/stamps/3_2_stitch.sum $(ROOT)/bu
 $(ROOT)/build/%/3_place.odb: $(ROOT)/build/%/stamps/3_place.sum $(ROOT)/build/%/3_2_stitch.odb
 	$(call run_openroad,$(ROOT)/build/$*,$*,place_detail)
 
+# Clock trees and repair at the slow and fast corners
+$(ROOT)/build/%/4_cts.odb: $(ROOT)/build/%/stamps/4_cts.sum $(ROOT)/build/%/3_place.odb
+	$(call run_openroad,$(ROOT)/build/$*,$*,cts,CORNERS="slow fast")
+
+# Routing, then the final database with its extraction; detailed routing of a level takes hours
+$(ROOT)/build/%/5_route.odb: TIMEOUT = 14400
+$(ROOT)/build/%/5_route.odb: $(ROOT)/build/%/stamps/5_route.sum $(ROOT)/build/%/4_cts.odb
+	$(call run_openroad,$(ROOT)/build/$*,$*,route,CORNERS="slow fast")
+$(ROOT)/build/%/5_2_eco.odb: TIMEOUT = 14400
+$(ROOT)/build/%/5_2_eco.odb: $(ROOT)/build/%/stamps/5_2_eco.sum $(ROOT)/build/%/5_route.odb
+	$(call run_openroad,$(ROOT)/build/$*,$*,eco,CORNERS="slow fast")
+$(ROOT)/build/%/6_final.odb: $(ROOT)/build/%/stamps/6_final.sum $(ROOT)/build/%/5_2_eco.odb
+	$(call run_openroad,$(ROOT)/build/$*,$*,final)
+
+# Stream-out: cells and macros merged into the routed DEF
+GDS_STDCELL := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+TILE_GDS_INPUTS := $(GDS_STDCELL) $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+TOP_GDS_INPUTS := $(TILE_GDS_INPUTS) $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(TILE)/6_final.gds
+TILE_GDS_LEFS := $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+TOP_GDS_LEFS := $(TILE_GDS_LEFS) $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(TILE)/views/pna_tile.lef
+# The SRAMs' GDS holds empty placeholder cells of the bit-cell kit
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+define stream_out
+	cd $(1) && $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(1)/klayout.lyt --reference-dir $(1) \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(3) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	cd $(1) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' timeout $(TIMEOUT) klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def \
+	  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$(1)/6_final.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_gds.log 2>&1
+endef
+$(TILE)/6_final.gds: $(TILE)/6_final.odb
+	$(call stream_out,$(TILE),pna_tile,$(TILE_GDS_LEFS),$(TILE_GDS_INPUTS))
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds
+	$(call stream_out,$(TOP),pna_top,$(TOP_GDS_LEFS),$(TOP_GDS_INPUTS))
+
 # Abstract views of the placed tile for the top
 views-tile: $(TILE)/views/pna_tile.lef
-$(TILE)/views/pna_tile.lef: $(TILE)/3_place.odb $(FLOW_DIR)/abstract.tcl
+$(TILE)/views/pna_tile.lef: $(TILE)/6_final.odb $(FLOW_DIR)/abstract.tcl
 	for corner in slow typ fast; do \
 	  $(call run_openroad,$(TILE),pna_tile,abstract,CORNER=$$corner) || exit 1; \
 	done
+
+# Hand-off views of both levels: abstract, timing views by corner, netlist,
+# parasitics, layout and the constraints of both modes
+HANDOFF := $(ROOT)/build/handoff
+handoff: tile top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pna_tile $(HANDOFF)/pna_top
+	cp $(TILE)/views/pna_tile.lef $(TILE)/views/pna_tile_*.lib $(HANDOFF)/pna_tile/
+	for level in pna_tile pna_top; do \
+	  cp $(ROOT)/build/$$level/6_final.v $(ROOT)/build/$$level/6_final.spef $(ROOT)/build/$$level/6_final.gds \
+	    $(ROOT)/build/$$level/6_final.def $(HANDOFF)/$$level/ && \
+	  cp $(ROOT)/constraints/$$level/*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+
+# Layout pictures of the placed and routed levels, committed under runs/
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_GDS_LEFS)
+define picture
+	cd $(ROOT) && PICTURE_ODB=$(1) PICTURE_DEF=$(1).picture.def timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > /dev/null
+	cd $(ROOT) && PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(1).picture.def PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) \
+	  timeout $(TIMEOUT) klayout -zz -r flow/picture.py
+	rm -f $(1).picture.def
+endef
+.PHONY: pictures
+pictures:
+	$(call picture,$(TILE)/3_place.odb,runs/pna_tile_placed.png,1000)
+	$(call picture,$(TILE)/6_final.odb,runs/pna_tile_routed.png,1000)
+	$(call picture,$(TOP)/3_place.odb,runs/pna_top_placed.png,800)
+	$(call picture,$(TOP)/6_final.odb,runs/pna_top_routed.png,800)
 
 # Floorplan and scan plan check
 CHECK_STAGE ?= 3_place

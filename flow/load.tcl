@@ -4,7 +4,6 @@ set level $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set kit $::env(PLATFORM_DIR)
 set sram_views $::env(SRAM_VIEWS)
-set_thread_count 6
 
 if {[info exists ::env(SETTINGS)]} {
   source $::env(SETTINGS)
@@ -21,16 +20,23 @@ foreach macro $settings(kit_macros) {
 foreach lef $settings(block_lefs) {
   read_lef $lef
 }
-# Liberty of one corner, slow unless named
+# Liberty of one corner, slow unless named; CORNERS loads several for repair after the tree
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set stdcell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/lib/sg13g2_stdcell_$stdcell_corner.lib
-foreach macro $settings(kit_macros) {
-  read_liberty $sram_views/lib/${macro}_$sram_corner.lib
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [list $corner]}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib $settings(block_libs) {
-  read_liberty [string map [list @CORNER@ $corner] $lib]
+foreach view_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  set stdcell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $view_corner]
+  set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $view_corner]
+  read_liberty {*}$corner_option $kit/lib/sg13g2_stdcell_$stdcell_corner.lib
+  foreach macro $settings(kit_macros) {
+    read_liberty {*}$corner_option $sram_views/lib/${macro}_$sram_corner.lib
+  }
+  foreach lib $settings(block_libs) {
+    read_liberty {*}$corner_option [string map [list @CORNER@ $view_corner] $lib]
+  }
 }
 
 # Checks that stop the flow
@@ -40,11 +46,17 @@ proc stop_flow {message} {
   exit 1
 }
 
+# The scan enable and test mode stay free in the flow, so that repair buffers
+# their nets and sees the shift paths; sign-off's modes hold them by case analysis.
 proc read_constraints {sdc} {
+  global settings
   tee -variable ::sdc_log -quiet [list read_sdc $sdc]
   puts $::sdc_log
   if {[regexp {(Warning|Error|WARNING|ERROR)[^\n]*} $::sdc_log problem]} {
     stop_flow "constraint file $sdc: $problem"
+  }
+  foreach port $settings(flow_free_ports) {
+    unset_case_analysis [get_ports $port]
   }
 }
 
@@ -135,6 +147,63 @@ proc place_fixed {inst x y orientation} {
   $inst setOrient $orientation
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
+}
+
+# WNS and TNS per corner, side and clock, then the worst paths, into a report
+proc report_stage_timing {report} {
+  global corners
+  set summary {}
+  foreach view_corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+    foreach side {max min} {
+      array unset worst
+      array unset total
+      foreach path_end [find_timing_paths {*}$corner_option -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set end_clock [get_property $path_end endpoint_clock]
+        set clock [expr {$end_clock in {"" NULL} ? "max_delay" : [get_property $end_clock full_name]}]
+        set slack [get_property $path_end slack]
+        if {![info exists worst($clock)] || $slack < $worst($clock)} {
+          set worst($clock) $slack
+        }
+        set total($clock) [expr {[info exists total($clock)] ? $total($clock) : 0.0}]
+        if {$slack < 0} {
+          set total($clock) [expr {$total($clock) + $slack}]
+        }
+      }
+      foreach clock [lsort [array names worst]] {
+        set line [format "%-5s %-4s %-9s WNS %8.3f ns  TNS %10.3f ns" $view_corner [expr {$side eq "max" ? "setup" : "hold"}] $clock $worst($clock) $total($clock)]
+        puts $line
+        lappend summary $line
+      }
+    }
+  }
+  set file [open $report w]
+  puts $file [join $summary \n]
+  close $file
+  foreach view_corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+    report_checks {*}$corner_option -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+    report_checks {*}$corner_option -path_delay min -group_path_count 3 -digits 3 >> $report
+  }
+  report_design_area >> $report
+}
+
+# Detailed route, then antenna repair and routing again until clean or out of rounds
+proc route_until_clean {name} {
+  global build settings
+  set_thread_count $settings(route_threads)
+  detailed_route -output_drc $build/reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+  for {set round 1} {$round <= $settings(antenna_rounds)} {incr round} {
+    set antennas [check_antennas -report_file $build/reports/${name}_antenna.rpt]
+    puts "$name: $antennas antenna violations after round $round"
+    if {$antennas == 0} break
+    remove_fillers
+    repair_antennas -iterations 5 -ratio_margin 30
+    filler_placement $settings(fill_cells)
+    global_connect
+    detailed_route -output_drc $build/reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  return [list [detailed_route_num_drvs] [check_antennas -report_file $build/reports/${name}_antenna.rpt]]
 }
 
 proc save_stage {name} {

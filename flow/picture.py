@@ -11,6 +11,8 @@ config.produce_labels = False
 config.produce_lef_labels = False
 config.produce_pins = False
 config.produce_lef_pins = False
+# Supply straps and rails hide the cells and signal wires beneath them
+config.produce_special_routing = False
 
 layout = pya.Layout()
 layout.read(os.environ["PICTURE_DEF"], options)

@@ -26,35 +26,8 @@ check_placement -verbose
 check_constrained
 check_supplies
 
-# Timing at the slow corner: WNS and TNS per clock, then the worst paths
+# Timing: WNS and TNS per clock, then the worst paths
 estimate_parasitics -placement
-set report $build/reports/place_timing.txt
-foreach side {max min} {
-  array unset worst
-  array unset total
-  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set end_clock [get_property $path_end endpoint_clock]
-    set clock [expr {$end_clock in {"" NULL} ? "max_delay" : [get_property $end_clock full_name]}]
-    set slack [get_property $path_end slack]
-    if {![info exists worst($clock)] || $slack < $worst($clock)} {
-      set worst($clock) $slack
-    }
-    set total($clock) [expr {[info exists total($clock)] ? $total($clock) : 0.0}]
-    if {$slack < 0} {
-      set total($clock) [expr {$total($clock) + $slack}]
-    }
-  }
-  foreach clock [lsort [array names worst]] {
-    set line [format "%-4s %-9s WNS %8.3f ns  TNS %10.3f ns" [expr {$side eq "max" ? "setup" : "hold"}] $clock $worst($clock) $total($clock)]
-    puts $line
-    lappend summary $line
-  }
-}
-set file [open $report w]
-puts $file [join $summary \n]
-close $file
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
-report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
-report_design_area >> $report
+report_stage_timing $build/reports/place_timing.txt
 
 save_stage 3_place

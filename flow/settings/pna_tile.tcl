@@ -38,7 +38,43 @@ set settings(scan_chains) 8
 set settings(scan_flop) sg13g2_sdfrbpq_1
 set settings(scan_data_pin) SCD
 set settings(scan_enable_pin) SCE
+set settings(scan_lockup_cell) sg13g2_dllrq_1
+set settings(scan_tie_cell) sg13g2_tiehi
+set settings(flow_free_ports) {scan_en test_mode}
 set settings(scan_head) {}
+# Clock domains in chain order, each named by its clock port
+set settings(scan_domains) {clk_smp}
+# Every segment ends in a lockup latch, since the next tile clocks its first
+# flop from a tree of its own
+set settings(scan_end_latch) 1
 
 # Placement
 set settings(place_density) 0.65
+
+# Clock tree
+set settings(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set settings(cts_root_buffer) sg13g2_buf_16
+set settings(clock_gate_cell) sg13g2_slgcp_1
+set settings(cts_buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set settings(cts_cluster_size) 8
+set settings(cts_cluster_diameter) 60
+set settings(cts_buffer_distance) 100
+# Mean register arrival at the slow corner, by clock and root driver
+set settings(cts_insertion) {clk_smp clk_smp 2.7}
+set settings(cts_block_clock_pins) {}
+set settings(cts_chain_buffer) sg13g2_buf_4
+set settings(cts_chain_spacing) 6.0
+set settings(cts_split_buffer) sg13g2_buf_8
+set settings(cts_chain_step) 0.12
+set settings(cts_chain_limit) 40
+set settings(late_derate) 1.05
+set settings(hold_margin) 0.05
+
+# Routing and fill
+set settings(clock_layers) Metal2-Metal5
+set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set settings(route_threads) 6
+set settings(antenna_rounds) 3
+set settings(eco_setup_margin) 0.0
+set settings(eco_hold_margin) 0.1
+set settings(sram_hold_margin) 0.15

@@ -39,7 +39,50 @@ set settings(scan_chains) 8
 set settings(scan_flop) sg13g2_sdfrbpq_1
 set settings(scan_data_pin) SCD
 set settings(scan_enable_pin) SCE
+set settings(scan_lockup_cell) sg13g2_dllrq_1
+set settings(scan_tie_cell) sg13g2_tiehi
+set settings(flow_free_ports) {scan_en test_mode}
 set settings(scan_head) u_tile3
+# Clock domains in chain order, each named by its clock port
+set settings(scan_domains) {clk_smp clk_fab}
+# The tile segments already end in lockup latches and enter on clk_smp, so
+# clk_smp flops come first and each chain crosses to clk_fab once
+set settings(scan_end_latch) 0
 
 # Placement
 set settings(place_density) 0.60
+
+# Clock tree
+set settings(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set settings(cts_root_buffer) sg13g2_buf_16
+set settings(clock_gate_cell) sg13g2_slgcp_1
+set settings(cts_buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set settings(cts_cluster_size) 8
+set settings(cts_cluster_diameter) 60
+set settings(cts_buffer_distance) 100
+# Mean register arrival at the slow corner, by clock and root driver: the top's
+# registers meet the tiles' registers at 5.1 ns, and clk_fab keeps its own tree
+set settings(cts_insertion) {clk_smp u_smp_clock_mux/u_cell/X 5.1}
+# Tile clock pins hang on a branch of their own from the clock mux, delayed so
+# that the tile's own 2.7 ns tree brings its registers to the same 5.1 ns
+set settings(cts_block_clock_pins) {u_tile0/clk_smp u_tile1/clk_smp u_tile2/clk_smp u_tile3/clk_smp}
+set settings(cts_block_driver) u_smp_clock_mux/u_cell/X
+set settings(cts_block_target) 2.4
+set settings(cts_trunk_spacing) 400.0
+set settings(cts_trunk_buffer) sg13g2_buf_16
+set settings(cts_chain_buffer) sg13g2_buf_4
+set settings(cts_chain_spacing) 6.0
+set settings(cts_split_buffer) sg13g2_buf_8
+set settings(cts_chain_step) 0.12
+set settings(cts_chain_limit) 60
+set settings(late_derate) 1.05
+set settings(hold_margin) 0.05
+
+# Routing and fill
+set settings(clock_layers) Metal2-Metal5
+set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set settings(route_threads) 6
+set settings(antenna_rounds) 3
+set settings(eco_setup_margin) 0.0
+set settings(eco_hold_margin) 0.1
+set settings(sram_hold_margin) 0.15

@@ -1,0 +1,102 @@
+# Timing ECO on the routed database: repair against extracted parasitics at both
+# corners, then reroute only the nets whose pins were added, resized or moved
+
+source $::env(FLOW_DIR)/load.tcl
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_constraints $settings(sdc_func)
+set_propagated_clock [all_clocks]
+source $kit/setRC.tcl
+set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
+set block [ord::get_db_block]
+
+foreach view_corner $corners {
+  read_spef -corner $view_corner $build/5_route.spef
+}
+report_stage_timing $build/reports/eco_before_timing.txt
+
+# Cells and connections as routed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+
+# Repair, with fill cells out of the way
+remove_fillers
+global_route -start_incremental
+set_dont_use $settings(dont_use)
+repair_timing -setup -repair_tns 100 -setup_margin $settings(eco_setup_margin) -skip_buffer_removal
+# SRAM inputs get extra hold margin in repair alone, for the clock-pin and wire differences the estimate misses
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $settings(kit_macros)} continue
+  foreach iterm [$inst getITerms] {
+    if {[string match *_CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set_clock_uncertainty -hold [expr {0.05 + $settings(sram_hold_margin)}] [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+repair_timing -hold -hold_margin $settings(eco_hold_margin)
+global_connect
+detailed_placement
+
+# Wires of every net on a new, resized or moved cell, or whose pins changed, are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+# The router cannot read back some of its own patches on macro pins (DRT-1010), so those nets are routed again too
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+lassign [route_until_clean eco] violations antennas
+puts "eco: $violations routing and $antennas antenna violations"
+
+filler_placement $settings(fill_cells)
+global_connect
+check_placement -verbose
+save_stage 5_2_eco
+if {$violations > 0 || $antennas > 0} {
+  stop_flow "the ECO route left $violations routing and $antennas antenna violations"
+}

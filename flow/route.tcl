@@ -1,0 +1,52 @@
+# Fill cells, global route, antenna repair and detailed route
+
+source $::env(FLOW_DIR)/load.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $settings(sdc_func)
+set_propagated_clock [all_clocks]
+source $kit/setRC.tcl
+set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
+
+# Global route
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$settings(top_signal_layer) 0.15
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Repair against global-route parasitics, routed again incrementally
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $settings(hold_margin)
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
+
+# Antennas: diodes where the ratio is exceeded, with margin for the extraction's differences
+repair_antennas -iterations 5 -ratio_margin 30
+global_connect
+
+# Fill cells without decap, placed before detailed routing so that the router sees them
+filler_placement $settings(fill_cells)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing $build/reports/groute_timing.txt
+save_stage 5_1_grt
+
+# Detailed route
+lassign [route_until_clean route] violations antennas
+puts "route: $violations routing and $antennas antenna violations"
+save_stage 5_route
+
+# Extraction for the ECO, after the database is written since it drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/5_route.spef
+if {$violations > 0 || $antennas > 0} {
+  stop_flow "detailed routing left $violations routing and $antennas antenna violations"
+}
