@@ -269,6 +269,10 @@ if {$stitched} {
         set net [[[$driver getInst] findITerm A] getNet]
         continue
       }
+      if {$master eq $settings(scan_lockup_cell)} {
+        set net [[[$driver getInst] findITerm D] getNet]
+        continue
+      }
       if {![regexp {^sg13g2_sdf} $master]} break
       incr length
       set net [[[$driver getInst] findITerm $settings(scan_data_pin)] getNet]

@@ -6,6 +6,22 @@ synth = "build/pna_tile/1_synth.v"
 odb = "build/pna_tile/6_final.odb"
 gds = "build/pna_tile/6_final.gds"
 
+# Scan outputs leave from lockup latches that open on the falling edge, half a
+# cycle after the registers, so the outside keeps less of the cycle there
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # Tile port budgets: every input goes to a register and every output comes
 # from one, so the outside gets 5.0 ns of the cycle and the tile keeps 2.13 ns
 [[timing.port]]
@@ -44,3 +60,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the ends of the scan segments, transparent while the clock is low"

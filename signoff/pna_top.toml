@@ -68,3 +68,8 @@ scheme = "reset"
 from = ["rst_smp_n", "rst_fab_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through a reset synchronizer in each domain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_smp to clk_fab registers, transparent while the clock is low"

@@ -43,5 +43,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {phase_* status[*]}]
 # Scan chain links (south in, north out), timed like any other tile port
 set_input_delay {*}$outside -max 5.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 5.0 [get_ports {scan_out[*]}]
+# Each segment ends in a lockup latch that opens on the falling edge, so
+# scan_out leaves half a cycle late and the outside keeps 1.5 ns of the cycle.
+set_output_delay {*}$outside -max 1.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -24,7 +24,8 @@ set outside [at_mean_arrival clk_scan]
 # Scan chain links
 set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[*]}]
+# The lockup latch at the end of each segment launches on the falling edge
+set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Functional ports
