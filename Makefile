@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 6
 CI_OUT := build/ci
 
-.PHONY: test ci cases bench mutants tile top early place-ci plan-fault clean
+.PHONY: test ci cases bench mutants tile top early place-ci plan-fault clean checks check-faults four-state netlist-latency scan-shift handoff signoff
 
 # The test command of continuous integration
 test: ci
@@ -48,6 +48,35 @@ ci: bench
 	wait $$early_pid; early_status=$$?; \
 	echo "CI: mutants exit $$mutants_status, flow and early sign-off exit $$early_status"; \
 	test $$mutants_status -eq 0 && test $$early_status -eq 0
+
+# Project checks on the built levels, each also seen to fail on a bad input
+NETLIST_TILE ?= build/pna_tile/6_final.v
+NETLIST_TOP ?= build/pna_top/6_final.v
+checks: four-state netlist-latency scan-shift
+four-state:
+	checks/four_state/run
+netlist-latency:
+	checks/netlist_latency/run $(NETLIST_TILE) $(NETLIST_TOP)
+scan-shift:
+	checks/scan_shift/run $(NETLIST_TILE)
+	checks/scan_shift/run $(NETLIST_TOP) $(NETLIST_TILE)
+check-faults:
+	if checks/four_state/run --fault; then echo "four_state passed a fault"; exit 1; fi
+	if checks/netlist_latency/run $(NETLIST_TILE) $(NETLIST_TOP) --fault; then echo "netlist_latency passed a fault"; exit 1; fi
+	if checks/scan_shift/run $(NETLIST_TILE) --fault; then echo "scan_shift passed a fault"; exit 1; fi
+	@echo "every project check failed on its bad input"
+
+# Hand-off views of both levels
+handoff:
+	$(MAKE) -C flow handoff
+
+# Every level from a clean build to GDS, then sign-off and the project checks
+signoff:
+	rm -rf build/pna_tile build/pna_top build/handoff
+	$(MAKE) -C flow handoff
+	$(SIGNOFF) run signoff/pna_tile.toml --out build/signoff/pna_tile -j $(JOBS)
+	$(SIGNOFF) run signoff/pna_top.toml --out build/signoff/pna_top -j $(JOBS)
+	$(MAKE) checks check-faults
 
 clean:
 	rm -rf build/pna_tile build/pna_top $(CI_OUT)
