@@ -22,6 +22,9 @@ module pna_cic
   localparam int FIRST_WIDTH = 29;
   localparam int SECOND_WIDTH = 35;
 
+  // Lowest bit of the upper half of a 35-bit word
+  localparam int HIGH = SECOND_WIDTH / 2 + 1;
+
   // Integrators
   // Lane 1 runs LANE_LAG cycles behind lane 0, and the second integrator one
   // cycle behind the first, so each restarts on its own cycles of the block's
@@ -33,8 +36,8 @@ module pna_cic
   logic signed [SECOND_WIDTH-1:0] second_q [2][LANE_LINES];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic                           first_dump;
-    logic                           second_dump;
+    logic [1:0]                     first_dump;
+    logic [3:0]                     second_dump;
     logic signed [FIRST_WIDTH-1:0]  first_last_i;
     logic signed [FIRST_WIDTH-1:0]  first_last_q;
     logic signed [SECOND_WIDTH-1:0] second_last_i;
@@ -42,21 +45,35 @@ module pna_cic
     logic                           first_clk;
     logic                           second_clk;
 
-    // Restart flags, decoded a cycle ahead because each fans out to a whole ring
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        first_dump <= 1'b0;
-        second_dump <= 1'b0;
-      end else begin
-        first_dump <= (8'(cycle[7:0] - 8'(LANE_LAG * lane)) < 8'd4);
-        second_dump <= (8'(cycle[7:0] - 8'(LANE_LAG * lane + 1)) < 8'd4);
+    // Restart flags
+    // They are decoded a cycle ahead because each steers a whole ring. There
+    // is a copy for I and one for Q, and for the 35-bit ring one for each
+    // half of the word. The copies are kept apart so that synthesis does not
+    // merge them.
+    for (genvar copy = 0; copy < 2; copy++) begin : g_first_dump
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          first_dump[copy] <= 1'b0;
+        else
+          first_dump[copy] <= (8'(cycle[7:0] - 8'(LANE_LAG * lane)) < 8'd4);
       end
     end
 
-    assign first_last_i = first_dump ? '0 : first_i[lane][LANE_LINES - 1];
-    assign first_last_q = first_dump ? '0 : first_q[lane][LANE_LINES - 1];
-    assign second_last_i = second_dump ? '0 : second_i[lane][LANE_LINES - 1];
-    assign second_last_q = second_dump ? '0 : second_q[lane][LANE_LINES - 1];
+    for (genvar copy = 0; copy < 4; copy++) begin : g_second_dump
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          second_dump[copy] <= 1'b0;
+        else
+          second_dump[copy] <= (8'(cycle[7:0] - 8'(LANE_LAG * lane + 1)) < 8'd4);
+      end
+    end
+
+    assign first_last_i = first_dump[0] ? '0 : first_i[lane][LANE_LINES - 1];
+    assign first_last_q = first_dump[1] ? '0 : first_q[lane][LANE_LINES - 1];
+    assign second_last_i[SECOND_WIDTH-1:HIGH] = second_dump[1] ? '0 : second_i[lane][LANE_LINES - 1][SECOND_WIDTH-1:HIGH];
+    assign second_last_i[HIGH-1:0] = second_dump[0] ? '0 : second_i[lane][LANE_LINES - 1][HIGH-1:0];
+    assign second_last_q[SECOND_WIDTH-1:HIGH] = second_dump[3] ? '0 : second_q[lane][LANE_LINES - 1][SECOND_WIDTH-1:HIGH];
+    assign second_last_q[HIGH-1:0] = second_dump[2] ? '0 : second_q[lane][LANE_LINES - 1][HIGH-1:0];
 
     if (LANE_LINES < 4) begin : g_ring_gate
       logic [1:0] first_position;
@@ -120,7 +137,7 @@ module pna_cic
   logic       block_run;
   logic [2:0] block_line;
   logic       sum_valid;
-  logic       sum_lane;
+  logic [3:0] sum_lane;
   logic       out_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -128,7 +145,6 @@ module pna_cic
       block_run <= 1'b0;
       block_line <= '0;
       sum_valid <= 1'b0;
-      sum_lane <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       if (cycle == 9'd253 || cycle == 9'd509)
@@ -137,8 +153,17 @@ module pna_cic
         block_run <= 1'b0;
       block_line <= block_run ? block_line + 3'd1 : 3'd0;
       sum_valid <= block_run;
-      sum_lane <= block_line >= 3'(LANE_LINES);
       out_valid <= sum_valid;
+    end
+  end
+
+  // Lane select, with a copy for each half of I and of Q like the restart flags
+  for (genvar copy = 0; copy < 4; copy++) begin : g_sum_lane
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        sum_lane[copy] <= 1'b0;
+      else
+        sum_lane[copy] <= block_line >= 3'(LANE_LINES);
     end
   end
 
@@ -182,8 +207,10 @@ module pna_cic
   logic                           carry_clk;
   logic                           out_clk;
 
-  assign block_i = sum_lane ? second_i[1][LANE_LINES - 1] : second_i[0][0];
-  assign block_q = sum_lane ? second_q[1][LANE_LINES - 1] : second_q[0][0];
+  assign block_i[SECOND_WIDTH-1:HIGH] = sum_lane[1] ? second_i[1][LANE_LINES - 1][SECOND_WIDTH-1:HIGH] : second_i[0][0][SECOND_WIDTH-1:HIGH];
+  assign block_i[HIGH-1:0] = sum_lane[0] ? second_i[1][LANE_LINES - 1][HIGH-1:0] : second_i[0][0][HIGH-1:0];
+  assign block_q[SECOND_WIDTH-1:HIGH] = sum_lane[3] ? second_q[1][LANE_LINES - 1][SECOND_WIDTH-1:HIGH] : second_q[0][0][SECOND_WIDTH-1:HIGH];
+  assign block_q[HIGH-1:0] = sum_lane[2] ? second_q[1][LANE_LINES - 1][HIGH-1:0] : second_q[0][0][HIGH-1:0];
   assign result_i = block_i + carry_i[0];
   assign result_q = block_q + carry_q[0];
 

@@ -22,6 +22,50 @@ module pna_fir
   localparam logic [3:0] EVEN_LAST = 4'd14;
   localparam logic [3:0] ODD_LAST = 4'd15;
 
+  // Radix-4 Booth digit j of a signed word, from bits 2j+1, 2j and 2j-1, as
+  // {negative, two, one}. A zero digit has all three low.
+  function automatic logic [2:0] booth_digit(input logic [2:0] group);
+    booth_digit[0] = group[1] ^ group[0];
+    booth_digit[1] = (group == 3'b011) || (group == 3'b100);
+    booth_digit[2] = group[2] && !(group[1] && group[0]);
+  endfunction
+
+  function automatic logic [23:0] booth_digits(input logic [15:0] value);
+    logic [16:0] bits;
+    bits = {value, 1'b0};
+    for (int digit = 0; digit < 8; digit++)
+      booth_digits[3 * digit +: 3] = booth_digit(bits[2 * digit +: 3]);
+  endfunction
+
+  // Carry-save step: three words in, their sum and carry words out
+  function automatic logic [49:0] compress(input logic [24:0] first, input logic [24:0] second, input logic [24:0] third);
+    logic [24:0] carry;
+    carry = (first & second) | (first & third) | (second & third);
+    compress = {first ^ second ^ third, carry[23:0], 1'b0};
+  endfunction
+
+  // Sum of x times four digits, each row shifted two places from the last.
+  // A negative row is the inverted multiple plus one at its lowest bit. The
+  // rows' sign extension is replaced by an inverted sign bit and one
+  // constant, and the five words are reduced in three carry-save steps.
+  function automatic logic signed [24:0] booth_sum(input logic signed [15:0] x, input logic [11:0] digits);
+    logic [17:0] row;
+    logic [24:0] term [5];
+    logic [49:0] reduction [3];
+    term[4] = '0;
+    for (int digit = 0; digit < 4; digit++) begin
+      logic [2:0] code;
+      code = digits[3 * digit +: 3];
+      row = (({18{code[0]}} & 18'(x)) | ({18{code[1]}} & {x[15], x, 1'b0})) ^ {18{code[2]}};
+      term[digit] = 25'({~row[17], row[16:0]}) << (2 * digit);
+      term[4] = term[4] - (25'd1 << (17 + 2 * digit)) + (25'(code[2]) << (2 * digit));
+    end
+    reduction[0] = compress(term[0], term[1], term[2]);
+    reduction[1] = compress(reduction[0][49:25], reduction[0][24:0], term[3]);
+    reduction[2] = compress(reduction[1][49:25], reduction[1][24:0], term[4]);
+    booth_sum = reduction[2][49:25] + reduction[2][24:0];
+  endfunction
+
   // Epoch count for the history address
   logic [3:0] epoch;
 
@@ -102,7 +146,6 @@ module pna_fir
       op_enable <= 1'b1;
       op_write <= 1'b1;
       op_address <= '0;
-      op_clear <= 1'b1;
       op_closing <= 1'b0;
       op_even <= 1'b0;
       op_odd <= 1'b0;
@@ -114,7 +157,6 @@ module pna_fir
       op_enable <= clear_next || closing_next || store_next || even_next || odd_next;
       op_write <= clear_next || closing_next || store_next;
       op_address <= address_next;
-      op_clear <= clear_next;
       op_closing <= closing_next;
       op_even <= even_next;
       op_odd <= odd_next;
@@ -125,7 +167,22 @@ module pna_fir
     end
   end
 
-  assign clearing = op_clear;
+  // The status copy of the clear flag drives only the tile's port. Both
+  // flags are kept apart so that synthesis does not merge them, which would
+  // put the fan-out to the write data on the port path.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      op_clear <= 1'b1;
+    else
+      op_clear <= clear_next;
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      clearing <= 1'b1;
+    else
+      clearing <= clear_next;
+  end
 
   // History
   logic [31:0] write_data;
@@ -167,9 +224,10 @@ module pna_fir
 
   // Read data and coefficient
   // The SRAM output has about 5 ns of clock-to-output, so it goes into this
-  // register with nothing in front of it.
-  logic [31:0]        history;
-  logic signed [15:0] coefficient;
+  // register with nothing in front of it. The coefficient is held as its
+  // eight Booth digits.
+  logic [31:0] history;
+  logic [23:0] coefficient;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,7 +235,7 @@ module pna_fir
       coefficient <= '0;
     end else begin
       history <= read_data;
-      coefficient <= fir_tap(closing_next ? 0 : 32'(tap_1));
+      coefficient <= booth_digits(fir_tap(closing_next ? 0 : 32'(tap_1)));
     end
   end
 
@@ -189,7 +247,8 @@ module pna_fir
   logic signed [15:0] operand_q;
   logic signed [15:0] factor_i;
   logic signed [15:0] factor_q;
-  logic signed [15:0] factor_coefficient;
+  logic [23:0]        digits_i;
+  logic [23:0]        digits_q;
   logic               mac_f;
   logic               last_f;
   logic               closing_f;
@@ -202,35 +261,44 @@ module pna_fir
     if (!rst_n) begin
       factor_i <= '0;
       factor_q <= '0;
-      factor_coefficient <= '0;
       mac_f <= 1'b0;
       last_f <= 1'b0;
       closing_f <= 1'b0;
     end else begin
       factor_i <= operand_i;
       factor_q <= operand_q;
-      factor_coefficient <= coefficient;
       mac_f <= mac_2;
       last_f <= last_2 || op_closing;
       closing_f <= op_closing;
     end
   end
 
+  // Each multiplier gets its own copy of the digits, kept apart so that
+  // synthesis does not merge them, because every digit steers a whole row.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      digits_i <= '0;
+    else
+      digits_i <= coefficient;
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      digits_q <= '0;
+    else
+      digits_q <= coefficient;
+  end
+
   // Partial products
-  // The coefficient is split into an unsigned low byte and a signed high byte,
-  // so each partial product is a 16 x 9 multiply.
-  logic signed [8:0]  coefficient_low;
-  logic signed [7:0]  coefficient_high;
+  // Digits 0 to 3 give the low partial product and digits 4 to 7 the high
+  // one, which has a weight of 2^8.
   logic signed [24:0] partial_low_i;
   logic signed [24:0] partial_low_q;
-  logic signed [23:0] partial_high_i;
-  logic signed [23:0] partial_high_q;
+  logic signed [24:0] partial_high_i;
+  logic signed [24:0] partial_high_q;
   logic               mac_p;
   logic               last_p;
   logic               closing_p;
-
-  assign coefficient_low = {1'b0, factor_coefficient[7:0]};
-  assign coefficient_high = factor_coefficient[15:8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -242,10 +310,10 @@ module pna_fir
       last_p <= 1'b0;
       closing_p <= 1'b0;
     end else begin
-      partial_low_i <= factor_i * coefficient_low;
-      partial_low_q <= factor_q * coefficient_low;
-      partial_high_i <= factor_i * coefficient_high;
-      partial_high_q <= factor_q * coefficient_high;
+      partial_low_i <= booth_sum(factor_i, digits_i[11:0]);
+      partial_low_q <= booth_sum(factor_q, digits_q[11:0]);
+      partial_high_i <= booth_sum(factor_i, digits_i[23:12]);
+      partial_high_q <= booth_sum(factor_q, digits_q[23:12]);
       mac_p <= mac_f;
       last_p <= last_f;
       closing_p <= closing_f;

@@ -11,10 +11,10 @@ module pna_nco
   input  logic [1:0]             slot,
   input  logic                   freq_valid,
   input  logic [31:0]            freq_offset,
-  input  logic [31:0]            freq_spacing,
+  input  logic [1:0][31:0]       freq_spacing,
   input  logic [LINES-1:0][15:0] line_index,
-  output logic [1:0][11:0]       cosine,
-  output logic [1:0][11:0]       sine_negated
+  output logic [1:0][17:0]       cosine_digits,
+  output logic [1:0][17:0]       sine_negated_digits
 );
 
   // T[i] = round(2047 sin(2 pi (i + 0.5) / 1024))
@@ -279,16 +279,69 @@ module pna_nco
     endcase
   endfunction
 
-  function automatic logic [11:0] cosine_of(input logic [9:0] phase);
-    logic [10:0] magnitude;
-    magnitude = phase[8] ? quarter_sine(phase[7:0]) : quarter_sine(~phase[7:0]);
-    cosine_of = (phase[9] ^ phase[8]) ? -{1'b0, magnitude} : {1'b0, magnitude};
+  // Radix-4 Booth digit j of a signed word, from bits 2j+1, 2j and 2j-1, as
+  // {negative, two, one}. A zero digit has all three low.
+  function automatic logic [2:0] booth_digit(input logic [2:0] group);
+    booth_digit[0] = group[1] ^ group[0];
+    booth_digit[1] = (group == 3'b011) || (group == 3'b100);
+    booth_digit[2] = group[2] && !(group[1] && group[0]);
   endfunction
 
-  function automatic logic [11:0] sine_negated_of(input logic [9:0] phase);
+  function automatic logic [23:0] booth_digits(input logic [15:0] value);
+    logic [16:0] bits;
+    bits = {value, 1'b0};
+    for (int digit = 0; digit < 8; digit++)
+      booth_digits[3 * digit +: 3] = booth_digit(bits[2 * digit +: 3]);
+  endfunction
+
+  // Digits of -v are the digits of v with the sign of each nonzero digit turned
+  function automatic logic [17:0] negate_digits(input logic [17:0] digits, input logic negative);
+    negate_digits = digits;
+    for (int digit = 0; digit < 6; digit++)
+      negate_digits[3 * digit + 2] = digits[3 * digit + 2] ^ (negative && (digits[3 * digit] || digits[3 * digit + 1]));
+  endfunction
+
+  // The mixers take cosine and negated sine as the six Booth digits of the
+  // 12-bit value. The quadrant's sign only turns digits, so no negation
+  // carry sits behind the table.
+  function automatic logic [17:0] cosine_of(input logic [9:0] phase);
     logic [10:0] magnitude;
+    logic [23:0] digits;
+    magnitude = phase[8] ? quarter_sine(phase[7:0]) : quarter_sine(~phase[7:0]);
+    digits = booth_digits(16'(magnitude));
+    cosine_of = negate_digits(digits[17:0], phase[9] ^ phase[8]);
+  endfunction
+
+  function automatic logic [17:0] sine_negated_of(input logic [9:0] phase);
+    logic [10:0] magnitude;
+    logic [23:0] digits;
     magnitude = phase[8] ? quarter_sine(~phase[7:0]) : quarter_sine(phase[7:0]);
-    sine_negated_of = phase[9] ? {1'b0, magnitude} : -{1'b0, magnitude};
+    digits = booth_digits(16'(magnitude));
+    sine_negated_of = negate_digits(digits[17:0], !phase[9]);
+  endfunction
+
+  // Carry-save step: three words in, their sum and carry words out
+  function automatic logic [63:0] compress(input logic [31:0] first, input logic [31:0] second, input logic [31:0] third);
+    logic [31:0] carry;
+    carry = (first & second) | (first & third) | (second & third);
+    compress = {first ^ second ^ third, carry[30:0], 1'b0};
+  endfunction
+
+  // Kogge-Stone adder. The word add has the offset's long wire in front and
+  // six word registers behind it, and the plain sum maps to a slow carry
+  // chain there.
+  function automatic logic [31:0] prefix_sum(input logic [31:0] left, input logic [31:0] right);
+    logic [31:0] carry_generate;
+    logic [31:0] carry_propagate;
+    carry_generate = left & right;
+    carry_propagate = left ^ right;
+    for (int distance = 1; distance < 32; distance *= 2) begin
+      for (int position = 31; position >= distance; position--) begin
+        carry_generate[position] = carry_generate[position] || (carry_propagate[position] && carry_generate[position - distance]);
+        carry_propagate[position] = carry_propagate[position] && carry_propagate[position - distance];
+      end
+    end
+    prefix_sum = (left ^ right) ^ {carry_generate[30:0], 1'b0};
   endfunction
 
   // Update start
@@ -298,37 +351,46 @@ module pna_nco
   // on, therefore all change between the same two steps of their lines. A run
   // starts on the first slot 0 at least nine cycles after the registered
   // freq_valid, so the new words are first used by the group that starts 18
-  // or more cycles after freq_valid at the port.
+  // or more cycles after freq_valid at the port. The start flag is decoded a
+  // cycle ahead, in slot 3.
   logic       waiting;
   logic [3:0] wait_count;
   logic       start;
-
-  assign start = waiting && (wait_count >= 4'd9) && (slot == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       wait_count <= '0;
-    end else if (freq_valid) begin
-      waiting <= 1'b1;
-      wait_count <= 4'd1;
-    end else if (waiting) begin
-      waiting <= !start;
-      wait_count <= wait_count + 4'd1;
+      start <= 1'b0;
+    end else begin
+      if (freq_valid) begin
+        waiting <= 1'b1;
+        wait_count <= 4'd1;
+      end else if (waiting) begin
+        waiting <= !start;
+        wait_count <= wait_count + 4'd1;
+      end
+      start <= waiting && !freq_valid && (wait_count >= 4'd8) && (slot == 2'd3);
     end
   end
 
   // Line select
-  logic               run;
-  logic [2:0]         step;
-  logic [2:0]         order;
-  logic [2:0]         order_line;
-  logic               select_valid;
-  logic [2:0]         select_line;
-  logic signed [15:0] select_index;
+  // The selected line index is Booth-recoded here, so the product stage only
+  // selects rows and adds them. Each digit steers a whole row, so there is a
+  // copy of the digits for every quarter of the rows, kept apart so that
+  // synthesis does not merge them.
+  logic             run;
+  logic [2:0]       step;
+  logic [2:0]       order;
+  logic [2:0]       order_line;
+  logic             select_valid;
+  logic [2:0]       select_line;
+  logic [23:0]      digits_next;
+  logic [3:0][23:0] select_digits;
 
   assign order = start ? 3'd0 : step;
   assign order_line = order[0] ? 3'(LANE_LINES) + 3'(order[2:1]) : 3'(order[2:1]);
+  assign digits_next = booth_digits(line_index[order_line]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -336,39 +398,66 @@ module pna_nco
       step <= '0;
       select_valid <= 1'b0;
       select_line <= '0;
-      select_index <= '0;
     end else begin
       run <= (start || run) && (order != 3'(LINES - 1));
       step <= order + 3'd1;
       select_valid <= start || run;
       select_line <= order_line;
-      select_index <= line_index[order_line];
+    end
+  end
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_digits
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        select_digits[quarter] <= '0;
+      else
+        select_digits[quarter] <= digits_next;
     end
   end
 
   // Multiply
-  // Only the low 32 bits of n_k x spacing are needed. They split into the full
-  // product with the low half of spacing and the low 16 bits of the product
-  // with its high half.
-  logic [31:0]        product_full;
-  logic [15:0]        product_cross;
-  logic [31:0]        product_low;
-  logic [15:0]        product_high;
-  logic               product_valid;
-  logic [2:0]         product_line;
+  // Only the low 32 bits of n_k x spacing are needed, so every row is cut at
+  // bit 31. Rows 0 to 3 and rows 4 to 7 take the spacing from copies of
+  // their own. A negative row is the inverted multiple plus one at its lowest
+  // bit, and those ones are gathered in a ninth word. The nine words are
+  // reduced in four carry-save steps before the only carry chain.
+  logic [31:0] term [9];
+  logic [63:0] reduction [7];
+  logic [31:0] product;
+  logic        product_valid;
+  logic [2:0]  product_line;
 
-  assign product_full = 32'(33'(select_index) * 33'(signed'({1'b0, freq_spacing[15:0]})));
-  assign product_cross = select_index * freq_spacing[31:16];
+  always_comb begin
+    term[8] = '0;
+    for (int digit = 0; digit < 8; digit++) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        logic [2:0]  code;
+        logic [31:0] spacing;
+        logic [31:0] row;
+        code = select_digits[quarter][3 * digit +: 3];
+        spacing = freq_spacing[digit / 4];
+        row = (({32{code[0]}} & spacing) | ({32{code[1]}} & {spacing[30:0], 1'b0})) ^ {32{code[2]}};
+        row = row << (2 * digit);
+        term[digit][8 * quarter +: 8] = row[8 * quarter +: 8];
+      end
+      term[8][2 * digit] = select_digits[0][3 * digit + 2];
+    end
+    reduction[0] = compress(term[0], term[1], term[2]);
+    reduction[1] = compress(term[3], term[4], term[5]);
+    reduction[2] = compress(term[6], term[7], term[8]);
+    reduction[3] = compress(reduction[0][63:32], reduction[0][31:0], reduction[1][63:32]);
+    reduction[4] = compress(reduction[1][31:0], reduction[2][63:32], reduction[2][31:0]);
+    reduction[5] = compress(reduction[3][63:32], reduction[3][31:0], reduction[4][63:32]);
+    reduction[6] = compress(reduction[5][63:32], reduction[5][31:0], reduction[4][31:0]);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_low <= '0;
-      product_high <= '0;
+      product <= '0;
       product_valid <= 1'b0;
       product_line <= '0;
     end else begin
-      product_low <= product_full;
-      product_high <= product_cross;
+      product <= reduction[6][63:32] + reduction[6][31:0];
       product_valid <= select_valid;
       product_line <= select_line;
     end
@@ -378,7 +467,7 @@ module pna_nco
   logic [31:0] word_next;
   logic [31:0] word [LINES];
 
-  assign word_next = freq_offset + product_low + {product_high, 16'd0};
+  assign word_next = prefix_sum(freq_offset, product);
 
   for (genvar line = 0; line < LINES; line++) begin : g_word
     logic        word_clk;
@@ -405,21 +494,45 @@ module pna_nco
   // Each lane's accumulators form a ring that turns on every step of one of
   // its lines, so the line being stepped is always at the ring's end. With
   // three lines a lane the ring holds in the idle slot.
+  localparam int SELECT_COPIES = 4;
+
   logic [31:0] accumulator [2][LANE_LINES];
   logic [31:0] step_word [2];
   logic [9:0]  phase [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [1:0] position;
+    logic [1:0] position_next;
     logic       ring_clk;
 
     assign position = slot + 2'd2 - 2'(LANE_LAG * lane);
+    assign position_next = position + 2'd1;
+
+    // Word select
+    // One-hot copies of the next cycle's ring position, each steering a
+    // quarter of the word. They reset to the position of slot 0, which is the
+    // first cycle after reset.
+    logic [LANE_LINES-1:0] select [SELECT_COPIES];
+
+    for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_select
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          for (int line = 0; line < LANE_LINES; line++)
+            select[copy][line] <= (2'(2 - LANE_LAG * lane) == 2'(line));
+        end else begin
+          for (int line = 0; line < LANE_LINES; line++)
+            select[copy][line] <= (position_next == 2'(line));
+        end
+      end
+    end
 
     always_comb begin
       step_word[lane] = '0;
-      for (int line = 0; line < LANE_LINES; line++) begin
-        if (position == 2'(line))
-          step_word[lane] = word[lane * LANE_LINES + line];
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        for (int line = 0; line < LANE_LINES; line++) begin
+          if (select[bit_index / (32 / SELECT_COPIES)][line])
+            step_word[lane][bit_index] = word[lane * LANE_LINES + line][bit_index];
+        end
       end
     end
 
@@ -449,12 +562,12 @@ module pna_nco
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         phase[lane] <= '0;
-        cosine[lane] <= cosine_of(10'd0);
-        sine_negated[lane] <= sine_negated_of(10'd0);
+        cosine_digits[lane] <= cosine_of(10'd0);
+        sine_negated_digits[lane] <= sine_negated_of(10'd0);
       end else begin
         phase[lane] <= accumulator[lane][LANE_LINES - 1][31:22];
-        cosine[lane] <= cosine_of(phase[lane]);
-        sine_negated[lane] <= sine_negated_of(phase[lane]);
+        cosine_digits[lane] <= cosine_of(phase[lane]);
+        sine_negated_digits[lane] <= sine_negated_of(phase[lane]);
       end
     end
   end

@@ -62,6 +62,7 @@ module pna_tile
   // of epoch 0 and must be kept.
   logic        strobe_seen;
   logic [11:0] sample;
+  logic [11:0] sample_next;
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n)
@@ -70,10 +71,10 @@ module pna_tile
       strobe_seen <= adc_strobe;
   end
 
-  always_ff @(posedge clk_smp) begin
-    if (adc_strobe)
-      sample <= adc_data;
-  end
+  assign sample_next = adc_strobe ? adc_data : sample;
+
+  always_ff @(posedge clk_smp)
+    sample <= sample_next;
 
   // Strobe check
   // A group is the four port cycles whose sample the mixers take at the next
@@ -99,13 +100,13 @@ module pna_tile
   end
 
   // East port
-  logic        freq_seen;
-  logic [31:0] offset_word;
-  logic [31:0] spacing_word;
-  logic        word_clk;
-  logic        cfg_seen;
-  logic [5:0]  cfg_address;
-  logic [15:0] cfg_value;
+  logic             freq_seen;
+  logic [31:0]      offset_word;
+  logic [1:0][31:0] spacing_word;
+  logic             word_clk;
+  logic             cfg_seen;
+  logic [5:0]       cfg_address;
+  logic [15:0]      cfg_value;
 
   pna_clock_gate u_word_gate (
     .clk(clk_smp),
@@ -115,12 +116,21 @@ module pna_tile
   );
 
   always_ff @(posedge word_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       offset_word <= '0;
-      spacing_word <= '0;
-    end else begin
+    else
       offset_word <= freq_offset;
-      spacing_word <= freq_spacing;
+  end
+
+  // The spacing word feeds every row of the NCO's multiplier, so the low and
+  // the high rows each get a copy, kept apart so that synthesis does not
+  // merge them
+  for (genvar copy = 0; copy < 2; copy++) begin : g_spacing
+    (* keep *) always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n)
+        spacing_word[copy] <= '0;
+      else
+        spacing_word[copy] <= freq_spacing;
     end
   end
 
@@ -161,8 +171,8 @@ module pna_tile
   assign status = {sticky, clearing};
 
   // NCO and mixers
-  logic [1:0][11:0] cosine;
-  logic [1:0][11:0] sine_negated;
+  logic [1:0][17:0] cosine_digits;
+  logic [1:0][17:0] sine_negated_digits;
   logic [1:0][23:0] mix_i;
   logic [1:0][23:0] mix_q;
 
@@ -175,17 +185,18 @@ module pna_tile
     .freq_offset(offset_word),
     .freq_spacing(spacing_word),
     .line_index(line_index),
-    .cosine(cosine),
-    .sine_negated(sine_negated)
+    .cosine_digits(cosine_digits),
+    .sine_negated_digits(sine_negated_digits)
   );
 
   pna_mixer u_mixer (
     .clk(clk_smp),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .slot(slot),
-    .sample(sample),
-    .cosine(cosine),
-    .sine_negated(sine_negated),
+    .sample_next(sample_next),
+    .cosine_digits(cosine_digits),
+    .sine_negated_digits(sine_negated_digits),
     .mix_i(mix_i),
     .mix_q(mix_q)
   );
