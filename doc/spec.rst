@@ -83,6 +83,10 @@ clk_scan while ``test_mode`` is high. In shift mode every register of both
 domains, the tiles included, shifts on clk_scan. Capture is not a signed-off
 mode.
 
+While test_mode and scan_en are both high, the rst_smp_n port drives the
+tiles' reset pins directly, because the top's tile reset registers are scan
+flops and carry chain data while the chains shift.
+
 With test_mode high and scan_en low both domains run on clk_scan, and the
 reset ports act on the registers directly, bypassing the synchronizers and
 the tiles' own reset register. The design then works as in functional mode,
@@ -250,6 +254,15 @@ Mixers
 With ADC sample x: I = x cos(u) and Q = -(x sin(u)), both exact 24-bit
 products. The measured phase is then the input's phase less the NCO's.
 
+Each of the four multipliers has its own copy of the sample, so no select and
+no shared operand wire sits in front of the products. The copies load at the
+end of slot 3 from the value that the held sample register takes at the same
+edge, and they also load in every cycle of reset, because the first cycle
+after reset is slot 0 and mixes the sample held then. The NCO delivers
+cos(u) and -sin(u) as the six radix-4 Booth digits of the table value. A
+negative value only turns the sign of each nonzero digit, so no negation
+carry follows the table.
+
 CIC
 ~~~
 
@@ -303,6 +316,10 @@ x(2e + 1) is written over x(2e - 31), which is no longer needed. The macro is
 thus busy 31 LINES read cycles and 2 LINES write cycles per epoch (186 and
 12 with six lines), in a fixed schedule
 in which the single port never sees two requests at once.
+
+Each multiply takes the tap as its eight radix-4 Booth digits, with a copy
+for the I and one for the Q multiplier, and forms two partial products of
+four rows that are added in the next cycle.
 
 After reset the history is cleared: the tile writes zero to all 256 words in
 cycles p = 0 to 255 of epoch 0, and the even-tap reads of epoch 0 are skipped
@@ -395,6 +412,17 @@ each saturated so that -2^31 becomes -(2^31 - 1). Each residual is formed at
 full precision and rounded once, and written back in place into the phase
 buffer.
 
+The fit has two 17 x 33 multipliers, which the loop and the residuals also
+use. Each takes two cycles: the Booth rows are reduced to a carry-save pair in
+a register, and one add resolves it, so a product is ready two cycles after
+its operands. The fit reads two lines a cycle in t = 61 to 72. It registers
+the words as read and then their increments, because the gather lies beside
+the tiles and far from the multipliers. The sums are then multiplied by the
+coefficients in 16-bit chunks, three of dS0 and four of dS1, and added onto
+``a x 2^18 + 2^17``, so the new a is the top 44 bits of that total. a, b, A
+and B all load at t = 87. The loop's operands are in the multipliers in
+t = 103 to 106 and those of the residuals (n_k and b) in t = 109 to 120.
+
 Loop
 ~~~~
 
@@ -417,7 +445,11 @@ LIMIT_SPACING at or below 2^23, so that no line's phase step per epoch changes
 by more than a quarter turn (a change of 2^23 in f moves a line's phase by
 2^23 x 128 / 2^32 = 1/4 turn per epoch) and the unwrap keeps up.
 
-Both words go to all four tiles in one cycle, t = 115, every epoch.
+Both words go to all four tiles in one cycle, t = 115, every epoch. The two
+lanes run side by side, each on its own fit multiplier, which takes the error
+against the 16-bit halves of Ki and then of Kp. The exact (e K) >>> 28 is the
+high half's product plus the low half's product >>> 16, taken >>> 12. Each
+lane's new word is ready at t = 113.
 
 The FIR's group delay of about 7.75 epochs sits inside the loop, so the loop
 gain per epoch must stay small. With Kp = 1,677,722 and Ki = 3,355 (a gain of

@@ -97,12 +97,17 @@ module pna_top
   // Tile resets, one register per tile so that each can sit beside its tile
   logic [TILES-1:0] tile_reset_n;
 
+  logic [TILES-1:0] tile_reset_held_n;
+
   always_ff @(posedge clk_smp_tree or negedge smp_reset_n) begin
     if (!smp_reset_n)
-      tile_reset_n <= '0;
+      tile_reset_held_n <= '0;
     else
-      tile_reset_n <= '1;
+      tile_reset_held_n <= '1;
   end
+
+  // While scan shifts, the port drives the tile resets, since these registers carry chain data
+  assign tile_reset_n = (test_mode && scan_en) ? {TILES{rst_smp_n}} : tile_reset_held_n;
 
   // Epoch schedule: epoch_time is t, which reads 0 when the tiles' p reads 507
   localparam int BOUNDARY_P = 507;
@@ -275,7 +280,7 @@ module pna_top
   logic [31:0]          c11;
   logic [ALL_LINES-1:0][15:0] line_index;
   logic                 loop_load;
-  logic [16:0]          loop_x;
+  logic [1:0][16:0]     loop_x;
   logic [1:0][32:0]     loop_y;
   logic [1:0][49:0]     product;
   logic [43:0]          fit_a;
