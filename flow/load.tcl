@@ -55,8 +55,10 @@ proc read_constraints {sdc} {
   if {[regexp {(Warning|Error|WARNING|ERROR)[^\n]*} $::sdc_log problem]} {
     stop_flow "constraint file $sdc: $problem"
   }
-  foreach port $settings(flow_free_ports) {
+  foreach {port clock budget} $settings(flow_free_ports) {
     unset_case_analysis [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $clock] -max $budget [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $port]
   }
 }
 

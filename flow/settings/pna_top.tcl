@@ -41,7 +41,8 @@ set settings(scan_data_pin) SCD
 set settings(scan_enable_pin) SCE
 set settings(scan_lockup_cell) sg13g2_dllrq_1
 set settings(scan_tie_cell) sg13g2_tiehi
-set settings(flow_free_ports) {scan_en test_mode}
+# Static in every signed-off mode: a short budget leaves their buffer trees the cycle
+set settings(flow_free_ports) {scan_en clk_smp 1.0 test_mode clk_smp 1.0}
 set settings(scan_head) u_tile3
 # Clock domains in chain order, each named by its clock port
 set settings(scan_domains) {clk_smp clk_fab}
