@@ -544,11 +544,21 @@ A cleared entry is all zero. The first two updates after a clear only fill
 x1 and x2, and terms are added from the third on.
 
 The pass starts at t = 144 and holds both banks from its first read to its
-last write. It makes one update every third cycle, in the order octave 0 of
+last write. It starts one update every third cycle, in the order octave 0 of
 channels 2p and 2p + 1, then their higher octave if the epoch has one, and
-takes about 210 cycles. A frozen entry is written back unchanged. Its reads and writes of one entry never share a cycle with an
-AHB access, because AHB entry accesses wait while a pass, a clear or a
-pending epoch-counter load is in progress.
+takes about 210 cycles. Consecutive updates use alternate banks. An update
+that starts in cycle s reads its entry in cycle s + 1 for x1 and x2, and
+again in cycle s + 5 for the sum, fill state and count, when the square of
+the second difference is ready. It adds the lower and upper halves of the sum
+in cycles s + 7 and s + 8, and in cycle s + 10 writes only the slices that
+change, so a frozen entry is not written at all. Since the two banks of a
+slice are never read in one cycle, they share one read register for the
+engine and one for the AHB snapshot, each behind a two-way bank select.
+
+AHB entry accesses wait while a pass, a clear or a pending epoch-counter load
+is in progress. The wait for a pass ends in the cycle of its last write, and
+an access served then reaches port B one cycle later, so the engine's reads
+and writes of an entry never share a cycle with an AHB access.
 
 Clears
 ~~~~~~
@@ -664,10 +674,10 @@ Crossings between clk_smp and clk_fab are bounded by
 ``set_false_path -hold``, never by clock groups.
 
 The 2P SRAM's clock-to-output is about 5.3 ns at the slow corner, so its read
-data goes straight into a register beside the macro. SRAM inputs need about
-0.9 ns of hold at the slow corner and 0.36 ns at the fast one, against a
-clock-to-output of about 0.35 ns, so the slow corner binds. Each SRAM clock
-pin hangs on the same leaf net as its interface registers, and about one delay
-cell per hold-checked SRAM input (roughly 700 cells, 11,000 um2) is budgeted.
-Hold buffers, those delay cells included, stay under 10% of standard-cell area
-per level and in total.
+data passes only the bank select before a register in the pair's channel.
+SRAM inputs need about 0.9 ns of hold at the slow corner and 0.36 ns at the
+fast one, against a clock-to-output of about 0.35 ns, so the slow corner
+binds. Each SRAM clock pin hangs on the same leaf net as its interface
+registers, and about one delay cell per hold-checked SRAM input (roughly 700
+cells, 11,000 um2) is budgeted. Hold buffers, those delay cells included, stay
+under 10% of standard-cell area per level and in total.

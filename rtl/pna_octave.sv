@@ -1,10 +1,10 @@
 // Octave accumulator engine
 //
 // Once per epoch the pass updates octave 0 of every channel and the one octave k >= 1 that the
-// epoch count selects. Each update reads the entry on port A, folds in the channel's word over six
-// pipeline stages and writes the entry back eight cycles after the read. Updates start every third
-// cycle and alternate between the banks, so a bank's read registers hold one entry for six cycles.
-// Clears also use port A, and host entry accesses use port B only in cycles in which port A is idle.
+// epoch count selects. Updates start every third cycle on alternate banks. Each reads its entry
+// early for x1 and x2 and late for the rest, once the square of the second difference is ready,
+// and ten cycles after its start writes only the slices that change. Clears also use port A, and
+// host entry accesses use port B only in cycles in which port A is idle.
 module pna_octave
   import pna_pkg::*;
 (
@@ -36,22 +36,19 @@ module pna_octave
 );
 
   localparam int BANKS = 2;
+  localparam int SLOTS = 3;
   localparam logic [7:0] LAST_ADDRESS = 8'd254;
   localparam logic [4:0] LAST_PAIR = 5'(CHANNELS / 2 - 1);
 
-  // Port A registers
-  logic [BANKS-1:0] port_enable;
-  logic [BANKS-1:0] port_write;
-  logic [7:0]       port_address [BANKS];
-  logic [31:0]      port_data [ENTRY_SLICES];
-  logic [31:0]      write_data [ENTRY_SLICES];
-
   // Pass sequencer
   logic       pass_pending;
-  logic       pass_running;
-  logic [1:0] issue_wait;
   logic       launch;
+  logic       running;
+  logic       issuing;
+  logic [1:0] phase;
+  logic       slot_start;
   logic       issue;
+  logic       closing;
   logic [4:0] pair;
   logic [1:0] step;
   logic [7:0] pair_base;
@@ -60,14 +57,24 @@ module pna_octave
   logic [3:0] next_second_octave;
   logic       next_second_valid;
   logic       last_step;
-  logic       last_update;
-  logic [7:0] issue_address;
+  logic [4:0] next_pair;
+  logic [1:0] next_step;
+  logic [7:0] next_base;
+  logic       next_last;
+  logic [7:0] next_address;
 
+  // Launch starts update 0, whose pair, step, address and channel are the idle values of zero
   assign launch = (pass_start || pass_pending) && !clear_busy;
-  assign issue = launch || (pass_running && (issue_wait == 2'd0));
-  assign last_step = second_valid ? (step == 2'd3) : (step == 2'd1);
-  assign last_update = last_step && (pair == LAST_PAIR);
-  assign issue_address = pair_base + (step[1] ? {4'd0, second_octave} : 8'd0);
+  assign slot_start = launch || (running && (phase == 2'd0));
+  assign issue = running && issuing && (phase == 2'd0);
+
+  // A pair takes steps 0 and 1, and 2 and 3 as well when the epoch has a higher octave
+  assign last_step = step == {second_valid, 1'b1};
+  assign next_pair = last_step ? pair + 5'd1 : pair;
+  assign next_step = last_step ? 2'd0 : step + 2'd1;
+  assign next_base = last_step ? pair_base + 8'd15 : pair_base;
+  assign next_last = (next_pair == LAST_PAIR) && (next_step == {second_valid, 1'b1});
+  assign next_address = next_base + (next_step[1] ? {4'd0, second_octave} : 8'd0);
 
   // Octave k >= 1 is due when the lowest zero bit of the epoch count is bit k - 1
   always_comb begin
@@ -84,121 +91,155 @@ module pna_octave
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_pending <= 1'b0;
-      pass_running <= 1'b0;
-      issue_wait <= '0;
+      pass_busy <= 1'b0;
+      running <= 1'b0;
+      issuing <= 1'b0;
+      phase <= '0;
       pair <= '0;
       step <= '0;
       pair_base <= '0;
       second_octave <= '0;
       second_valid <= 1'b0;
-      sample_channel <= '0;
     end else begin
       if (pass_start && clear_busy)
         pass_pending <= 1'b1;
       else if (launch)
         pass_pending <= 1'b0;
 
+      if (launch)
+        pass_busy <= 1'b1;
+      else if (closing)
+        pass_busy <= 1'b0;
+
+      if (launch)
+        running <= 1'b1;
+      else if (closing)
+        running <= 1'b0;
+
+      if (launch)
+        issuing <= 1'b1;
+      else if (issue && next_last)
+        issuing <= 1'b0;
+
+      if (closing)
+        phase <= '0;
+      else if (launch || running)
+        phase <= (phase == 2'(SLOTS - 1)) ? 2'd0 : phase + 2'd1;
+
       if (launch) begin
         second_octave <= next_second_octave;
         second_valid <= next_second_valid;
       end
 
-      if (issue) begin
-        sample_channel <= {pair, step[0]};
-        issue_wait <= 2'd2;
-        pass_running <= !last_update;
-        if (last_update) begin
-          pair <= '0;
-          step <= '0;
-          pair_base <= '0;
-        end else if (last_step) begin
-          pair <= pair + 5'd1;
-          step <= '0;
-          pair_base <= pair_base + 8'd15;
-        end else begin
-          step <= step + 2'd1;
-        end
-      end else if (issue_wait != 2'd0) begin
-        issue_wait <= issue_wait - 2'd1;
+      if (closing) begin
+        pair <= '0;
+        step <= '0;
+        pair_base <= '0;
+      end else if (issue) begin
+        pair <= next_pair;
+        step <= next_step;
+        pair_base <= next_base;
       end
     end
   end
 
-  // Update pipeline
-  logic       read_cycle;
-  logic       data_cycle;
-  logic       stage1;
-  logic       stage2;
-  logic       stage3;
-  logic       stage4;
-  logic       stage5;
-  logic       stage6;
-  logic       closing;
-  logic       update_bank;
-  logic       update_last;
-  logic [7:0] update_address;
-  logic       late_bank;
-  logic       late_last;
-  logic [7:0] late_address;
-  logic       write_bank;
-  logic       write_last;
-  logic [7:0] write_address;
-  logic       freeze;
+  // Channel for the gather's select, stepped at each later start through 2p and 2p + 1, and again
+  // when the epoch has a higher octave. It needs little beyond its own bits, so that it can be
+  // placed beside the select, whose path to the sample register is long.
+  logic channel_clk;
+  logic channel_repeat;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pna_clock_gate u_channel_gate (
+    .clk(clk),
+    .enable(issue || closing),
+    .scan_en(scan_en),
+    .gated_clk(channel_clk)
+  );
+
+  always_ff @(posedge channel_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_cycle <= 1'b0;
-      data_cycle <= 1'b0;
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-      stage3 <= 1'b0;
-      stage4 <= 1'b0;
-      stage5 <= 1'b0;
-      stage6 <= 1'b0;
-      closing <= 1'b0;
-      pass_busy <= 1'b0;
-      overflow_event <= 1'b0;
+      sample_channel <= '0;
+      channel_repeat <= 1'b0;
+    end else if (closing) begin
+      sample_channel <= '0;
+      channel_repeat <= 1'b0;
+    end else if (sample_channel[0] && second_valid && !channel_repeat) begin
+      sample_channel <= sample_channel - 6'd1;
+      channel_repeat <= 1'b1;
     end else begin
-      read_cycle <= issue;
-      data_cycle <= read_cycle;
-      stage1 <= data_cycle;
-      stage2 <= stage1;
-      stage3 <= stage2;
-      stage4 <= stage3;
-      stage5 <= stage4;
-      stage6 <= stage5;
-      closing <= stage6 && write_last;
-      overflow_event <= stage6 && freeze;
-
-      if (launch)
-        pass_busy <= 1'b1;
-      else if (closing)
-        pass_busy <= 1'b0;
+      sample_channel <= sample_channel + 6'd1;
+      if (sample_channel[0])
+        channel_repeat <= 1'b0;
     end
   end
 
-  // Each of these holds for the three cycles between updates
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      update_bank <= step[0];
-      update_last <= last_update;
-      update_address <= issue_address;
-    end
+  // Update records, shifted at each slot start, with record 0 the update of the current slot
+  logic [SLOTS-1:0] record_valid;
+  logic [SLOTS-1:0] record_bank;
+  logic [SLOTS-1:0] record_last;
+  logic [7:0]       record_address [SLOTS];
+  logic             record_clk;
 
-    if (data_cycle) begin
-      late_bank <= update_bank;
-      late_last <= update_last;
-      late_address <= update_address;
-    end
+  pna_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(slot_start),
+    .scan_en(scan_en),
+    .gated_clk(record_clk)
+  );
 
-    if (stage3) begin
-      write_bank <= late_bank;
-      write_last <= late_last;
-      write_address <= late_address;
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= '0;
+      record_bank <= '0;
+      record_last <= '0;
+      for (int slot = 0; slot < SLOTS; slot++)
+        record_address[slot] <= '0;
+    end else begin
+      record_valid <= {record_valid[SLOTS-2:0], launch || issue};
+      record_bank <= {record_bank[SLOTS-2:0], issue && next_step[0]};
+      record_last <= {record_last[SLOTS-2:0], issue && next_last};
+      record_address[0] <= issue ? next_address : 8'd0;
+      for (int slot = 1; slot < SLOTS; slot++)
+        record_address[slot] <= record_address[slot - 1];
     end
   end
 
-  // Port A schedule
+  // Stage strobes, each in the cycle whose end loads that stage. An update that starts in cycle s
+  // reads early in s + 1 and late in s + 5, adds the lower half in s + 7 and the upper half in
+  // s + 8, decides in s + 9 and writes in s + 10.
+  logic sample_load;
+  logic early_load;
+  logic stage_load;
+  logic difference_load;
+  logic fold_load;
+  logic late_setup;
+  logic square_load;
+  logic late_load;
+  logic lower_load;
+  logic upper_load;
+  logic decide;
+
+  assign sample_load = (phase == 2'd1) && record_valid[0];
+  assign early_load = (phase == 2'd2) && record_valid[0];
+  assign stage_load = early_load;
+  assign difference_load = (phase == 2'd0) && record_valid[0];
+  assign fold_load = (phase == 2'd1) && record_valid[1];
+  assign late_setup = fold_load;
+  assign square_load = (phase == 2'd2) && record_valid[1];
+  assign late_load = (phase == 2'd0) && record_valid[1];
+  assign lower_load = (phase == 2'd1) && record_valid[2];
+  assign upper_load = (phase == 2'd2) && record_valid[2];
+  assign decide = (phase == 2'd0) && record_valid[2];
+
+  // Port A schedule. A bank is never asked for two accesses in one cycle, but a write of one
+  // bank meets the early read of the other, so each bank has its own address and write strobes.
+  // Idle leaves them at zero, so a launch or a clear sets few registers.
+  logic [BANKS-1:0]                    port_enable;
+  logic [BANKS-1:0][ENTRY_SLICES-1:0]  port_write;
+  logic [7:0]                          port_address [BANKS];
+  logic [ENTRY_SLICES-1:0]             slice_write;
+  logic                                read_bank;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy <= 1'b1;
@@ -210,58 +251,65 @@ module pna_octave
       clear_busy <= 1'b1;
       port_enable <= '1;
       port_write <= '1;
-      for (int bank = 0; bank < BANKS; bank++)
-        port_address[bank] <= '0;
     end else if (clear_busy) begin
       for (int bank = 0; bank < BANKS; bank++)
         port_address[bank] <= port_address[bank] + 8'd1;
       if (port_address[0] == LAST_ADDRESS) begin
         clear_busy <= 1'b0;
         port_enable <= '0;
+        port_write <= '0;
+        for (int bank = 0; bank < BANKS; bank++)
+          port_address[bank] <= '0;
       end
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (issue && (step[0] == 1'(bank))) begin
-          port_enable[bank] <= 1'b1;
-          port_write[bank] <= 1'b0;
-          port_address[bank] <= issue_address;
-        end else if (stage6 && (write_bank == 1'(bank))) begin
-          port_enable[bank] <= 1'b1;
-          port_write[bank] <= 1'b1;
-          port_address[bank] <= write_address;
-        end else begin
-          port_enable[bank] <= 1'b0;
-        end
+        port_enable[bank] <= (launch && (bank == 0)) || (issue && (next_step[0] == 1'(bank)))
+                          || (late_setup && (record_bank[1] == 1'(bank)))
+                          || (decide && (record_bank[2] == 1'(bank)));
+        port_write[bank] <= (decide && (record_bank[2] == 1'(bank))) ? slice_write : '0;
+        if (issue && (next_step[0] == 1'(bank)))
+          port_address[bank] <= next_address;
+        else if (late_setup && (record_bank[1] == 1'(bank)))
+          port_address[bank] <= record_address[1];
+        else if (decide && (record_bank[2] == 1'(bank)))
+          port_address[bank] <= record_address[2];
+        else
+          port_address[bank] <= '0;
       end
     end
   end
 
-  // Memories and read registers
+  // Bank of the read whose data arrives in the next cycle, registered because it selects in all
+  // five slices
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_bank <= 1'b0;
+    else
+      read_bank <= (phase == 2'd1) ? record_bank[0] : record_bank[1];
+  end
+
+  // Memories, shared read registers and the host snapshot
   logic [31:0] a_read_data [BANKS][ENTRY_SLICES];
   logic [31:0] b_read_data [BANKS][ENTRY_SLICES];
-  logic [31:0] entry_data [BANKS][ENTRY_SLICES];
-  logic [31:0] snapshot [BANKS][ENTRY_SLICES];
+  logic [31:0] read_word [ENTRY_SLICES];
+  logic [31:0] write_word [ENTRY_SLICES];
+  logic [31:0] snapshot [ENTRY_SLICES];
 
   logic [BANKS-1:0][ENTRY_SLICES-1:0] host_enable;
   logic                               request_write;
+  logic                               request_bank;
   logic [7:0]                         request_address;
   logic [31:0]                        request_data;
   logic                               snapshot_load;
-  logic                               snapshot_bank;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     for (genvar slice = 0; slice < ENTRY_SLICES; slice++) begin : g_slice
-      logic        a_clk;
-      logic        b_clk;
-      logic [31:0] a_word;
-      logic [31:0] b_word;
-
       pna_sram_2p u_sram (
         .clk(clk),
         .a_enable(port_enable[bank]),
-        .a_write(port_write[bank]),
+        .a_write(port_write[bank][slice]),
         .a_address(port_address[bank]),
-        .a_write_data(port_data[slice]),
+        .a_write_data(write_word[slice]),
         .a_read_data(a_read_data[bank][slice]),
         .b_enable(host_enable[bank][slice]),
         .b_write(request_write),
@@ -269,59 +317,58 @@ module pna_octave
         .b_write_data(request_data),
         .b_read_data(b_read_data[bank][slice])
       );
-
-      // The macro's read data arrives late in the cycle, so it goes straight into these registers
-      pna_clock_gate u_a_gate (
-        .clk(clk),
-        .enable(data_cycle && (update_bank == 1'(bank))),
-        .scan_en(scan_en),
-        .gated_clk(a_clk)
-      );
-
-      always_ff @(posedge a_clk) begin
-        a_word <= a_read_data[bank][slice];
-      end
-
-      assign entry_data[bank][slice] = a_word;
-
-      pna_clock_gate u_b_gate (
-        .clk(clk),
-        .enable(snapshot_load && (snapshot_bank == 1'(bank))),
-        .scan_en(scan_en),
-        .gated_clk(b_clk)
-      );
-
-      always_ff @(posedge b_clk) begin
-        b_word <= b_read_data[bank][slice];
-      end
-
-      assign snapshot[bank][slice] = b_word;
     end
   end
 
-  // Entry fields for stages 5 and 6, which a bank's read registers hold until its next read six cycles on
-  logic [31:0] old_x1;
-  logic [31:0] old_x2;
-  logic [61:0] old_sum;
-  logic [1:0]  old_fill;
-  logic [31:0] old_count;
+  // Slice 0 loads on both reads, slice 1 on the early and slices 2 to 4 on the late one
+  for (genvar slice = 0; slice < ENTRY_SLICES; slice++) begin : g_read
+    localparam logic EARLY = slice < 2;
+    localparam logic LATE = slice != 1;
 
-  assign old_x1 = entry_data[write_bank][0];
-  assign old_x2 = entry_data[write_bank][1];
-  assign old_sum = {entry_data[write_bank][3][29:0], entry_data[write_bank][2]};
-  assign old_fill = entry_data[write_bank][3][31:30];
-  assign old_count = entry_data[write_bank][4];
+    logic        read_clk;
+    logic        snapshot_clk;
+    logic [31:0] word;
+    logic [31:0] host_word;
 
-  // Stage 1: second difference
+    // The macro's read data arrives late in the cycle, so only the bank select stands before these
+    pna_clock_gate u_read_gate (
+      .clk(clk),
+      .enable((EARLY && early_load) || (LATE && late_load)),
+      .scan_en(scan_en),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      word <= read_bank ? a_read_data[1][slice] : a_read_data[0][slice];
+    end
+
+    assign read_word[slice] = word;
+
+    pna_clock_gate u_snapshot_gate (
+      .clk(clk),
+      .enable(snapshot_load),
+      .scan_en(scan_en),
+      .gated_clk(snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk) begin
+      host_word <= request_bank ? b_read_data[1][slice] : b_read_data[0][slice];
+    end
+
+    assign snapshot[slice] = host_word;
+  end
+
+  // Sample, taken from the phase buffer in the cycle after the update starts, then moved next to
+  // the datapath, so that the register at the gather's select sees nothing else
   logic        sample_clk;
-  logic        stage1_clk;
+  logic        stage_clk;
   logic [31:0] sample;
-  logic [31:0] sample_kept;
-  logic [31:0] difference;
+  logic [31:0] sample_stage;
+  logic [31:0] sample_held;
 
   pna_clock_gate u_sample_gate (
     .clk(clk),
-    .enable(read_cycle),
+    .enable(sample_load),
     .scan_en(scan_en),
     .gated_clk(sample_clk)
   );
@@ -330,177 +377,267 @@ module pna_octave
     sample <= sample_word;
   end
 
-  pna_clock_gate u_stage1_gate (
+  pna_clock_gate u_stage_gate (
     .clk(clk),
-    .enable(stage1),
+    .enable(stage_load),
     .scan_en(scan_en),
-    .gated_clk(stage1_clk)
+    .gated_clk(stage_clk)
   );
 
-  always_ff @(posedge stage1_clk) begin
-    difference <= sample - {entry_data[late_bank][0][30:0], 1'b0} + entry_data[late_bank][1];
-    sample_kept <= sample;
+  always_ff @(posedge stage_clk) begin
+    sample_stage <= sample;
   end
 
-  // Stage 2: magnitude
-  logic        stage2_clk;
-  logic [31:0] magnitude;
+  // Second difference
+  logic        difference_clk;
+  logic [31:0] difference;
 
-  pna_clock_gate u_stage2_gate (
+  pna_clock_gate u_difference_gate (
     .clk(clk),
-    .enable(stage2),
+    .enable(difference_load),
     .scan_en(scan_en),
-    .gated_clk(stage2_clk)
+    .gated_clk(difference_clk)
   );
 
-  always_ff @(posedge stage2_clk) begin
-    magnitude <= difference[31] ? -difference : difference;
+  always_ff @(posedge difference_clk) begin
+    difference <= sample_stage - {read_word[0][30:0], 1'b0} + read_word[1];
   end
 
-  // Stage 3: square as six 16 x 8 products
-  logic        stage3_clk;
-  logic [15:0] high_half;
-  logic [15:0] low_half;
-  logic [22:0] high_by_high_top;
-  logic [23:0] high_by_high_bottom;
-  logic [23:0] high_by_low_top;
-  logic [23:0] high_by_low_bottom;
-  logic [23:0] low_by_low_top;
-  logic [23:0] low_by_low_bottom;
+  // Folded to the magnitude less one when negative, in two copies that share the square's fanout.
+  // Each copy has a clock gate of its own, which keeps synthesis from merging them.
+  logic        fold_clk;
+  logic        column_clk;
+  logic [30:0] row_bits;
+  logic [30:0] column_bits;
+  logic        negative;
 
-  // The magnitude is at most 2^31, so high_half is at most 2^15 and the top product has 23 bits
-  assign high_half = magnitude[31:16];
-  assign low_half = magnitude[15:0];
-
-  pna_clock_gate u_stage3_gate (
+  pna_clock_gate u_fold_gate (
     .clk(clk),
-    .enable(stage3),
+    .enable(fold_load),
     .scan_en(scan_en),
-    .gated_clk(stage3_clk)
+    .gated_clk(fold_clk)
   );
 
-  always_ff @(posedge stage3_clk) begin
-    high_by_high_top <= high_half * high_half[15:8];
-    high_by_high_bottom <= high_half * high_half[7:0];
-    high_by_low_top <= high_half * low_half[15:8];
-    high_by_low_bottom <= high_half * low_half[7:0];
-    low_by_low_top <= low_half * low_half[15:8];
-    low_by_low_bottom <= low_half * low_half[7:0];
+  always_ff @(posedge fold_clk) begin
+    row_bits <= difference[30:0] ^ {31{difference[31]}};
+    negative <= difference[31];
+    sample_held <= sample_stage;
   end
 
-  // Stage 4: square
-  logic        stage4_clk;
-  logic [62:0] square;
-  logic [31:0] sample_last;
-
-  pna_clock_gate u_stage4_gate (
+  pna_clock_gate u_column_gate (
     .clk(clk),
-    .enable(stage4),
+    .enable(fold_load),
     .scan_en(scan_en),
-    .gated_clk(stage4_clk)
+    .gated_clk(column_clk)
   );
 
-  always_ff @(posedge stage4_clk) begin
-    square <= {high_by_high_top, 40'd0}
-            + {7'd0, high_by_high_bottom, 32'd0}
-            + {14'd0, high_by_low_top, 25'd0}
-            + {22'd0, high_by_low_bottom, 17'd0}
-            + {31'd0, low_by_low_top, 8'd0}
-            + {39'd0, low_by_low_bottom};
-    sample_last <= sample_kept;
+  always_ff @(posedge column_clk) begin
+    column_bits <= difference[30:0] ^ {31{difference[31]}};
   end
 
-  // Stage 5: sum and limit
-  logic        stage5_clk;
-  logic [62:0] next_total;
-  logic [61:0] total;
-  logic        limit;
+  // Square in carry-save form, as (folded + negative)^2 = folded^2 + negative (2 folded + 1) with
+  // one row per bit of folded^2 and each cross product once, doubled. Each product takes its row
+  // bit and its column bit from different copies. Row k spans columns 2k to k + 31, so rows k and
+  // k + 16 never overlap and share a row. The correction goes into free columns of rows 1 and 15,
+  // all but one bit, which takes a row 16. That leaves 17 rows for the tree instead of 33.
+  localparam int ROWS = 17;
+  localparam int ROUNDS = 6;
 
-  assign next_total = {1'b0, old_sum} + square;
-
-  pna_clock_gate u_stage5_gate (
-    .clk(clk),
-    .enable(stage5),
-    .scan_en(scan_en),
-    .gated_clk(stage5_clk)
-  );
-
-  always_ff @(posedge stage5_clk) begin
-    total <= next_total[61:0];
-    limit <= next_total[62] || (old_count == '1);
-  end
-
-  // Stage 6: update rule
-  logic [31:0] new_x1;
-  logic [31:0] new_x2;
-  logic [61:0] new_sum;
-  logic [1:0]  new_fill;
-  logic [31:0] new_count;
+  logic        square_clk;
+  logic [62:0] product_row [31];
+  logic [62:0] correction;
+  logic [62:0] square_row [ROWS];
+  logic [62:0] next_carry;
+  logic [62:0] next_sum;
+  logic [62:0] square_carry;
+  logic [62:0] square_sum;
 
   always_comb begin
-    new_x1 = old_x1;
-    new_x2 = old_x2;
-    new_sum = old_sum;
-    new_fill = old_fill;
-    new_count = old_count;
-    freeze = 1'b0;
-    case (old_fill)
-      2'd0: begin
-        new_x1 = sample_last;
-        new_fill = 2'd1;
-      end
-      2'd1: begin
-        new_x1 = sample_last;
-        new_x2 = old_x1;
-        new_fill = 2'd2;
-      end
-      2'd2: begin
-        if (limit) begin
-          new_fill = 2'd3;
-          freeze = 1'b1;
-        end else begin
-          new_x1 = sample_last;
-          new_x2 = old_x1;
-          new_sum = total;
-          new_count = old_count + 32'd1;
+    for (int bit_index = 0; bit_index < 31; bit_index++)
+      product_row[bit_index] = (63'(row_bits[bit_index]) << (2 * bit_index))
+                             | (((63'(column_bits) >> (bit_index + 1)) & {63{row_bits[bit_index]}}) << (2 * bit_index + 2));
+    correction = (63'(column_bits) << 1) & {63{negative}};
+
+    for (int row = 0; row < 15; row++)
+      square_row[row] = product_row[row] | product_row[row + 16];
+    square_row[1] = square_row[1] | 63'(negative);
+    square_row[15] = product_row[15] | (correction & ~(63'(1) << 30));
+    square_row[16] = correction & (63'(1) << 30);
+  end
+
+  // Rows of three become two in each round, 17 rows to 2 in six rounds
+  always_comb begin : square_tree
+    logic [62:0] level [ROWS];
+    logic [62:0] sum_row;
+    logic [62:0] carry_row;
+    int count;
+    int next;
+
+    level = square_row;
+    sum_row = '0;
+    carry_row = '0;
+    count = ROWS;
+    for (int round = 0; round < ROUNDS; round++) begin
+      next = 0;
+      for (int row = 0; row < ROWS; row += 3) begin
+        if (row + 2 < count) begin
+          sum_row = level[row] ^ level[row + 1] ^ level[row + 2];
+          carry_row = ((level[row] & level[row + 1]) | (level[row] & level[row + 2])
+                    | (level[row + 1] & level[row + 2])) << 1;
+          level[next] = sum_row;
+          level[next + 1] = carry_row;
+          next = next + 2;
+        end else if (row < count) begin
+          level[next] = level[row];
+          next = next + 1;
+          if (row + 1 < count) begin
+            level[next] = level[row + 1];
+            next = next + 1;
+          end
         end
       end
-      default: begin
-      end
-    endcase
+      count = next;
+    end
+    next_carry = level[0];
+    next_sum = level[1];
   end
 
-  assign write_data[0] = new_x1;
-  assign write_data[1] = new_x2;
-  assign write_data[2] = new_sum[31:0];
-  assign write_data[3] = {new_fill, new_sum[61:32]};
-  assign write_data[4] = new_count;
+  pna_clock_gate u_square_gate (
+    .clk(clk),
+    .enable(square_load),
+    .scan_en(scan_en),
+    .gated_clk(square_clk)
+  );
 
-  // Write data, zero during a clear
-  for (genvar slice = 0; slice < ENTRY_SLICES; slice++) begin : g_port_data
-    logic        data_clk;
-    logic [31:0] data_word;
+  always_ff @(posedge square_clk) begin
+    square_carry <= next_carry;
+    square_sum <= next_sum;
+  end
 
-    pna_clock_gate u_gate (
-      .clk(clk),
-      .enable(epoch_load || stage6),
-      .scan_en(scan_en),
-      .gated_clk(data_clk)
-    );
+  // Slice values for an added term, from which the decision picks the slices to write. The sum
+  // and the count are added in two halves in consecutive cycles, because a carry across the
+  // macro's width and on into the next slice does not fit one cycle. Three operands can carry 2
+  // out of the lower half.
+  logic [33:0] lower_total;
+  logic [30:0] upper_total;
+  logic [1:0]  lower_carry;
+  logic        lower_full;
+  logic        upper_full;
+  logic        total_carry;
+  logic        count_full;
+  logic        limit;
+  logic [31:0] result [ENTRY_SLICES];
 
-    always_ff @(posedge data_clk or negedge rst_n) begin
-      if (!rst_n)
-        data_word <= '0;
-      else if (epoch_load)
-        data_word <= '0;
-      else
-        data_word <= write_data[slice];
+  assign lower_total = {2'b00, read_word[2]} + {2'b00, square_carry[31:0]} + {2'b00, square_sum[31:0]};
+  assign upper_total = {1'b0, read_word[3][29:0]} + square_carry[62:32] + square_sum[62:32] + {29'd0, lower_carry};
+  assign upper_full = lower_full && (read_word[4][31:16] == '1);
+
+  assign result[0] = sample_held;
+  assign result[1] = read_word[0];
+  assign result[2] = lower_total[31:0];
+  assign result[3] = {read_word[3][31:30], upper_total[29:0]};
+  assign result[4] = {read_word[4][31:16] + {15'd0, lower_full}, read_word[4][15:0] + 16'd1};
+
+  always_ff @(posedge clk) begin
+    if (lower_load) begin
+      lower_carry <= lower_total[33:32];
+      lower_full <= read_word[4][15:0] == '1;
+    end
+    if (upper_load) begin
+      total_carry <= upper_total[30];
+      count_full <= upper_full;
+    end
+  end
+
+  assign limit = total_carry || count_full;
+
+  // Decision from the fill state in the late read
+  logic [1:0] fill;
+  logic       add_term;
+  logic       reload;
+  logic [1:0] next_fill;
+
+  assign fill = read_word[3][31:30];
+  assign add_term = (fill == 2'd2) && !limit;
+  assign reload = decide && !add_term;
+  assign next_fill = (fill == 2'd2) ? 2'd3 : fill + 2'd1;
+
+  assign slice_write[0] = !fill[1] || add_term;
+  assign slice_write[1] = (fill == 2'd1) || add_term;
+  assign slice_write[2] = add_term;
+  assign slice_write[3] = fill != 2'd3;
+  assign slice_write[4] = add_term;
+
+  // Write data. Slice 3 and the upper half of the count load a cycle after the others, and slice 3
+  // takes the old sum back with the new fill state when no term is added.
+  for (genvar slice = 0; slice < ENTRY_SLICES; slice++) begin : g_write
+    localparam logic FILL_SLICE = slice == 3;
+
+    logic [31:0] word;
+
+    if (slice == 4) begin : g_count
+      logic        lower_clk;
+      logic        upper_clk;
+      logic [15:0] lower;
+      logic [15:0] upper;
+
+      pna_clock_gate u_lower_gate (
+        .clk(clk),
+        .enable(lower_load),
+        .scan_en(scan_en),
+        .gated_clk(lower_clk)
+      );
+
+      always_ff @(posedge lower_clk) begin
+        lower <= result[slice][15:0];
+      end
+
+      pna_clock_gate u_upper_gate (
+        .clk(clk),
+        .enable(upper_load),
+        .scan_en(scan_en),
+        .gated_clk(upper_clk)
+      );
+
+      always_ff @(posedge upper_clk) begin
+        upper <= result[slice][31:16];
+      end
+
+      assign word = {upper, lower};
+    end else begin : g_word
+      logic write_clk;
+
+      pna_clock_gate u_write_gate (
+        .clk(clk),
+        .enable(FILL_SLICE ? (upper_load || reload) : lower_load),
+        .scan_en(scan_en),
+        .gated_clk(write_clk)
+      );
+
+      always_ff @(posedge write_clk) begin
+        if (FILL_SLICE && decide)
+          word <= {next_fill, read_word[3][29:0]};
+        else
+          word <= result[slice];
+      end
     end
 
-    assign port_data[slice] = data_word;
+    // A clear writes zero whatever these registers hold
+    assign write_word[slice] = word & {32{!clear_busy}};
   end
 
-  // Epoch counter
+  // Pass end and overflow, both in the cycle before the last write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+      overflow_event <= 1'b0;
+    end else begin
+      closing <= upper_load && record_last[2];
+      overflow_event <= upper_load && (fill == 2'd2) && (upper_total[30] || upper_full);
+    end
+  end
+
+  // Epoch counter, which a load and the end of a pass never change in one cycle
   logic count_clk;
 
   pna_clock_gate u_count_gate (
@@ -513,26 +650,25 @@ module pna_octave
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n)
       epoch_count <= '0;
-    else if (epoch_load)
-      epoch_count <= epoch_load_value;
-    else
+    else if (closing)
       epoch_count <= epoch_count + 32'd1;
+    else
+      epoch_count <= epoch_load_value;
   end
 
   // Host entry requests
-  logic       request_clk;
-  logic       request_waiting;
-  logic       request_bank;
-  logic [2:0] request_slice;
-  logic [4:0] entry_pair;
-  logic       entry_free;
-  logic       serve;
-  logic       access_write;
-  logic       access_read;
-  logic       snapshot_ready;
-  logic       reply;
-  logic       reply_clk;
-  logic [BANKS-1:0][ENTRY_SLICES-1:0] host_select;
+  logic                    request_clk;
+  logic                    request_waiting;
+  logic [ENTRY_SLICES-1:0] request_select;
+  logic [4:0]              entry_pair;
+  logic                    entry_free;
+  logic                    serve;
+  logic                    access_write;
+  logic                    access_read;
+  logic                    snapshot_ready;
+  logic                    reply;
+  logic                    reply_clk;
+  logic [31:0]             selected_word;
 
   assign entry_pair = entry_channel[5:1];
 
@@ -548,32 +684,33 @@ module pna_octave
     request_write <= entry_write;
     request_bank <= entry_channel[0];
     request_address <= {entry_pair[3:0], 4'd0} - {3'd0, entry_pair} + {4'd0, entry_octave};
-    request_slice <= entry_slice;
+    for (int slice = 0; slice < ENTRY_SLICES; slice++)
+      request_select[slice] <= entry_slice == 3'(slice);
     request_data <= entry_write_data;
   end
 
-  // Port A is idle whenever this holds, and stays idle through the next cycle's port B access
-  assign entry_free = !(clear_busy || pass_busy || pass_pending || pass_start || epoch_load || load_pending);
+  // An access served here uses port B from the next cycle on, when port A is idle, since the
+  // pass's last write falls in the first cycle after pass_busy. An epoch load needs no term of its
+  // own, because load_pending is high in its cycle.
+  assign entry_free = !(clear_busy || pass_busy || pass_pending || pass_start || load_pending);
   assign serve = request_waiting && entry_free;
-  assign reply = snapshot_ready || (serve && !request_write && (request_slice != 3'd0));
+  assign reply = snapshot_ready || (serve && !request_write && !request_select[0]);
 
-  always_comb begin
-    host_select = '0;
-    if (serve && request_write)
-      host_select[request_bank][request_slice] = 1'b1;
-    else if (serve && (request_slice == 3'd0))
-      host_select[request_bank] = '1;
+  // A slice-0 read enables all slices of its bank, a write only the slice it names
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_host
+    for (genvar slice = 0; slice < ENTRY_SLICES; slice++) begin : g_slice
+      assign host_enable[bank][slice] = (request_bank == 1'(bank))
+                                     && (access_read || (access_write && request_select[slice]));
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_waiting <= 1'b0;
-      host_enable <= '0;
       access_write <= 1'b0;
       access_read <= 1'b0;
       snapshot_load <= 1'b0;
       snapshot_ready <= 1'b0;
-      snapshot_bank <= 1'b0;
       entry_done <= 1'b0;
     end else begin
       if (entry_request)
@@ -581,15 +718,11 @@ module pna_octave
       else if (serve)
         request_waiting <= 1'b0;
 
-      host_enable <= host_select;
       access_write <= serve && request_write;
-      access_read <= serve && !request_write && (request_slice == 3'd0);
+      access_read <= serve && !request_write && request_select[0];
       snapshot_load <= access_read;
       snapshot_ready <= snapshot_load;
       entry_done <= access_write || reply;
-
-      if (serve && !request_write && (request_slice == 3'd0))
-        snapshot_bank <= request_bank;
     end
   end
 
@@ -600,8 +733,14 @@ module pna_octave
     .gated_clk(reply_clk)
   );
 
+  always_comb begin
+    selected_word = '0;
+    for (int slice = 0; slice < ENTRY_SLICES; slice++)
+      selected_word = selected_word | (snapshot[slice] & {32{request_select[slice]}});
+  end
+
   always_ff @(posedge reply_clk) begin
-    entry_read_data <= snapshot[snapshot_bank][request_slice];
+    entry_read_data <= selected_word;
   end
 
   // Schedule checks, idle while the registers are still in reset
@@ -610,6 +749,8 @@ module pna_octave
       assert (!(epoch_load && (pass_busy || pass_pending)));
       assert (!(epoch_boundary && (pass_busy || pass_pending)));
       assert (!(entry_request && request_waiting));
+      assert (!(epoch_load && ((port_address[0] != 8'd0) || (port_address[1] != 8'd0))));
+      assert (!(issue && decide && (next_step[0] == record_bank[2])));
     end
   end
 

@@ -14,7 +14,8 @@ module pna_reset_sync (
       stage <= {stage[0], 1'b1};
   end
 
-  // Scan bypass: the port drives the reset directly so that shift and capture control it
-  assign rst_sync_n = test_mode ? rst_n : stage[1];
+  // The port also asserts the output at once, before any edge reaches the stages.
+  // Scan bypass: the port drives the reset directly so that shift and capture control it.
+  assign rst_sync_n = test_mode ? rst_n : stage[1] & rst_n;
 
 endmodule
