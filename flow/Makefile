@@ -87,8 +87,12 @@ SRAM_2P_LIB := $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C
 # Synthesis
 $(TILE)/1_synth.v: $(TILE)/stamps/1_synth.sum
 	$(call run_yosys,$(TILE),pna_tile,$(TILE_RTL),,$(SRAM_1P_LIB))
+# read_slang gives the black-box tile instances a parameter from a generate
+# index, which OpenSTA's Verilog reader can't take; the tile has no parameters
 $(TOP)/1_synth.v: $(TOP)/stamps/1_synth.sum
 	$(call run_yosys,$(TOP),pna_top,$(TOP_RTL),pna_tile,$(SRAM_1P_LIB) $(SRAM_2P_LIB))
+	perl -0pi -e 's/(\n\s*pna_tile) #\(\n(?:\s*\.\w+\([^)]*\),?\n)*\s*\)/$$1/g' $@
+	! grep -q "pna_tile #(" $@
 
 # Floorplan, scan replacement and power grid
 $(TILE)/2_1_floorplan.odb: $(TILE)/stamps/2_1_floorplan.sum $(TILE)/1_synth.v

@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {![string match *_CLK $pin] || [string match *BIST* $pin] || [$iterm getNet] eq "NULL"} continue
-    lappend sram_clocks [list $iterm [net_source [$iterm getNet]]]
+    lappend sram_clocks [list $iterm [lindex [ungated_branch [$iterm getNet]] 1]]
     $iterm disconnect
   }
 }

@@ -93,6 +93,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 lassign [route_until_clean eco] violations antennas
 puts "eco: $violations routing and $antennas antenna violations"
 
+remove_fillers
 filler_placement $settings(fill_cells)
 global_connect
 check_placement -verbose

@@ -15,15 +15,15 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$settings(top_signal_layer) 0.15
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 
-# Repair against global-route parasitics, routed again incrementally
+# Repair against global-route parasitics, then global routing again from the
+# start, since the incremental mode stopped on an edge count (GRT-0229) here
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $settings(hold_margin)
 global_connect
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_repaired.rpt -verbose
 
 # Antennas: diodes where the ratio is exceeded, with margin for the extraction's differences
 repair_antennas -iterations 5 -ratio_margin 30
