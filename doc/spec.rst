@@ -379,7 +379,11 @@ Gather
 Each tile's phase output is registered once beside the tile's east edge and
 written into the phase buffer (24 words) at line ``LINES x tile + k``. The
 buffer of the previous epoch's raw phases (24 words) is kept beside it for the
-fit. Both are flip-flops.
+fit. Both are flip-flops. Two more registers hold the common words A and B.
+They take the high bits of a and b in the first cycles of the residual pass,
+before the first residual is written back, and add the rounding bit in the
+cycles after, so the stream and the octave engine read both words from
+registers.
 
 Fit
 ~~~
@@ -469,7 +473,10 @@ Stream
 
 At t = 159 the 26 words of the epoch (A, B, r_0 to r_23) are copied into the
 stream's own frame buffer, so a stall never lets the next epoch's raw phases
-reach the stream. At t = 160 word A is presented when the stream is idle.
+reach the stream. The buffer is a shift register that moves up by one word
+whenever a data word is presented, so the next word is always at its head and
+the output needs no wide multiplexer. At t = 160 word A is presented when the
+stream is idle.
 Once res_valid is high, res_data and res_last hold until res_ready takes the
 word. A word transfers in a cycle in which res_valid and res_ready are both
 high at the port.
@@ -587,6 +594,11 @@ every access crosses as a held word with a four-phase handshake
    req.
 4. The clk_smp side sees req fall and drops ack. The slave starts no new
    request until it has seen ack fall.
+
+The held word also carries the register file's decode of the address, that
+is the register and line-index groups and the word index in two one-hot parts.
+The slave forms it on clk_fab, so the read multiplexer on clk_smp is steered
+straight from registers.
 
 Held words have no reset. A reset on either side can only withdraw a request:
 the clk_smp side acts on a rising req only, and the slave raises a new req

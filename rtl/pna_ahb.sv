@@ -3,6 +3,8 @@
 // Every word transfer that passes the format checks crosses to clk_smp as one held word, and the
 // slave keeps hreadyout low from the data phase until the response comes back. A bad size or
 // alignment, and any transfer while clk_smp is in reset, ends at once with the two-cycle ERROR.
+// The held word also carries the register file's address decode, formed here on clk_fab, which has
+// time to spare, so that the read multiplexer in clk_smp is steered from registers.
 module pna_ahb (
   input  logic        clk_fab,
   input  logic        rst_fab_n,
@@ -27,6 +29,10 @@ module pna_ahb (
   output logic        host_write,
   output logic [15:0] host_address,
   output logic [31:0] host_write_data,
+  output logic        host_register_group,
+  output logic        host_line_group,
+  output logic [3:0]  host_word_low,
+  output logic [7:0]  host_word_high,
   input  logic        host_done,
   input  logic        host_error,
   input  logic [31:0] host_read_data
@@ -39,7 +45,7 @@ module pna_ahb (
     ERROR
   } state_t;
 
-  localparam int REQUEST_BITS = 47;
+  localparam int REQUEST_BITS = 61;
   localparam int RESPONSE_BITS = 33;
 
   state_t                   state;
@@ -51,6 +57,7 @@ module pna_ahb (
   logic [15:2]              transfer_address;
   logic [RESPONSE_BITS-1:0] response;
   logic [REQUEST_BITS-1:0]  host_word;
+  logic [13:0]              transfer_decode;
   logic                     read_data_clk;
 
   // Address phase
@@ -62,6 +69,15 @@ module pna_ahb (
       transfer_write <= hwrite;
       transfer_address <= haddr[15:2];
     end
+  end
+
+  // Register file decode: the two address groups, and the word index as one-hot low and high parts
+  always_comb begin
+    transfer_decode = '0;
+    transfer_decode[13] = transfer_address[15:7] == 9'h000;
+    transfer_decode[12] = transfer_address[15:7] == 9'h002;
+    transfer_decode[4'(transfer_address[6:4]) + 4'd4] = 1'b1;
+    transfer_decode[4'(transfer_address[3:2])] = 1'b1;
   end
 
   // Transfer control
@@ -141,7 +157,7 @@ module pna_ahb (
     .source_rst_n(rst_fab_n),
     .source_start(start),
     .source_cancel(!smp_running),
-    .source_word({transfer_write, transfer_address, hwdata}),
+    .source_word({transfer_decode, transfer_write, transfer_address, hwdata}),
     .source_done(done),
     .source_response(response),
     .destination_clk(clk_smp),
@@ -153,6 +169,10 @@ module pna_ahb (
     .destination_response({host_error, host_read_data})
   );
 
+  assign host_register_group = host_word[60];
+  assign host_line_group = host_word[59];
+  assign host_word_high = host_word[58:51];
+  assign host_word_low = host_word[50:47];
   assign host_write = host_word[46];
   assign host_address = {host_word[45:32], 2'b00};
   assign host_write_data = host_word[31:0];

@@ -2,18 +2,23 @@
 // Register accesses are answered in the cycle after the request. Entry accesses are passed on to
 // the octave engine and answered when it is done. Line indices, the EPOCH load and the tile clear
 // command wait for the epoch boundary, and the tiles' configuration buses are driven from here.
+// A_WORD and B_WORD bypass the read multiplexer and are rounded in the cycle after the request.
 module pna_regs
   import pna_pkg::*;
 (
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
-  input  logic                           epoch_boundary,
+  input  logic [8:0]                     epoch_time,
 
   input  logic                           host_request,
   input  logic                           host_write,
   input  logic [15:0]                    host_address,
   input  logic [31:0]                    host_write_data,
+  input  logic                           host_register_group,
+  input  logic                           host_line_group,
+  input  logic [3:0]                     host_word_low,
+  input  logic [7:0]                     host_word_high,
   output logic                           host_done,
   output logic                           host_error,
   output logic [31:0]                    host_read_data,
@@ -39,8 +44,8 @@ module pna_regs
   input  logic [31:0]                    cut_frames,
   input  logic [31:0]                    offset_now,
   input  logic [31:0]                    spacing_now,
-  input  logic [31:0]                    word_a,
-  input  logic [31:0]                    word_b,
+  input  logic [43:0]                    fit_a,
+  input  logic [43:0]                    fit_b,
 
   output logic                           ctrl_closed,
   output logic [31:0]                    offset_word,
@@ -67,10 +72,10 @@ module pna_regs
   localparam logic [15:0] ENTRY_END = 16'(32'h4000 + 512 * CHANNELS - 1);
   localparam int SETTINGS = 12;
 
-  // Read/write settings, in address order from OFFSET_WORD
-  localparam logic [SETTINGS-1:0][15:0] SETTING_ADDRESS = {
-    16'h0048, 16'h0044, 16'h0040, 16'h003C, 16'h0038, 16'h0034,
-    16'h0030, 16'h002C, 16'h0028, 16'h0024, 16'h0018, 16'h0014
+  // Word index of each read/write setting: OFFSET_WORD and SPACING_WORD, then C00 to LIMIT_SPACING
+  localparam logic [SETTINGS-1:0][4:0] SETTING_WORD = {
+    5'd18, 5'd17, 5'd16, 5'd15, 5'd14, 5'd13,
+    5'd12, 5'd11, 5'd10, 5'd9, 5'd6, 5'd5
   };
   localparam logic [SETTINGS-1:0][31:0] SETTING_RESET = {
     32'h0000_1000, 32'h0010_0000, 32'h0, 32'h0, 32'h0, 32'h0,
@@ -79,13 +84,17 @@ module pna_regs
 
   // Address decode
   logic        line_hit;
-  logic [4:0]  line_select;
+  logic [4:0]  word_select;
+  logic        register_hit;
+  logic        line_group;
   logic        entry_range;
   logic        entry_access;
   logic        register_request;
   logic        mapped;
   logic        read_only;
-  logic        write_hit;
+  logic        register_write;
+  logic        line_write;
+  logic        rounded_hit;
   logic [31:0] read_value;
   logic [31:0] status_value;
 
@@ -93,12 +102,16 @@ module pna_regs
   logic [ALL_LINES-1:0][15:0]      host_index;
   logic                            overflow_sticky;
 
-  assign line_select = host_address[6:2];
-  assign line_hit = host_address[15:7] == 9'h002 && host_address[1:0] == 2'd0 && 6'(line_select) < 6'(ALL_LINES);
+  // The groups and the one-hot word index come decoded with the address from the AHB slave
+  assign word_select = host_address[6:2];
+  assign register_hit = host_register_group;
+  assign line_group = host_line_group;
+  assign line_hit = line_group && 6'(word_select) < 6'(ALL_LINES);
   assign entry_range = host_address >= ENTRY_BASE && host_address <= ENTRY_END;
   assign entry_access = host_request && entry_range && host_address[8:5] != 4'd15 && host_address[4:2] < 3'd5 && host_address[1:0] == 2'd0;
   assign register_request = host_request && !entry_access;
-  assign write_hit = register_request && host_write && mapped && !read_only;
+  assign register_write = host_request && host_write && register_hit;
+  assign line_write = host_request && host_write && line_hit;
 
   assign status_value = {
     12'd0,
@@ -109,64 +122,71 @@ module pna_regs
     loop_closed, overflow_sticky, load_pending, clear_busy
   };
 
+  // Read multiplexer over the registers 0x0000 to 0x0048 and the line indices by word index
+  // Every source has a select of its own, made from the decoded group and word bits, so no select
+  // drives more than the 32 bits of one word.
+  localparam int REGISTER_WORDS = 19;
+  localparam logic [31:0] REGISTER_MAPPED = 32'h001F_FFFF;
+  localparam logic [31:0] REGISTER_READ_ONLY = 32'h0018_0191;
+
+  logic [REGISTER_WORDS-1:0][31:0] register_word;
+  logic [31:0]                     word_hit;
+  logic [REGISTER_WORDS-1:0]       register_select;
+  logic [ALL_LINES-1:0]            line_select;
+
+  always_comb begin
+    register_word[0] = ID_VALUE;
+    register_word[1] = {31'd0, ctrl_closed};
+    register_word[2] = status_value;
+    register_word[3] = epoch_count;
+    register_word[4] = cut_frames;
+    register_word[5] = setting[0];
+    register_word[6] = setting[1];
+    register_word[7] = offset_now;
+    register_word[8] = spacing_now;
+    for (int index = 2; index < SETTINGS; index++)
+      register_word[SETTING_WORD[index]] = setting[index];
+  end
+
+  for (genvar index = 0; index < 32; index++) begin : g_word_hit
+    assign word_hit[index] = host_word_low[index % 4] && host_word_high[index / 4];
+  end
+
+  for (genvar index = 0; index < REGISTER_WORDS; index++) begin : g_register_select
+    assign register_select[index] = host_register_group && host_word_low[index % 4] && host_word_high[index / 4];
+  end
+
+  for (genvar line = 0; line < ALL_LINES; line++) begin : g_line_select
+    assign line_select[line] = host_line_group && host_word_low[line % 4] && host_word_high[line / 4];
+  end
+
+  assign mapped = register_hit ? REGISTER_MAPPED[word_select] : line_hit;
+  assign read_only = register_hit && REGISTER_READ_ONLY[word_select];
+  assign rounded_hit = register_hit && (word_hit[19] || word_hit[20]);
+
   always_comb begin
     read_value = '0;
-    mapped = 1'b1;
-    read_only = 1'b0;
-    case (host_address)
-      16'h0000: begin
-        read_value = ID_VALUE;
-        read_only = 1'b1;
-      end
-      16'h0004: read_value = {31'd0, ctrl_closed};
-      16'h0008: read_value = status_value;
-      16'h000C: read_value = epoch_count;
-      16'h0010: begin
-        read_value = cut_frames;
-        read_only = 1'b1;
-      end
-      16'h0014: read_value = setting[0];
-      16'h0018: read_value = setting[1];
-      16'h001C: begin
-        read_value = offset_now;
-        read_only = 1'b1;
-      end
-      16'h0020: begin
-        read_value = spacing_now;
-        read_only = 1'b1;
-      end
-      16'h0024: read_value = setting[2];
-      16'h0028: read_value = setting[3];
-      16'h002C: read_value = setting[4];
-      16'h0030: read_value = setting[5];
-      16'h0034: read_value = setting[6];
-      16'h0038: read_value = setting[7];
-      16'h003C: read_value = setting[8];
-      16'h0040: read_value = setting[9];
-      16'h0044: read_value = setting[10];
-      16'h0048: read_value = setting[11];
-      16'h004C: begin
-        read_value = word_a;
-        read_only = 1'b1;
-      end
-      16'h0050: begin
-        read_value = word_b;
-        read_only = 1'b1;
-      end
-      default: begin
-        if (line_hit)
-          read_value = {{16{host_index[line_select][15]}}, host_index[line_select]};
-        mapped = line_hit;
-      end
-    endcase
+    for (int index = 0; index < REGISTER_WORDS; index++)
+      if (register_select[index])
+        read_value = read_value | register_word[index];
+    for (int line = 0; line < ALL_LINES; line++)
+      if (line_select[line])
+        read_value[15:0] = read_value[15:0] | host_index[line];
   end
 
   // Host response
-  logic response_clk;
+  // Only one access is in flight, so entry_done never meets host_request and can steer the
+  // response register alone. An entry access loads it twice, and only the second load is sent.
+  // A line index is sign-extended after the register, which keeps bit 15 from fanning out to
+  // 16 bits of the multiplexer.
+  logic        response_clk;
+  logic [31:0] response_word;
+  logic        response_line;
+  logic [31:0] response_value;
 
   pna_clock_gate u_response_gate (
     .clk(clk),
-    .enable(register_request || entry_done),
+    .enable(host_request || entry_done),
     .scan_en(scan_en),
     .gated_clk(response_clk)
   );
@@ -181,15 +201,64 @@ module pna_regs
   always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_error <= 1'b0;
-      host_read_data <= '0;
-    end else if (register_request) begin
-      host_error <= !mapped || (host_write && read_only);
-      host_read_data <= read_value;
-    end else begin
+      response_word <= '0;
+      response_line <= 1'b0;
+    end else if (entry_done) begin
       host_error <= 1'b0;
-      host_read_data <= entry_read_data;
+      response_word <= entry_read_data;
+      response_line <= 1'b0;
+    end else begin
+      host_error <= !mapped || (host_write && read_only);
+      response_word <= read_value;
+      response_line <= line_hit;
     end
   end
+
+  // A_WORD and B_WORD, ((a + 2^11) >> 12) with -2^31 sent as -(2^31 - 1)
+  // The high bits of a or b are taken in the request cycle straight from the fit's registers,
+  // with the rounding bit, the saturation case and which 8-bit groups are all ones. The rounding
+  // bit is added in the response cycle, with no carry chain longer than a group.
+  localparam logic [31:0] BELOW_MARKER = MARKER_WORD - 32'd1;
+
+  logic [43:0] common_source;
+  logic        common_read;
+  logic [31:0] common_word;
+  logic        common_round;
+  logic        common_saturate;
+  logic [2:0]  common_full;
+  logic [3:0]  common_carry;
+  logic [31:0] common_sum;
+
+  assign common_source = word_select[0] ? fit_a : fit_b;
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      common_read <= 1'b0;
+      common_word <= '0;
+      common_round <= 1'b0;
+      common_saturate <= 1'b0;
+      common_full <= '0;
+    end else begin
+      common_read <= !entry_done && rounded_hit;
+      common_word <= common_source[43:12];
+      common_round <= common_source[11];
+      common_saturate <= common_source[43:12] == (common_source[11] ? BELOW_MARKER : MARKER_WORD);
+      for (int group = 0; group < 3; group++)
+        common_full[group] <= &common_source[12 + 8 * group +: 8];
+    end
+  end
+
+  assign common_carry[0] = common_round;
+  for (genvar group = 1; group < 4; group++) begin : g_common_carry
+    assign common_carry[group] = common_carry[group - 1] && common_full[group - 1];
+  end
+
+  for (genvar group = 0; group < 4; group++) begin : g_common_sum
+    assign common_sum[8 * group +: 8] = common_word[8 * group +: 8] + 8'(common_carry[group]);
+  end
+
+  assign response_value = response_line ? {{16{response_word[15]}}, response_word[15:0]} : response_word;
+  assign host_read_data = common_read ? {common_sum[31:1], common_sum[0] || common_saturate} : response_value;
 
   // Entry request to the octave engine
   logic entry_clk;
@@ -223,7 +292,7 @@ module pna_regs
 
     pna_clock_gate u_gate (
       .clk(clk),
-      .enable(write_hit && host_address == SETTING_ADDRESS[index]),
+      .enable(register_write && word_hit[SETTING_WORD[index]]),
       .scan_en(scan_en),
       .gated_clk(setting_clk)
     );
@@ -251,14 +320,25 @@ module pna_regs
   assign limit_offset = setting[10];
   assign limit_spacing = setting[11];
 
+  // Epoch boundary, t = 0, from a register because it selects the configuration words
+  // epoch_time counts up by one every cycle, so t = 511 comes exactly one cycle before t = 0.
+  logic epoch_boundary;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      epoch_boundary <= 1'b0;
+    else
+      epoch_boundary <= epoch_time == 9'd511;
+  end
+
   // CTRL and STATUS
   logic status_write;
   logic tile_clear_write;
   logic tile_clear_pending;
   logic tile_clear_armed;
-  logic [3:0] config_step;
+  logic [LINES:1] config_phase;
 
-  assign status_write = write_hit && host_address == 16'h0008;
+  assign status_write = register_write && word_hit[2];
   assign tile_clear_write = status_write && host_write_data[19:8] != 12'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -266,7 +346,7 @@ module pna_regs
       ctrl_closed <= 1'b0;
       overflow_sticky <= 1'b0;
     end else begin
-      if (write_hit && host_address == 16'h0004)
+      if (register_write && word_hit[1])
         ctrl_closed <= host_write_data[0];
       if (overflow_event)
         overflow_sticky <= 1'b1;
@@ -286,7 +366,7 @@ module pna_regs
     end else begin
       if (tile_clear_write)
         tile_clear_pending <= 1'b1;
-      if (config_step == 4'(LINES))
+      if (config_phase[LINES])
         tile_clear_armed <= 1'b0;
     end
   end
@@ -295,7 +375,7 @@ module pna_regs
   logic epoch_write;
   logic epoch_clk;
 
-  assign epoch_write = write_hit && host_address == 16'h000C;
+  assign epoch_write = register_write && word_hit[3];
   assign epoch_load = epoch_boundary && load_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -328,7 +408,7 @@ module pna_regs
 
     pna_clock_gate u_gate (
       .clk(clk),
-      .enable(write_hit && line_hit && line_select == 5'(line)),
+      .enable(line_write && word_hit[line]),
       .scan_en(scan_en),
       .gated_clk(index_clk)
     );
@@ -360,56 +440,68 @@ module pna_regs
   end
 
   // Tile configuration buses: line k in t = 1 + k, the clear command in t = 1 + LINES
+  // config_phase[k] is high in t = 1 + k, so every word select comes straight from a register.
   logic                   config_clk;
   logic [TILES-1:0][15:0] config_value;
+  logic [5:0]             config_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_step <= '0;
+      config_phase <= '0;
       cfg_valid <= 1'b0;
     end else begin
-      if (epoch_boundary)
-        config_step <= 4'd1;
-      else if (config_step == 4'(LINES))
-        config_step <= '0;
-      else if (config_step != 4'd0)
-        config_step <= config_step + 4'd1;
-      if (config_step == 4'(LINES))
+      config_phase <= {config_phase[LINES-1:1], epoch_boundary};
+      if (config_phase[LINES])
         cfg_valid <= tile_clear_armed;
       else
-        cfg_valid <= epoch_boundary || config_step != 4'd0;
+        cfg_valid <= epoch_boundary || config_phase != '0;
     end
   end
 
   pna_clock_gate u_config_gate (
     .clk(clk),
-    .enable(epoch_boundary || config_step != 4'd0),
+    .enable(epoch_boundary || config_phase != '0),
     .scan_en(scan_en),
     .gated_clk(config_clk)
   );
+
+  always_comb begin
+    config_address = '0;
+    for (int step = 1; step < LINES; step++)
+      if (config_phase[step])
+        config_address = config_address | 6'(step);
+  end
 
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n)
       cfg_addr <= '0;
     else if (epoch_boundary)
       cfg_addr <= '0;
-    else if (config_step == 4'(LINES))
+    else if (config_phase[LINES])
       cfg_addr <= 6'd63;
     else
-      cfg_addr <= 6'(config_step);
+      cfg_addr <= config_address;
   end
 
   // Line 0 goes out in the boundary cycle itself, before the copy in use has been updated
   for (genvar tile = 0; tile < TILES; tile++) begin : g_config
+    logic [15:0] line_word;
+
+    always_comb begin
+      line_word = '0;
+      for (int step = 1; step < LINES; step++)
+        line_word = line_word | (config_phase[step] ? line_index[tile * LINES + step] : 16'd0);
+    end
+
     always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n)
         config_value[tile] <= '0;
       else if (epoch_boundary)
         config_value[tile] <= host_index[tile * LINES];
-      else if (config_step == 4'(LINES))
+      else if (config_phase[LINES])
         config_value[tile] <= 16'd1;
       else
-        config_value[tile] <= line_index[tile * LINES + 32'(config_step[2:0])];
+        config_value[tile] <= line_word;
     end
 
     assign cfg_data[tile] = {{16{config_value[tile][15]}}, config_value[tile]};

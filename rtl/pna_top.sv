@@ -244,7 +244,9 @@ module pna_top
   logic                         residual_write;
   logic                         residual_half;
   logic [1:0][31:0]             residual_word;
-  logic [ALL_LINES-1:0][31:0]   phase_word;
+  logic [CHANNELS-1:0][31:0]    frame_word;
+  logic [43:0]                  fit_a;
+  logic [43:0]                  fit_b;
   logic [31:0]                  word_a;
   logic [31:0]                  word_b;
   logic [5:0]                   sample_channel;
@@ -266,9 +268,9 @@ module pna_top
     .residual_write(residual_write),
     .residual_half(residual_half),
     .residual_word(residual_word),
-    .phase_word(phase_word),
-    .word_a(word_a),
-    .word_b(word_b),
+    .frame_word(frame_word),
+    .fit_a(fit_a),
+    .fit_b(fit_b),
     .sample_channel(sample_channel),
     .sample_word(sample_word)
   );
@@ -283,8 +285,6 @@ module pna_top
   logic [1:0][16:0]     loop_x;
   logic [1:0][32:0]     loop_y;
   logic [1:0][49:0]     product;
-  logic [43:0]          fit_a;
-  logic [43:0]          fit_b;
 
   pna_fit u_fit (
     .clk(clk_smp_tree),
@@ -369,10 +369,7 @@ module pna_top
   );
 
   // Stream
-  logic [CHANNELS-1:0][31:0] frame_word;
   logic [31:0]               cut_frames;
-
-  assign frame_word = {phase_word, word_b, word_a};
 
   pna_stream u_stream (
     .clk(clk_smp_tree),
@@ -434,6 +431,10 @@ module pna_top
   logic        host_write;
   logic [15:0] host_address;
   logic [31:0] host_write_data;
+  logic        host_register_group;
+  logic        host_line_group;
+  logic [3:0]  host_word_low;
+  logic [7:0]  host_word_high;
   logic        host_done;
   logic        host_error;
   logic [31:0] host_read_data;
@@ -442,11 +443,15 @@ module pna_top
     .clk(clk_smp_tree),
     .rst_n(smp_reset_n),
     .scan_en(scan_en),
-    .epoch_boundary(epoch_boundary),
+    .epoch_time(epoch_time),
     .host_request(host_request),
     .host_write(host_write),
     .host_address(host_address),
     .host_write_data(host_write_data),
+    .host_register_group(host_register_group),
+    .host_line_group(host_line_group),
+    .host_word_low(host_word_low),
+    .host_word_high(host_word_high),
     .host_done(host_done),
     .host_error(host_error),
     .host_read_data(host_read_data),
@@ -469,8 +474,8 @@ module pna_top
     .cut_frames(cut_frames),
     .offset_now(freq_offset),
     .spacing_now(freq_spacing),
-    .word_a(word_a),
-    .word_b(word_b),
+    .fit_a(fit_a),
+    .fit_b(fit_b),
     .ctrl_closed(ctrl_closed),
     .offset_word(offset_word),
     .spacing_word(spacing_word),
@@ -512,6 +517,10 @@ module pna_top
     .host_write(host_write),
     .host_address(host_address),
     .host_write_data(host_write_data),
+    .host_register_group(host_register_group),
+    .host_line_group(host_line_group),
+    .host_word_low(host_word_low),
+    .host_word_high(host_word_high),
     .host_done(host_done),
     .host_error(host_error),
     .host_read_data(host_read_data)
