@@ -7,6 +7,10 @@ read_constraints $settings(sdc_func)
 source $kit/setRC.tcl
 set_routing_layers -signal $settings(signal_layers)
 
+# A buffer at every port, so that no port meets logic directly
+buffer_ports
+global_connect
+
 # Slew, capacitance and fanout repair
 estimate_parasitics -placement
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

@@ -65,3 +65,8 @@ reason = "scan chains are stitched after placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the ends of the scan segments, transparent while the clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]", "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "the configuration bus carries the top's 32-bit register word; every tile setting is 16 bits wide, so the upper half is not read"
