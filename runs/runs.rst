@@ -3,8 +3,9 @@ Runs
 
 Each row is one run that decided something. Stage is the last checkpoint
 reached; slack is at slow_1p08V_125C with 5% OCV and the specification's
-uncertainties, ideal clocks, before timing repair. Area is standard-cell area
-without macros.
+uncertainties. Rows up to P4 have ideal clocks and no timing repair; from P5
+on the flow repairs setup at placement, and rows at 4_cts and later have
+propagated clocks. Area is standard-cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +100,66 @@ without macros.
      - -
      - top 26 of 30, control 18 of 20; tile 30 of 30, control 19 of 20
      - Pipelining and Booth multipliers
+   * - P5
+     - pna_tile, P3 RTL
+     - 3_place
+     - clk_smp +0.003 / 0
+     - -0.415
+     - not routed
+     - not run
+     - 25,535 cells
+     - Timing repair, clock trees and the first routed tile
+   * - P6
+     - pna_top, P4 RTL
+     - 3_place
+     - clk_smp -3.006 / -1045.5; clk_fab +2.781
+     - -0.441
+     - not routed
+     - not run
+     - 44,529 cells
+     - Timing repair, clock trees and the first routed tile
+   * - R1
+     - pna_tile, P3 RTL
+     - 6_final, sign-off run
+     - flow +0.349 (slow); sign-off slack 42 of 42 pass
+     - flow -0.232 (SRAM write data); sign-off pass
+     - 0
+     - router 0; DRC pass; LVS pass; antenna 7 nets
+     - 25,535 cells
+     - Timing repair, clock trees and the first routed tile
+   * - P7
+     - pna_tile, register copies
+     - 3_place
+     - clk_smp -0.069 / -7.0
+     - -0.425
+     - not routed
+     - not run
+     - 399,320 (24,883 cells)
+     - Timing repair, clock trees and the first routed tile
+   * - C1
+     - pna_tile, register copies
+     - 4_cts
+     - slow clk_smp -0.152 / -27.2
+     - slow +0.123, fast +0.048
+     - not routed
+     - not run
+     - 24,883 cells before the tree
+     - Timing repair, clock trees and the first routed tile
+   * - P8
+     - pna_top, fit, loop and octave reworked
+     - 3_place
+     - clk_smp -1.187 / -13.7; clk_fab +1.653
+     - -0.428
+     - not routed
+     - not run
+     - 617,740 (34,938 cells)
+     - Timing repair, clock trees and the first routed tile
+   * - R2
+     - pna_tile, register copies
+     - 6_final, sign-off run
+     - sign-off +0.085 (func, slow)
+     - sign-off +0.063 (fast)
+     - 0
+     - router 0; DRC, LVS, antenna pass; 26 checks pass, 3 fail
+     - 530,414 placed, 24,883 logic cells
+     - Timing repair, clock trees and the first routed tile

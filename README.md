@@ -9,7 +9,7 @@ the 24 phases, closes the comb-lock loop back to the tiles, streams 26 words
 per epoch to the east and keeps second-difference variance sums of 26
 channels over 15 octaves in ten two-port SRAMs, read over AHB-Lite.
 
-<img src="runs/pna_top_placed.png" width="300" alt="pna_top after placement: tiles at the west edge, spine, SRAM pairs at the east edge">
+<img src="runs/pna_tile_routed.png" width="360" alt="pna_tile after routing: the FIR's SRAM at the north edge, logic around it"> <img src="runs/pna_top_placed.png" width="220" alt="pna_top after placement: tiles at the west edge, spine, SRAM pairs at the east edge">
 
 The documents are in `doc/`: the Mitewort-PNA specification, the interface
 document with every port and register, and the design review table. Run
@@ -17,9 +17,9 @@ records are in `runs/`.
 
 ## Targets and results
 
-Figures name the run in the runs table (Runs) that gave them; P3, P4 and M2 come
-from the RTL and flow of the commit that added the pipelining record. Nothing is routed yet, so the design is not
-signed off.
+Figures name the run in the runs table (Runs) that gave them; P7, P8, C1, R2
+and the bench figures come from the RTL of the commit that added the record
+Timing repair, clock trees and the first routed tile. The top is not routed yet, so the design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,29 +27,37 @@ signed off.
 | stream words per epoch | 2 + 4 x LINES = 26 | 26 | bench `test=workload` |
 | loop latency | at most 400 cycles | 137 | bench `test=workload` |
 | output latency | at most 448 cycles, fixed | 160 | bench `test=workload` |
-| tile cells (first synthesis) | plan 19,000; size limit 57,000 | 29,468, then 25,535 with Booth multipliers | P1, P3 |
-| top cells without tiles | plan 15,000; size limit 45,000 | 42,011, then 44,529 after pipelining | P2, P4 |
+| tile cells | plan 19,000; size limit 57,000 | 24,883 | P7 |
+| top cells without tiles | plan 15,000; size limit 45,000 | 34,489 | P8 |
 | tile utilization at floorplan | 54% | 53.7% | P1 |
-| placed setup WNS, tile clk_smp | no worse than -0.37 ns | -2.315 ns | P3 |
-| placed setup WNS, top clk_smp | no worse than -0.37 ns | -10.734 ns | P4 |
-| placed setup WNS, top clk_fab | no worse than -0.5 ns | +2.781 ns | P4 |
-| mutants caught, top | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | M2 |
-| mutants caught, tile | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | M2 |
-| skew, insertion, hold buffers, IR drop, DRC, LVS | specification | not reached | - |
+| placed setup WNS, tile clk_smp | no worse than -0.37 ns | -0.069 ns | P7 |
+| placed setup WNS, top clk_smp | no worse than -0.37 ns | -0.167 ns | P8 |
+| placed setup WNS, top clk_fab | no worse than -0.5 ns | +1.780 ns | P8 |
+| tile insertion delay, slow corner | 2.7 ns mean | 2.695 ns | C1 |
+| tile setup and hold after the tree | met | setup -0.152 ns, hold +0.123 / +0.048 ns (slow / fast) | C1 |
+| routed tile, sign-off setup and hold, both modes, three corners | met | setup +0.085 ns, hold +0.063 ns | R2 |
+| tile clock latency and skew, sign-off | 2.7 ns mean, skew within 0.5 ns | 2.653 ns, 0.353 ns | R2 |
+| tile IR drop | at most 1.8% | 0.078% | R2 |
+| routed tile, DRC, LVS and antennas | clean | pass | R2 |
+| tile sign-off run | SIGNOFF PASS | 26 checks pass; structure, port buffers and record fail (fixed since, not yet rerun) | R2 |
+| mutants caught | 26 of 30 and 14 of 20 | see the runs record | M2 |
+| top skew, insertion, hold buffers, IR drop, DRC, LVS | specification | not reached | - |
 
 ## Status
 
 Closed: specification and interface, reference model, RTL of every unit at
-full size (four tiles, 14 SRAMs), the self-checking testbench with eleven runs
-that pass bit-exactly on the RTL, mutants at both levels, constraints of both levels and modes, the
-flow to placement of both levels, the plan check, early sign-off of both
-levels.
+full size (four tiles, 14 SRAMs), the self-checking testbench with eleven
+runs that pass bit-exactly on the RTL, constraints of both levels and modes,
+the flow of both levels through placement with setup repair, placed timing
+within 5% of the period at both levels, the tile's clock tree, routing, ECO,
+extraction, stream-out and hand-off views, scan chains with lockup latches,
+the plan check, early sign-off of both levels.
 
-Open: setup timing at both levels (the stream's output multiplexer, the
-octave sample select, register readback and the mixer need more pipelining,
-see the run record Pipelining and Booth multipliers), timing repair in the flow, clock trees, routing, lockup latches in the scan chains, hand-off views, and full
-sign-off. Items that fail a whole sign-off run will stand in `signoff/pending`; the
-checks that continuous integration runs pass without one.
+Open: the top's clock tree, routing and sign-off; the tile's full sign-off
+run on the current RTL; mutant survivors at both levels (some are answered
+by no test yet); the project checks of the scan shift, four-state reset and
+netlist latencies on the final netlists; coverage; RTL freeze. Items that
+fail a whole sign-off run stand in `signoff/pending`.
 
 ## Tools
 
@@ -66,6 +74,10 @@ platform files under `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make test` | the test command of continuous integration (`.ci/run` calls it) |
 | `make bench` | lock, design and bench checks of both levels |
 | `make mutants` | mutant runs of both levels |
-| `make tile`, `make top` | the flow of a level to placement, in `build/` |
+| `make tile`, `make top` | the flow of a level to GDS, in `build/` |
+| `make handoff` | every hand-off view of both levels, in `build/handoff/` |
 | `make early` | the tile to global placement, the top's synthesis, and early sign-off of both |
+| `make checks`, `make check-faults` | the project's own checks on the final netlists, and each on its bad input |
+| `make signoff` | both levels from a clean build to GDS, sign-off of both, and the project checks |
 | `make cases` | regenerates `tests/cases` from the reference model |
+| `make -C flow pictures` | the layout pictures in `runs/` |
