@@ -120,7 +120,29 @@ power, workload (mW)                      33.0          -
 utilisation (cells, macro)                69.6%         -
 ========================================  ============  ==============
 
-Not yet run: the tile with port buffers through sign-off with ``--record``,
-the top's clock tree, routing and sign-off. The top's tree stage stops
-because the octave SRAMs' interface registers sit behind gates and
-multiplexers, where the leaf search does not look.
+Tile with port buffers, recorded sign-off run (R3)
+--------------------------------------------------
+
+With ``buffer_ports`` in placement the tile placed at -0.165 ns (P9) and
+left the tree at -0.265 ns (C2, slow corner); routing and the ECO were
+clean. ``signoff run signoff/pna_tile.toml --record`` passed 27 checks,
+structure and port buffers among them, and wrote ``runs/signoff.csv``. One
+check fails::
+
+  FAIL  slack  41 of 42 items passed
+    setup/func/slow_1p08V_125C: -0.15374 ns, freq_offset[13] to
+    offset_word[13]_reg/D; 31 of 8481 endpoints miss, by 1.43 ns in all
+
+The misses are input ports into their first register: 5.0 ns of the
+budget, the new port buffer, and the wire from the east edge. The flow's
+ECO saw +0.036 ns on the same database, because it reads the nominal
+extraction, while sign-off takes 1.12 times its capacitance at the slow
+corner. The next run gives the ECO a setup margin that covers the
+difference. Hold passes at every corner and mode (+0.063 ns), the mean
+clock latency is 2.674 ns, skew 0.343 ns, IR drop 0.077% and power
+33.0 mW.
+
+Not yet run: the top's clock tree, routing and sign-off. The top's tree
+stage stops because the octave SRAMs' interface registers sit behind gates
+and multiplexers after the octave rework, where the leaf search for their
+clock pins does not look.

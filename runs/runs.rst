@@ -163,3 +163,21 @@ propagated clocks. Area is standard-cell area without macros.
      - router 0; DRC, LVS, antenna pass; 26 checks pass, 3 fail
      - 530,414 placed, 24,883 logic cells
      - Timing repair, clock trees and the first routed tile
+   * - P9
+     - pna_tile, port buffers
+     - 3_place
+     - clk_smp -0.165 / -24.2
+     - -0.425
+     - not routed
+     - not run
+     - 24,883 logic cells
+     - Timing repair, clock trees and the first routed tile
+   * - R3
+     - pna_tile, port buffers
+     - 6_final, sign-off run with --record
+     - sign-off -0.154 (func, slow; 31 input-port endpoints)
+     - sign-off +0.063
+     - 0
+     - router 0; DRC, LVS, antenna pass; 27 checks pass, slack fails
+     - 534,285 placed, 24,883 logic cells
+     - Timing repair, clock trees and the first routed tile

@@ -17,7 +17,7 @@ records are in `runs/`.
 
 ## Targets and results
 
-Figures name the run in the runs table (Runs) that gave them; P7, P8, C1, R2
+Figures name the run in the runs table (Runs) that gave them; P7, P8, C1, R3
 and the bench figures come from the RTL of the commit that added the record
 Timing repair, clock trees and the first routed tile. The top is not routed yet, so the design is not signed off.
 
@@ -35,11 +35,12 @@ Timing repair, clock trees and the first routed tile. The top is not routed yet,
 | placed setup WNS, top clk_fab | no worse than -0.5 ns | +1.780 ns | P8 |
 | tile insertion delay, slow corner | 2.7 ns mean | 2.695 ns | C1 |
 | tile setup and hold after the tree | met | setup -0.152 ns, hold +0.123 / +0.048 ns (slow / fast) | C1 |
-| routed tile, sign-off setup and hold, both modes, three corners | met | setup +0.085 ns, hold +0.063 ns | R2 |
-| tile clock latency and skew, sign-off | 2.7 ns mean, skew within 0.5 ns | 2.653 ns, 0.353 ns | R2 |
-| tile IR drop | at most 1.8% | 0.078% | R2 |
-| routed tile, DRC, LVS and antennas | clean | pass | R2 |
-| tile sign-off run | SIGNOFF PASS | 26 checks pass; structure, port buffers and record fail (fixed since, not yet rerun) | R2 |
+| routed tile, sign-off setup, both modes, three corners | met | -0.154 ns (func, slow; 31 input-port endpoints) | R3 |
+| routed tile, sign-off hold, both modes, three corners | met | +0.063 ns | R3 |
+| tile clock latency and skew, sign-off | 2.7 ns mean, skew within 0.5 ns | 2.674 ns, 0.343 ns | R3 |
+| tile IR drop | at most 1.8% | 0.077% | R3 |
+| routed tile, DRC, LVS and antennas | clean | pass | R3 |
+| tile sign-off run | SIGNOFF PASS | 27 checks pass, slack fails | R3 |
 | mutants caught | 26 of 30 and 14 of 20 | see the runs record | M2 |
 | top skew, insertion, hold buffers, IR drop, DRC, LVS | specification | not reached | - |
 
@@ -53,8 +54,8 @@ within 5% of the period at both levels, the tile's clock tree, routing, ECO,
 extraction, stream-out and hand-off views, scan chains with lockup latches,
 the plan check, early sign-off of both levels.
 
-Open: the top's clock tree, routing and sign-off; the tile's full sign-off
-run on the current RTL; mutant survivors at both levels (some are answered
+Open: the top's clock tree, routing and sign-off; setup at the tile's input
+ports in sign-off (-0.154 ns); mutant survivors at both levels (some are answered
 by no test yet); the project checks of the scan shift, four-state reset and
 netlist latencies on the final netlists; coverage; RTL freeze. Items that
 fail a whole sign-off run stand in `signoff/pending`.
