@@ -142,6 +142,19 @@ difference. Hold passes at every corner and mode (+0.063 ns), the mean
 clock latency is 2.674 ns, skew 0.343 ns, IR drop 0.077% and power
 33.0 mW.
 
+Scan shift simulation
+---------------------
+
+``checks/scan_shift/run`` on the routed tile (R3) and on the placed top of
+P8 with the routed tile's netlist::
+
+  SCAN SHIFT PASS: pna_tile, 8 chains of 519 to 526 flops
+  SCAN SHIFT PASS: pna_top, 8 chains of 3006 to 3042 flops
+
+Each chain gave the pattern back after exactly its length in cycles. Before
+the RTL fix of the tile resets in shift, every top chain failed, because
+the top's tile reset registers carry chain data and cleared the tiles.
+
 Not yet run: the top's clock tree, routing and sign-off. The top's tree
 stage stops because the octave SRAMs' interface registers sit behind gates
 and multiplexers after the octave rework, where the leaf search for their
