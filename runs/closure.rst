@@ -155,6 +155,13 @@ Each chain gave the pattern back after exactly its length in cycles. Before
 the RTL fix of the tile resets in shift, every top chain failed, because
 the top's tile reset registers carry chain data and cleared the tiles.
 
+The project's other two checks on the current RTL: ``checks/four_state/run``
+passed (no unknown control output after both resets together, rst_smp_n
+alone and rst_fab_n alone, 48 s), and ``checks/netlist_latency/run`` on the
+routed tile's netlist and the top's synthesized netlist (152,702 cells)
+measured loop latency 137 and output latency 160 cycles, as specified
+(213 s).
+
 Not yet run: the top's clock tree, routing and sign-off. The top's tree
 stage stops because the octave SRAMs' interface registers sit behind gates
 and multiplexers after the octave rework, where the leaf search for their

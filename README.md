@@ -42,6 +42,8 @@ Timing repair, clock trees and the first routed tile. The top is not routed yet,
 | routed tile, DRC, LVS and antennas | clean | pass | R3 |
 | tile sign-off run | SIGNOFF PASS | 27 checks pass, slack fails | R3 |
 | scan shift through every chain | pass | tile 8 chains of 519 to 526 flops, top 8 chains of 3,006 to 3,042 | R3, P8 (`checks/scan_shift`) |
+| latencies in netlist simulation | 137 and 160 cycles | 137 and 160 (routed tile, synthesized top) | R3 (`checks/netlist_latency`) |
+| no unknown control output after reset | none | none | `checks/four_state` |
 | mutants caught | 26 of 30 and 14 of 20 | see the runs record | M2 |
 | top skew, insertion, hold buffers, IR drop, DRC, LVS | specification | not reached | - |
 
