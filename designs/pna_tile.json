@@ -61,7 +61,8 @@
       "+test=reset_smp",
       "+test=reset_fab",
       "+test=reset_both",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=limits"
     ]
   },
   "spec": "doc/spec.rst",

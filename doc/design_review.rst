@@ -48,7 +48,8 @@ the bench run or flow run that shows the fault is gone.
      - high
      - Error measured from the last open epoch, integrators start from the
        words in use, per-epoch word change limited.
-     - bench run ``test=loop``
+     - bench runs ``test=loop`` and ``test=limits`` (both limits, negative
+       limits and saturated errors on each word)
    * - R6
      - The fit broke when a 32-bit phase wrapped.
      - medium

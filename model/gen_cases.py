@@ -323,14 +323,14 @@ def write_stream(name, words):
     (CASES / f"{name}_stream.hex").write_text("\n".join(lines) + "\n")
 
 
-def write_adc(adc):
+def write_adc(adc, name="adc"):
     lines = [HEADER]
     for row in adc:
         word = 0
         for tile in range(pm.TILES):
             word |= (int(row[tile]) & 0xFFF) << (12 * tile)
         lines.append(f"{word:012x}")
-    (CASES / "adc.hex").write_text("\n".join(lines) + "\n")
+    (CASES / f"{name}.hex").write_text("\n".join(lines) + "\n")
 
 
 # Runs
@@ -680,6 +680,155 @@ def run_loop(adc):
     return kp, ki
 
 
+# Limits: the loop's clamps and saturation, every Booth digit of the tiles' word multiplier, and
+# first CIC outputs just below a rounding step
+LIMITS_INDICES = (8738, -8739, -26761, 26760, 32767, -32768)
+LIMITS_SPACING = (0x9E37_79B9, 0x61C8_8646)
+LIMITS_OFFSET = 0x3C6E_F372
+EDGE_BITS = 14
+EDGE_SAMPLES = (1, 2, 3, 4)
+EDGE_FINE = 63
+EDGE_REACH = 40000
+
+
+def first_sums(adc):
+    """Sums before the shift of the first CIC output after reset, [I or Q, line]."""
+    tiles = pm.Tiles(LINES)
+    samples, _ = pm.held_samples(adc, {}, pm.SAMPLES_PER_EPOCH)
+    tiles.run_epoch(samples)
+    return tiles.comb_sums[0]
+
+
+def at_edge(sums):
+    # Within 2^EDGE_BITS below a step of the output's unit of 2^19
+    low = np.asarray(sums) & ((1 << 19) - 1)
+    return low >= (1 << 19) - (1 << EDGE_BITS)
+
+
+def first_block_edge(adc):
+    """Moves a few samples of each tile's first block until the first CIC outputs sit at a rounding step.
+
+    The words are zero in the first epoch, so every line of a tile has the same sums, and they are
+    linear in the samples. A sample's weight is 64 less its place in the block, so the shift is
+    spread over the early samples and the rest goes on the last one, whose weight is one.
+    """
+    adc = adc.copy()
+    base = first_sums(adc)
+    for tile in range(pm.TILES):
+        lines = slice(tile * LINES, (tile + 1) * LINES)
+
+        def step(sample):
+            moved = adc.copy()
+            moved[sample, tile] += 1
+            return first_sums(moved)[:, lines] - base[:, lines]
+
+        unit = step(EDGE_FINE)
+        weights = [int(step(sample)[0, 0] // unit[0, 0]) for sample in EDGE_SAMPLES]
+        shifts = [d for d in range(-EDGE_REACH, EDGE_REACH + 1) if at_edge(base[:, lines] + d * unit).all()]
+        if not shifts:
+            raise RuntimeError(f"limits: no rounding edge for tile {tile}")
+        shift = min(shifts, key=abs)
+        coarse = int(shift / sum(weights))
+        for sample in EDGE_SAMPLES:
+            adc[sample, tile] += coarse
+        adc[EDGE_FINE, tile] += shift - coarse * sum(weights)
+    if adc.min() < -2048 or adc.max() > 2047 or not at_edge(first_sums(adc)).all():
+        raise RuntimeError("limits: first CIC sums not at a rounding edge")
+    return adc
+
+
+def run_limits(adc):
+    adc = first_block_edge(adc)
+    write_adc(adc, "limits_adc")
+    sc = Scenario("limits", adc)
+
+    def gains(offset, spacing):
+        for name, value in zip(("KP_OFFSET", "KI_OFFSET", "KP_SPACING", "KI_SPACING"), offset + spacing):
+            sc.write(pm.ADDRESS[name], value)
+
+    def coefficients(values):
+        for name, value in zip(("C00", "C01", "C10", "C11"), values):
+            sc.write(pm.ADDRESS[name], value)
+
+    def limits(offset, spacing):
+        sc.write(pm.ADDRESS["LIMIT_OFFSET"], offset)
+        sc.write(pm.ADDRESS["LIMIT_SPACING"], spacing)
+
+    def words_now(blocks):
+        for block in blocks:
+            sc.at(block, 200)
+            sc.read(pm.ADDRESS["OFFSET_NOW"])
+            sc.read(pm.ADDRESS["SPACING_NOW"])
+
+    # Limits at their reset values and both words away from the comb, so that each word clamps
+    # while the loop pulls it in and then moves within the limits
+    sc.setup(OFFSET_IN + (1 << 19), SPACING_IN - (1 << 13))
+    sc.at(2, 150)
+    gains((1 << 24, 1 << 18), (1 << 21, 1 << 15))
+    sc.at(3, 200)
+    sc.write(pm.ADDRESS["CTRL"], 1)
+    words_now(range(4, 13))
+
+    # Saturated errors. The offset word goes 2^22 above the comb, and once every line's drift has
+    # passed the FIR, coefficients of +2 and -2 drive a and b apart by more than 2^31 within two
+    # epochs. Small limits meanwhile keep the words near the comb, and each word clamps in the
+    # direction of its error. One epoch with no limit that acts and unit proportional gain then
+    # shows each saturated error whole in the words. Turning the coefficients over sends each
+    # error, and each clamp, to the other end.
+    sc.write(pm.ADDRESS["CTRL"], 0)
+    sc.write(pm.ADDRESS["OFFSET_WORD"], OFFSET_IN + (1 << 22))
+    sc.write(pm.ADDRESS["SPACING_WORD"], SPACING_IN)
+    gains((1 << 28, 0x0123_4567), (1 << 28, 0x0123_4567))
+    for block, signs in ((20, (0x7FFF_FFFF, 0x8000_0000)), (24, (0x8000_0000, 0x7FFF_FFFF))):
+        sc.at(block, 200)
+        sc.write(pm.ADDRESS["CTRL"], 0)
+        coefficients((signs[0], 0, signs[1], 0))
+        limits(0x100, 0x10)
+        sc.at(block + 1, 200)
+        sc.write(pm.ADDRESS["CTRL"], 1)
+        words_now(range(block + 2, block + 4))
+        limits(0x7FFF_FFFF, 0x7FFF_FFFF)
+    words_now([28])
+
+    # Negative limits: every closed step moves each word by -LIMIT. With zero gains the target
+    # stays at the word in use when the loop closed, so the first change lies above the limit
+    # and the later ones at or below it.
+    sc.write(pm.ADDRESS["CTRL"], 0)
+    sc.write(pm.ADDRESS["OFFSET_WORD"], OFFSET_IN)
+    coefficients(least_squares())
+    sc.at(29, 150)
+    limits(-(1 << 20) & pm.MASK32, -(1 << 12) & pm.MASK32)
+    gains((0, 0), (0, 0))
+    sc.write(pm.ADDRESS["CTRL"], 1)
+    words_now(range(30, 34))
+
+    # Open loop, with line indices and spacing words that use every Booth digit and every bit of
+    # the spacing in the tiles' word multiplier
+    sc.write(pm.ADDRESS["CTRL"], 0)
+    sc.write(pm.ADDRESS["OFFSET_WORD"], LIMITS_OFFSET)
+    sc.write(pm.ADDRESS["SPACING_WORD"], LIMITS_SPACING[0])
+    half = LINE_COUNT // 2
+    for block, lines in ((34, range(half)), (35, range(half, LINE_COUNT))):
+        sc.at(block, 150)
+        for g in lines:
+            index = LIMITS_INDICES[(g % LINES + g // LINES) % len(LIMITS_INDICES)]
+            sc.write(pm.LINE_INDEX_BASE + 4 * g, index & pm.MASK32)
+    sc.at(40, 200)
+    sc.write(pm.ADDRESS["SPACING_WORD"], LIMITS_SPACING[1])
+    words_now(range(41, 43))
+    sc.finish(47)
+
+    chip = sc.probe(47)
+    needed = {("in range", "positive", change) for change in ("above", "below", "within")}
+    needed |= {(error, "positive", "within") for error in ("high", "low")}
+    needed |= {("in range", "negative", change) for change in ("above", "below")}
+    for name, loop in (("offset", chip.offset_loop), ("spacing", chip.spacing_loop)):
+        missing = needed - loop.seen
+        if missing:
+            raise RuntimeError(f"limits: the {name} loop does not reach {sorted(missing)}")
+    return sc
+
+
 def run_test_mode(adc):
     # Both domains run on clk_scan, and the tiles run one cycle ahead of the top
     sc = Scenario("test_mode", adc, freq_groups=[33])
@@ -901,6 +1050,7 @@ def main():
     run_strobe(adc)
     run_loop(adc)
     run_test_mode(adc)
+    run_limits(adc)
     run_reset_smp(adc)
     run_reset_fab(adc)
     run_reset_both(adc)
@@ -920,6 +1070,8 @@ file                   content
 =====================  ==========================================================
 adc.hex                ADC samples from reset, one line per sample, tile 0 in
                        bits 11:0
+NAME_adc.hex           a run's own ADC samples in the same format, used instead
+                       of adc.hex where present
 NAME_script.txt        the run's host accesses, resets, stalls and strobe faults
                        with their expected results, nine hex fields per line
 NAME_stream.hex        the run's expected stream transfers, {res_last, res_data};

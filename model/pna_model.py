@@ -134,6 +134,8 @@ class Tiles:
         self.comb_s2 = np.zeros((2, self.count), dtype=np.int64)
         self.comb_c1 = np.zeros((2, self.count), dtype=np.int64)
         self.history = np.zeros((2, self.count, 32), dtype=np.int64)
+        # Comb outputs before the shift, [I or Q, line] per CIC output
+        self.comb_sums = []
         self.w_prev = [0] * self.count
         self.phase = [0] * self.count
 
@@ -165,6 +167,7 @@ class Tiles:
             c2 = wrap_array(c1 - self.comb_c1, 36)
             self.comb_s2 = self.integ2.copy()
             self.comb_c1 = c1
+            self.comb_sums.append(c2)
             cic_out.append(wrap_array(c2 >> 19, 16))
 
         for out in cic_out:
@@ -296,6 +299,8 @@ class Loop:
         self.word = 0
         self.integ = 0
         self.held = 0
+        # Closed-loop cases reached, as (error, limit sign, change against the limit)
+        self.seen = set()
 
     def step(self, closed, host_word, value44, kp, ki, limit):
         if not closed:
@@ -303,13 +308,17 @@ class Loop:
             self.integ = host_word
             self.held = value44
             return self.word
-        error = signed((value44 - self.held) & MASK44, 44)
-        error = max(-(1 << 31), min((1 << 31) - 1, error))
+        wide = signed((value44 - self.held) & MASK44, 44)
+        error = max(-(1 << 31), min((1 << 31) - 1, wide))
         self.integ = (self.integ + ((error * signed(ki, 32)) >> 28)) & MASK32
         target = (self.integ + ((error * signed(kp, 32)) >> 28)) & MASK32
         bound = signed(limit, 32)
-        change = max(-bound, min(bound, signed(target - self.word, 32)))
+        difference = signed(target - self.word, 32)
+        change = max(-bound, min(bound, difference))
         self.word = (self.word + change) & MASK32
+        self.seen.add(("high" if wide > error else "low" if wide < error else "in range",
+                       "negative" if bound < 0 else "zero" if bound == 0 else "positive",
+                       "above" if difference > bound else "below" if difference < -bound else "within"))
         return self.word
 
 

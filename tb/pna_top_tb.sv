@@ -264,10 +264,17 @@ module pna_top_tb;
     if (fd == 0) fail({"cannot open ", path});
     $fclose(fd);
     $readmemh(path, stream_mem, 0, candidates * candidate_words - 1);
-    fd = $fopen("tests/cases/adc.hex", "r");
-    if (fd == 0) fail("cannot open tests/cases/adc.hex");
+
+    // A run may bring ADC samples of its own
+    path = {"tests/cases/", test_name, "_adc.hex"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      path = "tests/cases/adc.hex";
+      fd = $fopen(path, "r");
+    end
+    if (fd == 0) fail({"cannot open ", path});
     $fclose(fd);
-    $readmemh("tests/cases/adc.hex", adc_mem);
+    $readmemh(path, adc_mem);
   endtask
 
   always @(posedge smp_clock or negedge rst_smp_n) begin
