@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 6
 CI_OUT := build/ci
 
-.PHONY: test ci cases bench mutants tile top early place-ci plan-fault clean checks check-faults four-state netlist-latency scan-shift handoff signoff
+.PHONY: test ci cases bench mutants tile top early place-ci plan-fault clean checks check-faults four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers handoff signoff
 
 # The test command of continuous integration
 test: ci
@@ -52,7 +52,7 @@ ci: bench
 # Project checks on the built levels, each also seen to fail on a bad input
 NETLIST_TILE ?= build/pna_tile/6_final.v
 NETLIST_TOP ?= build/pna_top/6_final.v
-checks: four-state netlist-latency scan-shift
+checks: four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers
 four-state:
 	checks/four_state/run
 netlist-latency:
@@ -60,10 +60,19 @@ netlist-latency:
 scan-shift:
 	checks/scan_shift/run $(NETLIST_TILE)
 	checks/scan_shift/run $(NETLIST_TOP) $(NETLIST_TILE)
+flat-timing:
+	checks/flat_timing/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP))
+clock-tree:
+	checks/clock_tree/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP))
+hold-buffers:
+	checks/hold_buffers/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP))
 check-faults:
 	if checks/four_state/run --fault; then echo "four_state passed a fault"; exit 1; fi
 	if checks/netlist_latency/run $(NETLIST_TILE) $(NETLIST_TOP) --fault; then echo "netlist_latency passed a fault"; exit 1; fi
 	if checks/scan_shift/run $(NETLIST_TILE) --fault; then echo "scan_shift passed a fault"; exit 1; fi
+	if checks/flat_timing/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)) --fault; then echo "flat_timing passed a fault"; exit 1; fi
+	if checks/clock_tree/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)) --fault; then echo "clock_tree passed a fault"; exit 1; fi
+	if checks/hold_buffers/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)) --fault; then echo "hold_buffers passed a fault"; exit 1; fi
 	@echo "every project check failed on its bad input"
 
 # Hand-off views of both levels
