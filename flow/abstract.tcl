@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/load.tcl
 
 read_db $build/6_final.odb
-read_spef $build/6_final.spef
+read_corner_parasitics $build/6_final.spef
 
 # Clock and mode only: port delays would be folded into the arcs, and a driving
 # cell on the clock port would be counted into every arc of the view. The tree

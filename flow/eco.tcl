@@ -4,16 +4,16 @@
 source $::env(FLOW_DIR)/load.tcl
 
 read_db $build/5_route.odb
-set ::clock_tree_built 1
-read_constraints $settings(sdc_func)
-set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
 set block [ord::get_db_block]
 
-foreach view_corner $corners {
-  read_spef -corner $view_corner $build/5_route.spef
-}
+# Parasitics before constraints, as in sign-off: the port budgets' reference
+# register is the one nearest the mean clock arrival with the wires loaded
+read_corner_parasitics $build/5_route.spef
+set ::clock_tree_built 1
+read_constraints $settings(sdc_func)
+set_propagated_clock [all_clocks]
 report_stage_timing $build/reports/eco_before_timing.txt
 
 # Cells and connections as routed
@@ -39,7 +39,9 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $settings(dont_use)
-repair_timing -setup -repair_tns 100 -setup_margin $settings(eco_setup_margin) -skip_buffer_removal
+# Sizing and cloning only: rebuffering a routed net stopped on reset-tree nets
+# whose guides no longer reach every pin (RSZ-0074)
+repair_timing -setup -repair_tns 100 -setup_margin $settings(eco_setup_margin) -skip_buffer_removal -skip_buffering
 # SRAM inputs get extra hold margin in repair alone, for the clock-pin and wire differences the estimate misses
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $settings(kit_macros)} continue

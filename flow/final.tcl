@@ -15,6 +15,7 @@ write_verilog $build/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/6_final.spef
+read_corner_parasitics $build/6_final.spef
 set ::clock_tree_built 1
 read_constraints $settings(sdc_func)
 set_propagated_clock [all_clocks]

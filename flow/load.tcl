@@ -39,6 +39,21 @@ foreach view_corner $corners {
   }
 }
 
+# Sign-off scales the kit's nominal extraction by corner through the SPEF's
+# capacitance unit, so the flow times scaled copies of its own extraction
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+proc read_corner_parasitics {spef} {
+  global corners corner_cap_scale
+  if {[exec grep -m1 {^\*C_UNIT} $spef] ne "*C_UNIT 1 PF"} {
+    stop_flow "$spef does not give capacitance in 1 PF"
+  }
+  foreach view_corner $corners {
+    set copy "[file rootname $spef]_$view_corner.spef"
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $corner_cap_scale $view_corner] PF/" $spef > $copy
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}] $copy
+  }
+}
+
 # Checks that stop the flow
 
 proc stop_flow {message} {
@@ -46,8 +61,8 @@ proc stop_flow {message} {
   exit 1
 }
 
-# The scan enable and test mode stay free in the flow, so that repair buffers
-# their nets and sees the shift paths; sign-off's modes hold them by case analysis.
+# The ports in settings(flow_free_ports) stay free in the flow, so that repair
+# sees their paths; sign-off's modes hold them by case analysis.
 proc read_constraints {sdc} {
   global settings
   tee -variable ::sdc_log -quiet [list read_sdc $sdc]
@@ -55,10 +70,21 @@ proc read_constraints {sdc} {
   if {[regexp {(Warning|Error|WARNING|ERROR)[^\n]*} $::sdc_log problem]} {
     stop_flow "constraint file $sdc: $problem"
   }
-  foreach {port clock budget} $settings(flow_free_ports) {
+  # A port that reaches several clock domains gets a budget against each, and
+  # paths that would start in one domain and end in another are false
+  foreach {port clocks budget} $settings(flow_free_ports) {
     unset_case_analysis [get_ports $port]
-    set_input_delay {*}[at_mean_arrival $clock] -max $budget [get_ports $port]
-    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $port]
+    set add {}
+    foreach clock $clocks {
+      set_input_delay {*}[at_mean_arrival $clock] -max $budget {*}$add [get_ports $port]
+      set_input_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay [get_ports $port]
+      set add -add_delay
+      foreach other $clocks {
+        if {$other ne $clock} {
+          set_false_path -from [get_clocks $clock] -through [get_ports $port] -to [get_clocks $other]
+        }
+      }
+    }
   }
 }
 

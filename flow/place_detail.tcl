@@ -7,8 +7,10 @@ read_constraints $settings(sdc_func)
 source $kit/setRC.tcl
 set_routing_layers -signal $settings(signal_layers)
 
-# A buffer at every port, so that no port meets logic directly
-buffer_ports
+# A buffer at every port, so that no port meets logic directly. The default
+# buf_1 left 60 fF port wires at 0.4 ns slew and slowed the wires beyond a
+# tile's edge, so the port buffers are sized for the spine.
+buffer_ports -buffer_cell $settings(port_buffer)
 global_connect
 
 # Slew, capacitance and fanout repair

@@ -9,16 +9,19 @@ set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
 
-# Global route
+# Global route. TopMetal1, where the top routes, keeps its full capacity, since
+# it is the only upright layer over the SRAMs.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$settings(top_signal_layer) 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # Repair against global-route parasitics, then global routing again from the
 # start, since the incremental mode stopped on an edge count (GRT-0229) here
 estimate_parasitics -global_routing
-repair_design
+# Margins for sign-off's slow corner, whose wire capacitance is 12% above the
+# extraction's (an SRAM output pin came out 1% over its 64 fF limit)
+repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $settings(hold_margin)
 global_connect

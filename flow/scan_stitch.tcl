@@ -45,6 +45,17 @@ proc clock_domain {net} {
   return $domain
 }
 
+# The domain and net of a block's clock pin
+proc block_clock {inst} {
+  global settings
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [clock_domain [$iterm getNet]] in $settings(scan_domains)} {
+      return [list [clock_domain [$iterm getNet]] [$iterm getNet]]
+    }
+  }
+  return {}
+}
+
 # Scan flops by clock domain, with their placed centres
 foreach domain $settings(scan_domains) {
   set group($domain) {}
@@ -152,7 +163,11 @@ proc lockup_latch {name data clock near} {
   [$latch findITerm GATE_N] connect $clock
   set q [odb::dbNet_create $block ${name}_q]
   [$latch findITerm Q] connect $q
-  lassign [$near getLocation] x y
+  if {[llength $near] == 2} {
+    lassign $near x y
+  } else {
+    lassign [$near getLocation] x y
+  }
   foreach inst [list $latch $tie] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -161,7 +176,8 @@ proc lockup_latch {name data clock near} {
 }
 
 # Chain i takes the i-th strip from the west of each domain's flops and climbs
-# it from south to north, sweeping each band of rows east and west in turn.
+# it from the end nearer the previous link (the head or the last domain's end),
+# sweeping each band of rows east and west in turn.
 # Domains follow one another in settings(scan_domains), each behind a lockup
 # latch clocked like the last flop before it, which is transparent while that
 # clock is low and so holds the bit through the next domain's rising edge.
@@ -173,7 +189,8 @@ foreach domain $settings(scan_domains) {
 set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   if {$settings(scan_head) eq {}} {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set head [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$head getNet]
   } else {
     set head [[$block findInst $settings(scan_head)] findITerm "scan_out\[$chain\]"]
     if {[$head getNet] eq "NULL"} {
@@ -181,16 +198,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set previous [$head getNet]
   }
-  set last {}
+  set from_y [expr {([[$head getBBox] yMin] + [[$head getBBox] yMax]) / 2}]
+
+  # A chain that enters from a block is in the domain of the block's clock pin
+  set last_domain {}
+  if {$settings(scan_head) ne {}} {
+    lassign [block_clock [$block findInst $settings(scan_head)]] last_domain last_clock
+    set box [$head getBBox]
+    set last_near [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
   set chain_latches 0
   foreach domain $settings(scan_domains) {
     set size $strip_size($domain)
     set strip [lrange $by_x($domain) [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
     if {![llength $strip]} continue
+    set total 0
+    foreach flop $strip {
+      incr total [lindex $flop 2]
+    }
+    set descending [expr {$from_y > $total / [llength $strip]}]
     set keyed {}
     foreach flop $strip {
       lassign $flop inst x y
-      set row [expr {$y / $band}]
+      set row [expr {$descending ? -($y / $band) : $y / $band}]
       lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
     }
     set ordered {}
@@ -207,8 +237,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set ordered [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
 
-    if {$last ne {}} {
-      set previous [lockup_latch "scan_lockup_${chain}_$chain_latches" $previous [[$last findITerm CLK] getNet] $last]
+    if {$last_domain ne {} && $last_domain ne $domain} {
+      set previous [lockup_latch "scan_lockup_${chain}_$chain_latches" $previous $last_clock $last_near]
       incr chain_latches
     }
     foreach inst $ordered {
@@ -220,9 +250,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set previous [$q getNet]
     }
     set last [lindex $ordered end]
+    set last_domain $domain
+    set last_clock [[$last findITerm CLK] getNet]
+    set last_near $last
+    set from_y [lindex [$last getLocation] 1]
   }
+
+  # The end latch sits at the port: the long wire back from the last flop then
+  # lies in the latch's full-cycle path, not in the half cycle after it opens.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
   if {$settings(scan_end_latch)} {
-    set previous [lockup_latch "scan_lockup_${chain}_$chain_latches" $previous [[$last findITerm CLK] getNet] $last]
+    set core [$block getCoreArea]
+    set port_box [$scan_out getBBox]
+    set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+    set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+    # Clocked from the domain's port net, not the last flop's leaf, so that the
+    # tree gives the latch a leaf of its own beside the port
+    set port_clock [$block findBTerm $last_domain]
+    set end_clock [expr {$port_clock eq "NULL" ? $last_clock : [$port_clock getNet]}]
+    set previous [lockup_latch "scan_lockup_${chain}_$chain_latches" $previous $end_clock [list $x $y]]
     incr chain_latches
   }
   incr latches $chain_latches
@@ -230,7 +276,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # The RTL ties scan_out low through a buffer from the shared tie cell. The
   # buffer and its net must go, or the netlist written later keeps a second
   # driver on a wire of the port's name.
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
   prune_constant $old
@@ -285,14 +330,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # A chain that enters from a block starts in the domain of the block's clock pin
   set domain {}
+  set previous_clock {}
   if {[string match */* $head]} {
-    foreach iterm [[$block findInst [lindex [split $head /] 0]] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [clock_domain [$iterm getNet]] in $settings(scan_domains)} {
-        set domain [clock_domain [$iterm getNet]]
-      }
-    }
+    lassign [block_clock [$block findInst [lindex [split $head /] 0]]] domain previous_clock
   }
   set latched 0
   set flops 0
@@ -305,8 +346,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach element $elements {
     lassign $element kind inst
     if {$kind eq "latch"} {
-      if {$previous eq {} || [[$inst findITerm GATE_N] getNet] ne [[$previous findITerm CLK] getNet]} {
-        lappend problems "chain $chain: latch [$inst getName] is not clocked like the flop ahead of it"
+      if {$previous_clock eq {} || [clock_domain [[$inst findITerm GATE_N] getNet]] ne [clock_domain $previous_clock]} {
+        lappend problems "chain $chain: latch [$inst getName] is not clocked in the domain of the flop ahead of it"
       }
       if {$previous ne {} && [dict exists $first_stages [$previous getName]]} {
         lappend problems "chain $chain: synchronizer first stage [$previous getName] drives latch [$inst getName]"
@@ -334,6 +375,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set domain $flop_domain
     set latched 0
     set previous $inst
+    set previous_clock [[$inst findITerm CLK] getNet]
     set previous_name [$inst getName]
     incr run
     incr flops

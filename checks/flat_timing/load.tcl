@@ -10,12 +10,24 @@ foreach netlist $netlists {
 link_design $design
 
 # Parasitics come before the constraints, because at_mean_arrival picks its
-# reference register from the clock arrivals that the SDC is read against
+# reference register from the clock arrivals that the SDC is read against.
+# Sign-off scales the nominal extraction by corner through the SPEF's
+# capacitance unit, and so does this check.
+set cap_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+set scaled {}
 foreach {spef instance} $parasitics {
+  if {![dict exists $scaled $spef]} {
+    if {[exec grep -m1 {^\*C_UNIT} $spef] ne "*C_UNIT 1 PF"} {
+      error "$spef does not give capacitance in 1 PF"
+    }
+    set copy [file join $out "parasitics_[dict size $scaled].spef"]
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $cap_scale PF/" $spef > $copy
+    dict set scaled $spef $copy
+  }
   if {$instance eq ""} {
-    read_spef $spef
+    read_spef [dict get $scaled $spef]
   } else {
-    read_spef -path $instance $spef
+    read_spef -path $instance [dict get $scaled $spef]
   }
 }
 

@@ -40,8 +40,10 @@ set settings(scan_data_pin) SCD
 set settings(scan_enable_pin) SCE
 set settings(scan_lockup_cell) sg13g2_dllrq_1
 set settings(scan_tie_cell) sg13g2_tiehi
-# Static in every signed-off mode: a short budget leaves their buffer trees the cycle
-set settings(flow_free_ports) {scan_en clk_smp 1.0 test_mode clk_smp 1.0}
+# The scan enable is left free in the flow, with a short budget that leaves its
+# buffer tree the cycle. test_mode stays at 0 as in the functional mode: free,
+# it opened the port paths behind the reset and clock multiplexers to repair.
+set settings(flow_free_ports) {scan_en clk_smp 1.0}
 set settings(scan_head) {}
 # Clock domains in chain order, each named by its clock port
 set settings(scan_domains) {clk_smp}
@@ -51,6 +53,7 @@ set settings(scan_end_latch) 1
 
 # Placement
 set settings(place_density) 0.65
+set settings(port_buffer) sg13g2_buf_4
 
 # Clock tree
 set settings(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -76,6 +79,6 @@ set settings(clock_layers) Metal2-Metal5
 set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set settings(route_threads) 6
 set settings(antenna_rounds) 3
-set settings(eco_setup_margin) 0.0
+set settings(eco_setup_margin) 0.05
 set settings(eco_hold_margin) 0.1
 set settings(sram_hold_margin) 0.15
