@@ -3,15 +3,15 @@ pna_tile,bench_lines_per_tile,6
 pna_tile,bench_loop_latency_cycles,137
 pna_tile,bench_output_latency_cycles,160
 pna_tile,bench_stream_words_per_epoch,26
-pna_tile,cell_area_um2,534285
+pna_tile,cell_area_um2,524621
 pna_tile,core_area_um2,833675
 pna_tile,die_area_um2,863337
 pna_tile,excepted_endpoints,0
 pna_tile,exceptions,4
-pna_tile,hold_slack_ns,0.063233
+pna_tile,hold_slack_ns,0.060354
 pna_tile,period_ns,7.352
-pna_tile,power_mw,33.0336
-pna_tile,setup_slack_ns,-0.153737
+pna_tile,power_mw,33.1389
+pna_tile,setup_slack_ns,0.09912
 pna_tile,synth_cells,24898
 pna_tile,timed_endpoints,25338
-pna_tile,wire_length_um,1.22902e+06
+pna_tile,wire_length_um,1.2212e+06
