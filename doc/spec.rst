@@ -617,10 +617,14 @@ buffer registers, octave engine and configuration registers at the top.
 
 There are eight scan chains. Chain i runs from scan_in[i] on the south edge
 through segment i of tile 0, 1, 2 and 3 (tile scan_in on its south edge,
-scan_out on its north edge), then down through top segment i to scan_out[i].
-Each tile segment ends in a lockup latch, and a lockup latch separates clk_smp
-and clk_fab registers wherever a chain crosses. No chain ends on a
-synchronizer's first stage. Tile segments are about 560 flops and chains about
+scan_out on its north edge), then through the clk_fab flops of top segment i,
+which lie at the north end beside tile 3, and down through its clk_smp flops
+to scan_out[i]. Each tile segment ends in a lockup latch placed at the tile's
+scan_out pin, so that the long wire back from the segment's last flop is timed
+over a full cycle and only the latch's own delay falls in the half cycle after
+it opens. A lockup latch separates clk_smp and clk_fab registers wherever a
+chain crosses, at the entry to the clk_fab flops and again on the way back to
+clk_smp. No chain ends on a synchronizer's first stage. Tile segments are about 560 flops and chains about
 2,900. The scan ports stand in the RTL of both levels, with the outputs tied
 low; the flow replaces flops and stitches the chains.
 
@@ -640,14 +644,21 @@ The grid uses Metal5 (horizontal) and TopMetal1 (vertical), with the supply
 pins on the TopMetal1 straps and Metal5 straps over the SRAM's Metal4 pins.
 
 The top stacks the four tiles along the west edge, R0, with channels under
-30 um. East of them runs a logic spine about 300 um wide, sized for about
-430,000 um2 of cells at no more than 60%, with the gather registers beside
-each tile, the fit and loop at mid-height and the AHB slave and crossings at
-the north end. East of the spine the ten 2P SRAMs (702.83 x 136.97 um, pins
+30 um. A column of rows 14.4 um wide between the die's west edge and the tiles
+holds the buffers of the ADC ports, beside the tiles' ADC pins, because a tile
+leaves no horizontal track for a wire to cross it. East of the tiles runs a
+logic spine 420 um wide. The plan sized it at 300 um for about 430,000 um2 of
+cells, and the top came to 632,000 um2 at synthesis and about 700,000 um2
+placed, so the spine was widened to keep it near 60%. The gather registers
+sit beside each tile, the fit and loop at mid-height and the AHB slave and
+crossings at the north end, with the AHB pins on the north edge over the
+spine. East of the spine the ten 2P SRAMs (702.83 x 136.97 um, pins
 on the bottom edge) form one column of five facing pairs, bank 0 and bank 1
-of one slice in each pair, with about 100 um between the two for that slice's
-datapath. The stream registers sit in the middle pair's channel at the east
-edge. Orientation is R0 or MX only. The first estimate of the die is about
+of one slice in each pair, with 150 um between the two for that slice's
+datapath and the wires to both SRAMs' pins. The gaps between pairs, where the
+SRAMs' backs face, are blocked for cells, so that no logic outside a slice is
+placed behind an SRAM and reaches the spine over it on TopMetal1 alone. The
+stream registers sit in the middle pair's channel at the east edge. Orientation is R0 or MX only. The first estimate of the die is about
 2,500 x 2,820 um, and the outline follows the tile size after trial synthesis.
 The top routes signals up to TopMetal1, and TopMetal2 carries horizontal power
 straps across the die, fed at their west and east ends, which join the tiles'
@@ -693,3 +704,66 @@ binds. Each SRAM clock pin hangs on the same leaf net as its interface
 registers, and about one delay cell per hold-checked SRAM input (roughly 700
 cells, 11,000 um2) is budgeted. Hold buffers, those delay cells included, stay
 under 10% of standard-cell area per level and in total.
+
+Verification
+------------
+
+The testbench drives ``pna_top`` at its ports in twelve runs and checks every
+stream word, register read and bus response against the reference model. The
+tile has no bench of its own. Its mutant runs use the same bench with the
+mutants placed in ``u_tile0``.
+
+Mutants that no port can see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A few mutants of the sign-off draws survive every run. Each changes a register
+or a macro pin inside the design, but we found no legal use in which the
+change reaches a port, so we count them as equivalent and the bench does not
+try to kill them. A mutant drawn again at another place must be argued afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - level
+     - mutant
+     - why no port sees it
+   * - top
+     - A_REN of ``pna_sram_2p`` held high, so a port A write also reads
+     - The macro then puts the written word on A_DOUT. The engine's read
+       registers load only at the end of the cycle after a port A read, from
+       the bank that was read, and that bank is never written in between. A
+       written word on A_DOUT is therefore always replaced by a read before
+       any register takes it. This relies on an EPOCH load and a pass start
+       never falling in one cycle, which the schedule keeps apart (t = 0 and
+       t = 144).
+   * - top
+     - ``u_word_gate`` of tile 3 with its clock inverted
+     - The offset and spacing registers then load at the falling edge inside
+       the freq_valid cycle, with the same value, instead of at its end. Only
+       the NCO's word multiplier and word registers read them, and only
+       during a word run, which starts nine or more cycles after freq_valid
+       and lasts LINES + 1 cycles. The top sends freq_valid only at
+       t = 115, once every 512 cycles, so no run is in flight then. A tile driven alone with a second
+       freq_valid during a run would show it.
+   * - top
+     - Bit 3 of the tap index inverted in ``index < 16`` of ``fir_tap``
+     - The tap index has five bits, and ``index < 16`` depends on bit 4 alone.
+   * - tile
+     - Booth recoding of the FIR coefficient marks the digit from bits 111
+       negative
+     - That is a negative zero digit, an all-ones row plus the one at its
+       lowest bit, which adds zero modulo 2^25. The coefficient register
+       changes for 11 of the 16 tap values, but every partial product comes
+       out the same, for all 65,536 inputs.
+   * - tile
+     - even_start of ``pna_fir`` without ``!first_epoch``
+     - In epoch 0 the even run then starts at p = 8 and ends before p = 128,
+       inside the history clear (p = 0 to 254). The clear owns the SRAM port
+       and no read is tagged, so no product reaches the sums. At p = 264 the
+       odd run starts from line 0 and count 0 with and without the mutant.
+   * - tile
+     - Pass flags ``second`` of ``pna_cordic`` without reset
+     - They load every cycle and matter only together with ``valid``, which
+       is reset. The first FIR output after reset comes in epoch 1, long after
+       eight cycles have flushed them.

@@ -29,7 +29,9 @@ set plan(pna_tile,utilization) 0.54
 set plan(pna_tile,utilization_tolerance) 0.02
 set plan(pna_tile,aspect) 2.0
 set plan(channel_max) 30.0
-set plan(sram_pair_gap) {80.0 120.0}
+set plan(sram_pair_gap) {130.0 170.0}
+# Rows for the ADC port buffers between the core's west edge and the tiles
+set plan(port_column_max) 30.0
 
 # Port sides of the interface document
 set plan(pna_tile,west) {adc_data* adc_strobe}
@@ -167,8 +169,8 @@ if {$level eq "pna_top"} {
     if {![string match "*u_tile$index" [$tile getName]]} {
       violation "tile [$tile getName] stands in place $index from the south"
     }
-    if {[$box xMin] != [$core xMin]} {
-      violation "tile [$tile getName] is not on the west edge of the core"
+    if {[um [expr {[$box xMin] - [$core xMin]}]] >= $plan(port_column_max)} {
+      violation "tile [$tile getName] stands [format %.1f [um [expr {[$box xMin] - [$core xMin]}]]] um from the west edge of the core"
     }
     if {$previous ne {}} {
       set channel [um [expr {[$box yMin] - [$previous yMax]}]]

@@ -80,6 +80,58 @@ clock_tree_synthesis -root_buf $settings(cts_root_buffer) -buf_list $settings(ct
   -sink_clustering_max_diameter $settings(cts_cluster_diameter) \
   -distance_between_buffers $settings(cts_buffer_distance) -apply_ndr none -repair_clock_nets
 
+# Registers that feed an SRAM pin or capture from it, through at most
+# settings(sram_register_depth) gates (none where a level does not set it).
+# Beyond the SRAM's own nets, tie cells and nets with more than
+# settings(sram_walk_fanout) pins (resets, scan enable, select lines) end the
+# walk, so that it does not reach every register of the level.
+proc sram_neighbour_registers {macro} {
+  global settings
+  set max_depth [expr {[info exists settings(sram_register_depth)] ? $settings(sram_register_depth) : 0}]
+  set found {}
+  set seen {}
+  set front {}
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lappend front [list $net [$pin getIoType]]
+  }
+  for {set depth 0} {$depth <= $max_depth && ![llength $found]} {incr depth} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net direction
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      if {$depth > 0 && [llength [$net getITerms]] > $settings(sram_walk_fanout)} continue
+      foreach neighbour [$net getITerms] {
+        set inst [$neighbour getInst]
+        if {$inst eq $macro || [[$inst getMaster] isBlock]} continue
+        # An SRAM input is fed by the net's driver; an SRAM output feeds the loads
+        set io [$neighbour getIoType]
+        if {($direction eq "INPUT") != ($io eq "OUTPUT")} continue
+        set master [[$inst getMaster] getName]
+        if {$master eq $settings(clock_gate_cell) || ($depth > 0 && [string match *tie* $master])} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+          lappend found $clock_pin
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} continue
+          if {$direction eq "INPUT" && [$other getIoType] eq "INPUT"} {
+            lappend next [list $other_net INPUT]
+          } elseif {$direction ne "INPUT" && [$other getIoType] eq "OUTPUT"} {
+            lappend next [list $other_net OUTPUT]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
 # Each SRAM joins the ungated leaf net nearest to the registers that feed it or
 # capture from it: their own leaf, or the leaf of their clock gate's input.
 # Leaves with room under the fanout limit are preferred, then the fewest pins.
@@ -87,18 +139,11 @@ foreach entry $sram_clocks {
   lassign $entry iterm source
   set macro [$iterm getInst]
   set leaves {}
-  foreach other_pin [$macro getITerms] {
-    set net [$other_pin getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach neighbour [$net getITerms] {
-      set clock_pin [[$neighbour getInst] findITerm CLK]
-      if {[$neighbour getInst] eq $macro || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-      if {[[[$neighbour getInst] getMaster] getName] eq $settings(clock_gate_cell)} continue
-      lassign [ungated_branch [$clock_pin getNet]] leaf leaf_source
-      if {$leaf_source ne $source} continue
-      set pins [llength [$leaf getITerms]]
-      dict set leaves [$leaf getName] [expr {($pins > $settings(cts_cluster_size) ? 1000 : 0) + $pins}]
-    }
+  foreach clock_pin [sram_neighbour_registers $macro] {
+    lassign [ungated_branch [$clock_pin getNet]] leaf leaf_source
+    if {$leaf_source ne $source} continue
+    set pins [llength [$leaf getITerms]]
+    dict set leaves [$leaf getName] [expr {($pins > $settings(cts_cluster_size) ? 1000 : 0) + $pins}]
   }
   if {![dict size $leaves]} {
     stop_flow "no ungated leaf clock net from $source found for [$macro getName]"

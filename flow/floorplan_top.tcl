@@ -72,7 +72,8 @@ lassign [size_of $settings(sram)] sram_width sram_height
 
 # Outline
 # Height: four tiles and three channels, or five SRAM pairs with room between them, whichever is taller.
-# Width: a tile, the spine and an SRAM, with keep-outs on both sides of the spine.
+# Width: a column for the port buffers west of the tiles, a tile, the spine and an
+# SRAM, with keep-outs on both sides of the spine.
 set site_width 0.48
 set row_height 3.78
 set halo $settings(macro_halo)
@@ -80,7 +81,8 @@ set channel $settings(tile_channel)
 set pair_height [expr {2 * $sram_height + $settings(sram_pair_gap)}]
 set core_height [expr {max(4 * $tile_height + 3 * $channel, 5 * ($pair_height + 2 * $halo + 20))}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {$tile_width + $halo + $settings(spine_width) + $halo + $sram_width}]
+set west_column $settings(port_column)
+set core_width [expr {$west_column + $halo + $tile_width + $halo + $settings(spine_width) + $halo + $sram_width}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 lassign $settings(core_margin) margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -102,13 +104,13 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Tiles on the west edge, tile 0 in the south
 foreach entry $tiles {
   lassign $entry index inst
-  set x $margin_x
+  set x [expr {$margin_x + $west_column + $halo}]
   set y [expr {$margin_y + $index * ($tile_height + $channel)}]
   place_fixed $inst $x $y $settings(tile_orientation)
   set tile_y($index) $y
   puts "Tile [$inst getName] at ([format %.2f $x], [format %.2f $y])"
 }
-set spine_west [expr {$margin_x + $tile_width + $halo}]
+set spine_west [expr {$margin_x + $west_column + $halo + $tile_width + $halo}]
 set spine_east [expr {$spine_west + $settings(spine_width)}]
 
 # SRAM pairs flush with the east edge, one slice a pair, bank 0 below facing up and bank 1 above facing down
@@ -126,6 +128,24 @@ for {set slice 0} {$slice < 5} {incr slice} {
   puts "Slice $slice: [$sram($slice,0) getName] at [format %.2f $lower_y] $lower_orientation, [$sram($slice,1) getName] at [format %.2f $upper_y] $upper_orientation"
 }
 
+# No cells between the pairs, where only the SRAMs' backs face. Logic placed
+# there reached the spine over the SRAMs, which leave only TopMetal1 upright.
+set gap_bottom $margin_y
+for {set slice 0} {$slice <= 5} {incr slice} {
+  if {$slice < 5} {
+    set gap_top [expr {[lindex $pair_channel($slice) 0] - $sram_height - $halo}]
+  } else {
+    set gap_top [expr {$margin_y + $core_height}]
+  }
+  if {$gap_top > $gap_bottom} {
+    odb::dbBlockage_create $block [expr {round(($sram_x - $halo) * $dbu)}] [expr {round($gap_bottom * $dbu)}] \
+      [expr {round(($margin_x + $core_width) * $dbu)}] [expr {round($gap_top * $dbu)}]
+  }
+  if {$slice < 5} {
+    set gap_bottom [expr {[lindex $pair_channel($slice) 1] + $sram_height + $halo}]
+  }
+}
+
 # Keep-outs around tiles and SRAMs
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
@@ -141,7 +161,7 @@ foreach entry $tiles {
 set clock_low [expr {$tile_y(1) + $tile_height}]
 set_io_pin_constraint -pin_names [get_ports {clk_smp rst_smp_n}] -region "left:$clock_low-[expr {$clock_low + $channel}]"
 set_io_pin_constraint -pin_names [get_ports {clk_fab rst_fab_n ahb_*}] \
-  -region "top:[expr {$spine_west - 200}]-[expr {$spine_east + 200}]"
+  -region "top:$spine_west-$spine_east"
 lassign $pair_channel(2) stream_low stream_high
 set_io_pin_constraint -pin_names [get_ports {res_*}] -region "right:$stream_low-$stream_high"
 set_io_pin_constraint -pin_names [get_ports {clk_scan test_mode scan_en scan_out*}] -region "bottom:$spine_west-$spine_east"

@@ -11,11 +11,15 @@ set settings(sdc_shift) constraints/pna_top/shift.sdc
 set settings(core_margin) {14.88 15.12}
 set settings(tile_orientation) R0
 set settings(tile_channel) 18.9
-set settings(spine_width) 300.0
+# Rows west of the tiles hold the buffers of the ADC ports beside their pins;
+# with the tiles on the core's edge they were placed in the spine, and each
+# ADC bus crossed its tile twice where the tile leaves no horizontal track
+set settings(port_column) 14.4
+set settings(spine_width) 420.0
 set settings(macro_halo) 10.0
 set settings(sram) RM_IHPSG13_2P_256x32_c2_bm_bist
 set settings(sram_orientations) {MX R0}
-set settings(sram_pair_gap) 100.0
+set settings(sram_pair_gap) 150.0
 set settings(sram_bank_pattern) {bank\D*(\d+)}
 set settings(sram_slice_pattern) {slice\D*(\d+)}
 
@@ -28,7 +32,7 @@ set settings(strap_topmetal1) {width 2.2 spacing 2.2 pitch 75.6 offset 13.6}
 set settings(strap_topmetal2) {width 8.0 spacing 8.0 pitch 60.0 offset 10.0}
 set settings(sram_strap_metal5) {width 2.0 spacing 2.0 pitch 12.0 offset 3.0}
 set settings(feed_length) 10.0
-set settings(sram_strap_topmetal1) {width 2.2 spacing 2.2 pitch 37.8 offset 10.0}
+set settings(sram_strap_topmetal1) {width 2.2 spacing 2.2 pitch 151.2 offset 10.0}
 
 # Routing
 set settings(signal_layers) Metal2-TopMetal1
@@ -41,17 +45,22 @@ set settings(scan_data_pin) SCD
 set settings(scan_enable_pin) SCE
 set settings(scan_lockup_cell) sg13g2_dllrq_1
 set settings(scan_tie_cell) sg13g2_tiehi
-# Static in every signed-off mode: a short budget leaves their buffer trees the cycle
-set settings(flow_free_ports) {scan_en clk_smp 1.0 test_mode clk_smp 1.0}
+# The scan enable and test mode are left free in the flow, with a short budget
+# that leaves their buffer trees the cycle. Held by case analysis, test_mode
+# got no port buffer and kept eleven loads on the port, since buffer_ports and
+# repair_design pass over a constant net.
+set settings(flow_free_ports) {scan_en {clk_smp clk_fab} 1.0 test_mode {clk_smp clk_fab} 1.0}
 set settings(scan_head) u_tile3
 # Clock domains in chain order, each named by its clock port
-set settings(scan_domains) {clk_smp clk_fab}
-# The tile segments already end in lockup latches and enter on clk_smp, so
-# clk_smp flops come first and each chain crosses to clk_fab once
+set settings(scan_domains) {clk_fab clk_smp}
+# The tile segments end in lockup latches at the north tile, beside the clk_fab
+# logic, so each chain takes the clk_fab flops first and then climbs down the
+# clk_smp logic to the scan ports on the south edge. It crosses clock once.
 set settings(scan_end_latch) 0
 
 # Placement
 set settings(place_density) 0.60
+set settings(port_buffer) sg13g2_buf_4
 
 # Clock tree
 set settings(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -59,6 +68,10 @@ set settings(cts_root_buffer) sg13g2_buf_16
 set settings(clock_gate_cell) sg13g2_slgcp_1
 set settings(cts_buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set settings(cts_cluster_size) 8
+# The octave SRAMs' interface registers sit behind multiplexers: their clock
+# leaf is found through up to two gates, on nets of at most 16 pins
+set settings(sram_register_depth) 2
+set settings(sram_walk_fanout) 16
 set settings(cts_cluster_diameter) 60
 set settings(cts_buffer_distance) 100
 # Mean register arrival at the slow corner, by clock and root driver: the top's
@@ -84,6 +97,6 @@ set settings(clock_layers) Metal2-Metal5
 set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set settings(route_threads) 6
 set settings(antenna_rounds) 3
-set settings(eco_setup_margin) 0.0
+set settings(eco_setup_margin) 0.05
 set settings(eco_hold_margin) 0.1
 set settings(sram_hold_margin) 0.15
