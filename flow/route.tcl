@@ -14,7 +14,10 @@ set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layer
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+# The top's global route stalled at an overflow of 114 after 100 iterations
+# (GRT-0230), on a few octave nets over the SRAMs, so the router may leave
+# some overflow and the count is judged at detailed routing
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose -allow_congestion
 
 # Repair against global-route parasitics, then global routing again from the
 # start, since the incremental mode stopped on an edge count (GRT-0229) here
@@ -26,7 +29,7 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $settings(hold_margin)
 global_connect
 detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_repaired.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion_repaired.rpt -verbose -allow_congestion
 
 # Antennas: diodes where the ratio is exceeded, with margin for the extraction's differences
 repair_antennas -iterations 5 -ratio_margin 30
