@@ -178,11 +178,15 @@ define picture
 	  timeout $(TIMEOUT) klayout -zz -r flow/picture.py
 	rm -f $(1).picture.def
 endef
-.PHONY: pictures
-pictures:
+.PHONY: pictures picture-tile-placed picture-tile-routed picture-top-placed picture-top-routed
+pictures: picture-tile-placed picture-tile-routed picture-top-placed picture-top-routed
+picture-tile-placed:
 	$(call picture,$(TILE)/3_place.odb,runs/pna_tile_placed.png,1000)
+picture-tile-routed:
 	$(call picture,$(TILE)/6_final.odb,runs/pna_tile_routed.png,1000)
+picture-top-placed:
 	$(call picture,$(TOP)/3_place.odb,runs/pna_top_placed.png,800)
+picture-top-routed:
 	$(call picture,$(TOP)/6_final.odb,runs/pna_top_routed.png,800)
 
 # Floorplan and scan plan check

@@ -181,3 +181,57 @@ propagated clocks. Area is standard-cell area without macros.
      - router 0; DRC, LVS, antenna pass; 27 checks pass, slack fails
      - 534,285 placed, 24,883 logic cells
      - Timing repair, clock trees and the first routed tile
+   * - R4
+     - pna_tile, sign-off parasitics in the ECO, buf_4 port buffers, end latch at the port
+     - 6_final, sign-off run with --record
+     - sign-off +0.099 (func, slow)
+     - sign-off +0.060 (fast)
+     - 0
+     - router 0; DRC, LVS, antenna pass; SIGNOFF PASS, 28 checks
+     - 524,621 placed, 24,883 logic cells
+     - First full pass of both levels
+   * - C3
+     - pna_top, R4 tile views, port column, spine 420 um
+     - 4_cts
+     - clk_smp 0.000 / 0; clk_fab +2.298
+     - +0.074 (slow), +0.042 (fast)
+     - not routed
+     - not run
+     - 34,489 logic cells
+     - First full pass of both levels
+   * - G1 to G5
+     - pna_top floorplans of C3's run
+     - global route, three iterations
+     - -
+     - -
+     - 14,924 to 540
+     - not run
+     - -
+     - First full pass of both levels
+   * - T1
+     - pna_top of C3 with R4 tile views (same LEF)
+     - global route, 100 iterations
+     - -
+     - -
+     - 114, GRT-0116 stop
+     - not run
+     - -
+     - First full pass of both levels
+   * - M3
+     - both levels, bench with test=limits
+     - mutants and coverage
+     - -
+     - -
+     - -
+     - -
+     - top 27 of 30, control 20 of 20; tile 29 of 30, control 18 of 20; coverage passes at both levels
+     - First full pass of both levels
+   * - T2
+     - pna_top of C3, global route with overflow allowed
+     - 5_route, stopped in hold repair
+     - -
+     - -1.135 at global route (1,145 hold endpoints)
+     - 123 after 30 iterations
+     - not run
+     - -
+     - First full pass of both levels

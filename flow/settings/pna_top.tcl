@@ -92,8 +92,10 @@ set settings(cts_chain_limit) 60
 set settings(late_derate) 1.05
 set settings(hold_margin) 0.05
 
-# Routing and fill
-set settings(clock_layers) Metal2-Metal5
+# Routing and fill. Clock nets may use TopMetal1, the only layer with room to
+# cross the SRAMs upright. On Metal4 alone the global route's detours turned
+# a +0.07 ns hold path into -1.135 ns and left 1,145 hold misses to repair.
+set settings(clock_layers) Metal2-TopMetal1
 set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set settings(route_threads) 6
 set settings(antenna_rounds) 3

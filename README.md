@@ -17,9 +17,10 @@ records are in `runs/`.
 
 ## Targets and results
 
-Figures name the run in the runs table (Runs) that gave them; P7, P8, C1, R3
-and the bench figures come from the RTL of the commit that added the record
-Timing repair, clock trees and the first routed tile. The top is not routed yet, so the design is not signed off.
+Figures name the run in the runs table (Runs) that gave them. R4 and the
+bench figures come from the commit that added the record First full pass of
+both levels. The tile is signed off; the top is placed with its clock tree
+but not yet routed, so the design as a whole is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,41 +28,58 @@ Timing repair, clock trees and the first routed tile. The top is not routed yet,
 | stream words per epoch | 2 + 4 x LINES = 26 | 26 | bench `test=workload` |
 | loop latency | at most 400 cycles | 137 | bench `test=workload` |
 | output latency | at most 448 cycles, fixed | 160 | bench `test=workload` |
-| tile cells | plan 19,000; size limit 57,000 | 24,883 | P7 |
-| top cells without tiles | plan 15,000; size limit 45,000 | 34,489 | P8 |
-| tile utilization at floorplan | 54% | 53.7% | P1 |
-| placed setup WNS, tile clk_smp | no worse than -0.37 ns | -0.069 ns | P7 |
-| placed setup WNS, top clk_smp | no worse than -0.37 ns | -0.167 ns | P8 |
-| placed setup WNS, top clk_fab | no worse than -0.5 ns | +1.780 ns | P8 |
-| tile insertion delay, slow corner | 2.7 ns mean | 2.695 ns | C1 |
-| tile setup and hold after the tree | met | setup -0.152 ns, hold +0.123 / +0.048 ns (slow / fast) | C1 |
-| routed tile, sign-off setup, both modes, three corners | met | -0.154 ns (func, slow; 31 input-port endpoints) | R3 |
-| routed tile, sign-off hold, both modes, three corners | met | +0.063 ns | R3 |
-| tile clock latency and skew, sign-off | 2.7 ns mean, skew within 0.5 ns | 2.674 ns, 0.343 ns | R3 |
-| tile IR drop | at most 1.8% | 0.077% | R3 |
-| routed tile, DRC, LVS and antennas | clean | pass | R3 |
-| tile sign-off run | SIGNOFF PASS | 27 checks pass, slack fails | R3 |
-| scan shift through every chain | pass | tile 8 chains of 519 to 526 flops, top 8 chains of 3,006 to 3,042 | R3, P8 (`checks/scan_shift`) |
-| latencies in netlist simulation | 137 and 160 cycles | 137 and 160 (routed tile, synthesized top) | R3 (`checks/netlist_latency`) |
+| tile cells | plan 19,000; size limit 57,000 | 24,883 logic cells | R4 |
+| top cells without tiles | plan 15,000; size limit 45,000 | 34,489 logic cells | C3 |
+| tile outline | 2:1, 54% at floorplan | 1,305.12 x 661.50 um die, 53.7% at floorplan | R4, P1 |
+| top outline | four tiles west, spine, SRAM column east | 2,502.24 x 2,732.94 um die | C3 |
+| tile sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R4 |
+| tile setup, both modes, three corners | met | +0.099 ns (func, slow) | R4 |
+| tile hold, both modes, three corners | met | +0.060 ns (fast) | R4 |
+| tile insertion and skew (slow) | 2.7 ns mean, spread within 0.5 ns | 2.693 ns, 0.374 ns | R4 (`checks/clock_tree`) |
+| tile hold-buffer area | under 10% | 1.65% (8,655 of 524,621 um2) | R4 (`checks/hold_buffers`) |
+| tile IR drop | at most 1.8% | 0.124% | R4 |
+| tile DRC, LVS and antennas | clean | 0 DRC, LVS and antenna pass | R4 |
+| tile power, workload | - | 33.1 mW | R4 |
+| top after the tree (slow) | met | clk_smp 0.000 ns, clk_fab +2.298 ns; hold +0.074 / +0.042 ns (slow / fast) | C3 |
+| top global route | no overflow | 114 after 100 iterations (GRT-0116) | T1 |
+| scan shift through every chain | pass | tile 8 chains of 519 to 526 flops | R4 (`checks/scan_shift`) |
+| latencies in netlist simulation | 137 and 160 cycles | 137 and 160 (routed R3 tile, synthesized top) | R3 (`checks/netlist_latency`) |
 | no unknown control output after reset | none | none | `checks/four_state` |
-| mutants caught | 26 of 30 and 14 of 20 | see the runs record | M2 |
-| top skew, insertion, hold buffers, IR drop, DRC, LVS | specification | not reached | - |
+| mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 27 of 30 and 20 of 20 | M3 |
+| coverage | 90% lines and branches | tile 100% and 100%, top pass | R4, M3 |
+| top sign-off, flat timing, top skew and insertion, hold buffers in total, top IR drop, DRC, LVS | specification | not reached | - |
 
 ## Status
 
 Closed: specification and interface, reference model, RTL of every unit at
-full size (four tiles, 14 SRAMs), the self-checking testbench with eleven
+full size (four tiles, 14 SRAMs), the self-checking testbench with twelve
 runs that pass bit-exactly on the RTL, constraints of both levels and modes,
-the flow of both levels through placement with setup repair, placed timing
-within 5% of the period at both levels, the tile's clock tree, routing, ECO,
-extraction, stream-out and hand-off views, scan chains with lockup latches,
-the plan check, early sign-off of both levels.
+the flow of both levels through the clock tree, and of the tile through
+routing, ECO, extraction, stream-out and hand-off views. The tile passes
+sign-off. Scan chains with lockup latches, the plan check, early sign-off of
+both levels, and the project's own checks (scan shift, four-state reset,
+netlist latencies, flat timing, clock tree, hold buffers), each seen to fail
+on a bad input.
 
-Open: the top's clock tree, routing and sign-off; setup at the tile's input
-ports in sign-off (-0.154 ns); mutant survivors at both levels (some are answered
-by no test yet); the project checks of the scan shift, four-state reset and
-netlist latencies on the final netlists; coverage; RTL freeze. Items that
-fail a whole sign-off run stand in `signoff/pending`.
+Open:
+
+- The top's routing. Global routing stops with an overflow of 114 on a few
+  octave nets that cross the SRAMs on Metal4, and the repair against that
+  route's parasitics met 1,145 hold misses on detoured clock nets. The flow
+  now lets clock nets use TopMetal1 and lets global routing end with overflow
+  for detailed routing to judge; that run is not finished.
+- Top sign-off in both modes, flat timing across the hierarchy, the top's
+  skew and insertion, hold buffers in total, top IR drop, DRC and LVS, and
+  the scan shift and netlist-latency checks on the top's final netlist.
+- RTL freeze.
+- Mutant survivors that the specification argues equivalent (section
+  Verification) stay survivors. A tile draw with another seed left one that
+  a test can kill (the CIC carry's block_q[5] stuck at 1, seen only when a
+  CIC output sits just above a rounding step), and the bench has no such
+  case yet.
+
+Items that fail a whole sign-off run stand in `signoff/pending`, which is
+empty since R4.
 
 ## Tools
 
