@@ -26,7 +26,10 @@ estimate_parasitics -global_routing
 # extraction's (an SRAM output pin came out 1% over its 64 fF limit)
 repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $settings(hold_margin)
+# Hold is left to the ECO on the extracted routes. At the top, the global
+# route's detours gave 1,087 hold misses that the tree stage did not have,
+# and their repair against global-route parasitics had not ended after half
+# an hour.
 global_connect
 detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion_repaired.rpt -verbose -allow_congestion

@@ -52,7 +52,7 @@ Other changes in the same runs:
 tile, sign-off, func, slow       R3            R4
 ===============================  ============  ============
 setup WNS (ns)                   -0.154        +0.099
-hold WNS (ns), all corners       +0.063        +0.044
+hold WNS (ns), all corners       +0.063        +0.060
 checks passed                    27 of 28      28 of 28
 ===============================  ============  ============
 

@@ -43,7 +43,7 @@ but not yet routed, so the design as a whole is not signed off.
 | top after the tree (slow) | met | clk_smp 0.000 ns, clk_fab +2.298 ns; hold +0.074 / +0.042 ns (slow / fast) | C3 |
 | top global route | no overflow | 114 after 100 iterations (GRT-0116) | T1 |
 | scan shift through every chain | pass | tile 8 chains of 519 to 526 flops | R4 (`checks/scan_shift`) |
-| latencies in netlist simulation | 137 and 160 cycles | 137 and 160 (routed R3 tile, synthesized top) | R3 (`checks/netlist_latency`) |
+| latencies in netlist simulation | 137 and 160 cycles | 137 and 160 (routed R4 tile, synthesized top, 168 s) | R4 (`checks/netlist_latency`) |
 | no unknown control output after reset | none | none | `checks/four_state` |
 | mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 27 of 30 and 20 of 20 | M3 |
 | coverage | 90% lines and branches | tile 100% and 100%, top pass | R4, M3 |
