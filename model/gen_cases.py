@@ -680,8 +680,8 @@ def run_loop(adc):
     return kp, ki
 
 
-# Limits: the loop's clamps and saturation, every Booth digit of the tiles' word multiplier, and
-# first CIC outputs just below a rounding step
+# Limits: the loop's clamps and saturation, every Booth digit of the tiles' word multiplier, first
+# CIC outputs just below a rounding step and tile 0's second Q output just above one
 LIMITS_INDICES = (8738, -8739, -26761, 26760, 32767, -32768)
 LIMITS_SPACING = (0x9E37_79B9, 0x61C8_8646)
 LIMITS_OFFSET = 0x3C6E_F372
@@ -689,14 +689,18 @@ EDGE_BITS = 14
 EDGE_SAMPLES = (1, 2, 3, 4)
 EDGE_FINE = 63
 EDGE_REACH = 40000
+RISE_BITS = 5
+RISE_SAMPLES = (65, 66, 67, 68)
+RISE_FINE = 127
+RISE_REACH = 1 << 16
 
 
-def first_sums(adc):
-    """Sums before the shift of the first CIC output after reset, [I or Q, line]."""
+def first_sums(adc, output=0):
+    """Sums before the shift of one of the two CIC outputs of the first epoch, [I or Q, line]."""
     tiles = pm.Tiles(LINES)
     samples, _ = pm.held_samples(adc, {}, pm.SAMPLES_PER_EPOCH)
     tiles.run_epoch(samples)
-    return tiles.comb_sums[0]
+    return tiles.comb_sums[output]
 
 
 def at_edge(sums):
@@ -724,7 +728,12 @@ def first_block_edge(adc):
 
         unit = step(EDGE_FINE)
         weights = [int(step(sample)[0, 0] // unit[0, 0]) for sample in EDGE_SAMPLES]
-        shifts = [d for d in range(-EDGE_REACH, EDGE_REACH + 1) if at_edge(base[:, lines] + d * unit).all()]
+        # Tile 0 also keeps bit 5 of its Q sum clear for the step above the second output
+        def fits(d):
+            sums = base[:, lines] + d * unit
+            return at_edge(sums).all() and (tile > 0 or not (sums[1, 0] >> RISE_BITS) & 1)
+
+        shifts = [d for d in range(-EDGE_REACH, EDGE_REACH + 1) if fits(d)]
         if not shifts:
             raise RuntimeError(f"limits: no rounding edge for tile {tile}")
         shift = min(shifts, key=abs)
@@ -737,8 +746,45 @@ def first_block_edge(adc):
     return adc
 
 
+def second_block_rise(adc):
+    """Moves a few samples of tile 0's second block until its second Q output lies just above a step.
+
+    The carry from the first block is 64 s1 - s2 of that block. With bit 5 of s2 clear, an error that
+    sets it lowers the second output by 32 before the shift, which shows only within 2^RISE_BITS
+    above a step. The samples are spread as in the first block.
+    """
+    adc = adc.copy()
+    base = first_sums(adc, 1)[1, 0]
+
+    def step(sample):
+        moved = adc.copy()
+        moved[sample, 0] += 1
+        return int(first_sums(moved, 1)[1, 0] - base)
+
+    unit = step(RISE_FINE)
+    weights = [step(sample) // unit for sample in RISE_SAMPLES]
+    shifts = np.arange(-RISE_REACH, RISE_REACH + 1)
+    low = (base + shifts * unit) & ((1 << 19) - 1)
+    shifts = shifts[low < (1 << RISE_BITS)]
+    if not len(shifts):
+        raise RuntimeError("limits: no rounding step above the second output of tile 0")
+    shift = int(shifts[np.argmin(np.abs(shifts))])
+    coarse = int(shift / sum(weights))
+    for sample in RISE_SAMPLES:
+        adc[sample, 0] += coarse
+    adc[RISE_FINE, 0] += shift - coarse * sum(weights)
+    first = first_sums(adc)
+    if adc.min() < -2048 or adc.max() > 2047 or not at_edge(first).all():
+        raise RuntimeError("limits: first CIC sums moved off their rounding edge")
+    carry_bit = (first[1, :LINES] >> RISE_BITS) & 1
+    rise = first_sums(adc, 1)[1, :LINES] & ((1 << 19) - 1)
+    if carry_bit.any() or (rise >= (1 << RISE_BITS)).any():
+        raise RuntimeError("limits: second Q output of tile 0 not just above a step")
+    return adc
+
+
 def run_limits(adc):
-    adc = first_block_edge(adc)
+    adc = second_block_rise(first_block_edge(adc))
     write_adc(adc, "limits_adc")
     sc = Scenario("limits", adc)
 

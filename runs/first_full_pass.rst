@@ -120,7 +120,26 @@ row for mutants went. Every remaining survivor of these draws is argued
 equivalent in the specification's Verification section. A draw of the tile
 with another seed left one mutant that a test could kill (the CIC carry's
 block_q[5] stuck at 1, which shows only when a CIC output sits just above a
-rounding step); the bench has no such case yet.
+rounding step). The limits run's samples now put tile 0's second CIC
+output on the Q path 30 above a rounding step with bit 5 of the first
+block's sum at 0, and a copy of the RTL with that mutant fails the run::
+
+  BENCH FAIL limits: stream word 2 (frame 0, word 2) got last 0 data
+  ffff809b, expected last 0 data 00007f55
+
+The same mutant passes with the old samples. The I path and the other bits
+of the carry are not targeted.
+
+Scan shift through the top after the tree
+-----------------------------------------
+
+The chains now take the clk_fab flops first, beside tile 3, then climb down
+the clk_smp logic, with a lockup latch at each clock change.
+``checks/scan_shift/run`` on the netlist of C3's tree stage with the R4 tile
+netlist::
+
+  SCAN SHIFT PASS: pna_top, 8 chains of 3006 to 3042 flops
+  pna_top: built in 154 s, simulated in 0.2 s
 
 Not run in this record: the top's detailed routing, ECO and sign-off, flat
 timing, the top's clock and hold-buffer figures, and the top's scan shift

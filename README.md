@@ -42,7 +42,7 @@ but not yet routed, so the design as a whole is not signed off.
 | tile power, workload | - | 33.1 mW | R4 |
 | top after the tree (slow) | met | clk_smp 0.000 ns, clk_fab +2.298 ns; hold +0.074 / +0.042 ns (slow / fast) | C3 |
 | top global route | no overflow | 114 after 100 iterations (GRT-0116) | T1 |
-| scan shift through every chain | pass | tile 8 chains of 519 to 526 flops | R4 (`checks/scan_shift`) |
+| scan shift through every chain | pass | tile 8 chains of 519 to 526 flops; top after the tree with the R4 tile, 8 chains of 3,006 to 3,042 flops | R4, C3 (`checks/scan_shift`) |
 | latencies in netlist simulation | 137 and 160 cycles | 137 and 160 (routed R4 tile, synthesized top, 168 s) | R4 (`checks/netlist_latency`) |
 | no unknown control output after reset | none | none | `checks/four_state` |
 | mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 27 of 30 and 20 of 20 | M3 |
@@ -70,13 +70,14 @@ Open:
   for detailed routing to judge; that run is not finished.
 - Top sign-off in both modes, flat timing across the hierarchy, the top's
   skew and insertion, hold buffers in total, top IR drop, DRC and LVS, and
-  the scan shift and netlist-latency checks on the top's final netlist.
+  the scan shift and netlist-latency checks on the top's routed netlist.
 - RTL freeze.
 - Mutant survivors that the specification argues equivalent (section
   Verification) stay survivors. A tile draw with another seed left one that
-  a test can kill (the CIC carry's block_q[5] stuck at 1, seen only when a
-  CIC output sits just above a rounding step), and the bench has no such
-  case yet.
+  a test can kill, the CIC carry's block_q[5] stuck at 1. The limits run now
+  puts tile 0's second CIC output 30 above a rounding step and fails on
+  that mutant in a copy of the RTL, but the matching mutants of the I path
+  and of other carry bits are not targeted.
 
 Items that fail a whole sign-off run stand in `signoff/pending`, which is
 empty since R4.
