@@ -33,6 +33,10 @@ repair_timing -setup -repair_tns 100
 global_connect
 detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion_repaired.rpt -verbose -allow_congestion
+# Reported here, since after antenna repair on a route with overflow the
+# global routes were no longer there to estimate from (EST-0005)
+estimate_parasitics -global_routing
+report_stage_timing $build/reports/groute_timing.txt
 
 # Antennas: diodes where the ratio is exceeded, with margin for the extraction's differences
 repair_antennas -iterations 5 -ratio_margin 30
@@ -42,9 +46,6 @@ global_connect
 filler_placement $settings(fill_cells)
 global_connect
 check_placement -verbose
-
-estimate_parasitics -global_routing
-report_stage_timing $build/reports/groute_timing.txt
 save_stage 5_1_grt
 
 # Detailed route

@@ -110,6 +110,20 @@ tracks. They may now use TopMetal1 as well. That run (T2) was stopped in
 hold repair, and the next top run starts from the floorplan with both
 changes.
 
+With clock nets on TopMetal1 and no hold repair at global route (T3), the
+first global route ended at an overflow of 24 after 30 iterations (Metal5
+18, Metal4 5, Metal2 1), setup repair left -0.463 ns at 13 endpoints of the
+octave's carry registers, and the second global route, after repair, ended
+at 108. Antenna repair cleared its 10 violations in three rounds and 73,441
+fill cells were placed, but the stage then stopped::
+
+  [ERROR EST-0005] Run global_route before estimating parasitics for
+  global routing.
+
+After antenna repair on a route with overflow the global routes are gone,
+so the global-route timing report now comes before antenna repair. The
+top's detailed routing has not run yet.
+
 Mutants and coverage (M3)
 -------------------------
 

@@ -235,3 +235,12 @@ propagated clocks. Area is standard-cell area without macros.
      - not run
      - -
      - First full pass of both levels
+   * - T3
+     - pna_top of C3, clock nets on TopMetal1, no hold repair at global route
+     - 5_1_grt, stopped by EST-0005 before detailed routing
+     - -0.463 / -3.9 at global route (13 endpoints)
+     - not repaired (left to the ECO)
+     - 24 after 30 iterations; 108 after repair
+     - not run
+     - -
+     - First full pass of both levels

@@ -41,7 +41,7 @@ but not yet routed, so the design as a whole is not signed off.
 | tile DRC, LVS and antennas | clean | 0 DRC, LVS and antenna pass | R4 |
 | tile power, workload | - | 33.1 mW | R4 |
 | top after the tree (slow) | met | clk_smp 0.000 ns, clk_fab +2.298 ns; hold +0.074 / +0.042 ns (slow / fast) | C3 |
-| top global route | no overflow | 114 after 100 iterations (GRT-0116) | T1 |
+| top global route | no overflow | 114 after 100 iterations (T1); 24, and 108 after repair, in 30 iterations with overflow allowed (T3) | T1, T3 |
 | scan shift through every chain | pass | tile 8 chains of 519 to 526 flops; top after the tree with the R4 tile, 8 chains of 3,006 to 3,042 flops | R4, C3 (`checks/scan_shift`) |
 | latencies in netlist simulation | 137 and 160 cycles | 137 and 160 (routed R4 tile, synthesized top, 168 s) | R4 (`checks/netlist_latency`) |
 | no unknown control output after reset | none | none | `checks/four_state` |
@@ -63,11 +63,13 @@ on a bad input.
 
 Open:
 
-- The top's routing. Global routing stops with an overflow of 114 on a few
-  octave nets that cross the SRAMs on Metal4, and the repair against that
-  route's parasitics met 1,145 hold misses on detoured clock nets. The flow
-  now lets clock nets use TopMetal1 and lets global routing end with overflow
-  for detailed routing to judge; that run is not finished.
+- The top's routing. A full global route stalled at an overflow of 114 on
+  a few octave nets that cross the SRAMs, and hold repair against its
+  parasitics met 1,145 misses on detoured clock nets. With clock nets on
+  TopMetal1, global routing that may end with overflow, and hold left to
+  the ECO, the overflow is 24 after the first global route and 108 after
+  repair (T3). That run stopped before detailed routing (EST-0005), which
+  the flow now avoids. Detailed routing of the top has not run.
 - Top sign-off in both modes, flat timing across the hierarchy, the top's
   skew and insertion, hold buffers in total, top IR drop, DRC and LVS, and
   the scan shift and netlist-latency checks on the top's routed netlist.
