@@ -122,7 +122,18 @@ fill cells were placed, but the stage then stopped::
 
 After antenna repair on a route with overflow the global routes are gone,
 so the global-route timing report now comes before antenna repair. The
-top's detailed routing has not run yet.
+rerun (T4) wrote it, and it shows what the overflow costs: the detours of
+the second global route leave setup and hold far from met::
+
+  slow  setup clk_smp   WNS   -1.356 ns  TNS    -36.410 ns
+  slow  hold  clk_smp   WNS   -1.255 ns  TNS   -119.346 ns
+  fast  hold  clk_smp   WNS   -0.921 ns  TNS   -316.787 ns
+  slow  setup clk_fab   WNS    2.176 ns
+
+Antenna repair then found 460 violations in its first round. The top's
+detailed routing had not finished when this record was written. The
+next step is to keep the octave's shared engine logic in the spine, so
+that no net has to cross an SRAM upright.
 
 Mutants and coverage (M3)
 -------------------------

@@ -244,3 +244,12 @@ propagated clocks. Area is standard-cell area without macros.
      - not run
      - -
      - First full pass of both levels
+   * - T4
+     - T3 rerun with the global-route report before antenna repair
+     - 5_route, detailed routing running at landing
+     - clk_smp -1.356 / -36.4 at global route; clk_fab +2.176
+     - -1.255 (slow), -0.921 (fast) at global route, not repaired
+     - 108 after repair
+     - not run
+     - -
+     - First full pass of both levels

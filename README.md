@@ -68,8 +68,13 @@ Open:
   parasitics met 1,145 misses on detoured clock nets. With clock nets on
   TopMetal1, global routing that may end with overflow, and hold left to
   the ECO, the overflow is 24 after the first global route and 108 after
-  repair (T3). That run stopped before detailed routing (EST-0005), which
-  the flow now avoids. Detailed routing of the top has not run.
+  repair (T3), but the detours of the second global route leave setup at
+  -1.356 ns and hold at -1.255 ns (T4). Detailed routing of the top has not
+  finished. The octave's shared engine logic must stay in the spine so
+  that no net crosses an SRAM upright.
+- The tile's sign-off run R4 was made before the last two changes to the
+  routing stage (hold repaired only in the ECO, the global-route report
+  before antenna repair), so it must be repeated on the rebuilt tile.
 - Top sign-off in both modes, flat timing across the hierarchy, the top's
   skew and insertion, hold buffers in total, top IR drop, DRC and LVS, and
   the scan shift and netlist-latency checks on the top's routed netlist.
