@@ -46,7 +46,9 @@ define stamp
 endef
 
 SYNTH_INPUTS = flow/synth.tcl
-COMMON_INPUTS = flow/load.tcl flow/settings/$(1).tcl constraints/$(1)/func.sdc constraints/$(1)/environment.sdc
+COMMON_INPUTS = flow/load.tcl flow/settings/$(1).tcl constraints/$(1)/func.sdc constraints/$(1)/environment.sdc $(LEVEL_INPUTS_$(1))
+# Scripts that only one level's settings name
+LEVEL_INPUTS_pna_top := flow/octave_fences.tcl flow/channel_fences.tcl
 
 $(TILE)/stamps/1_synth.sum: FORCE
 	$(call stamp,$(SYNTH_INPUTS) $(TILE_RTL))

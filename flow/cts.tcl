@@ -200,7 +200,7 @@ proc split_clock_fanout {limit} {
 }
 split_clock_fanout $settings(cts_cluster_size)
 global_connect
-detailed_placement
+legalize_placement
 
 # Propagated clocks, and the port budgets again against the built tree
 set ::clock_tree_built 1
@@ -275,7 +275,7 @@ foreach {clock driver target} $settings(cts_insertion) {
       incr stage
     }
     global_connect
-    detailed_placement
+    legalize_placement
     estimate_parasitics -placement
     set mean [mean_clock_arrival $clock slow]
   }
@@ -362,7 +362,7 @@ if {[llength $block_clocks]} {
     puts "cts: $name clock trunk of $index repeaters"
   }
   global_connect
-  detailed_placement
+  legalize_placement
   estimate_parasitics -placement
 
   # Early blocks are delayed to the latest one, then the whole branch to the target
@@ -372,7 +372,7 @@ if {[llength $block_clocks]} {
     while {[late_arrival $iterm] < $latest - $settings(cts_chain_step) * $settings(late_derate)} {
       buffer_before_pin $iterm "[[$iterm getInst] getName]_clock_balance_$stage"
       global_connect
-      detailed_placement
+      legalize_placement
       estimate_parasitics -placement
       incr stage
     }
@@ -382,7 +382,7 @@ if {[llength $block_clocks]} {
   while {[latest_block_arrival] * $derate_mean < $settings(cts_block_target) - $settings(cts_chain_step) / 2.0} {
     buffer_after $branch "block_clock_delay_$stage" {*}[chain_location $x $y $stage]
     global_connect
-    detailed_placement
+    legalize_placement
     estimate_parasitics -placement
     incr stage
     if {$stage == $settings(cts_chain_limit)} {
@@ -394,7 +394,7 @@ if {[llength $block_clocks]} {
   }
 }
 global_connect
-detailed_placement
+legalize_placement
 estimate_parasitics -placement
 foreach {clock driver target} $settings(cts_insertion) {
   puts [format "cts: %s mean register arrival %.3f ns after legalisation" $clock [mean_clock_arrival $clock slow]]
@@ -404,7 +404,7 @@ foreach {clock driver target} $settings(cts_insertion) {
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $settings(hold_margin)
 global_connect
-detailed_placement
+legalize_placement
 optimize_mirroring
 check_placement -verbose
 check_supplies

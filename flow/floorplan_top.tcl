@@ -130,6 +130,9 @@ for {set slice 0} {$slice < 5} {incr slice} {
 
 # No cells between the pairs, where only the SRAMs' backs face. Logic placed
 # there reached the spine over the SRAMs, which leave only TopMetal1 upright.
+# The rows there are cut back to the spine below (not a placement blockage,
+# which the global placer counts into every fence as fixed area).
+set pair_gaps {}
 set gap_bottom $margin_y
 for {set slice 0} {$slice <= 5} {incr slice} {
   if {$slice < 5} {
@@ -138,16 +141,53 @@ for {set slice 0} {$slice <= 5} {incr slice} {
     set gap_top [expr {$margin_y + $core_height}]
   }
   if {$gap_top > $gap_bottom} {
-    odb::dbBlockage_create $block [expr {round(($sram_x - $halo) * $dbu)}] [expr {round($gap_bottom * $dbu)}] \
-      [expr {round(($margin_x + $core_width) * $dbu)}] [expr {round($gap_top * $dbu)}]
+    lappend pair_gaps [list $gap_bottom $gap_top]
   }
   if {$slice < 5} {
     set gap_bottom [expr {[lindex $pair_channel($slice) 1] + $sram_height + $halo}]
   }
 }
 
+# Where the settings ask for it, the octave's engine goes in a fence at the
+# spine's east edge, level with the middle pair channel and clear of the
+# SRAMs' keep-outs. Placed freely, the engine goes into the middle channels,
+# and its nets to the other slices cross the SRAMs upright, where only
+# TopMetal1 is free.
+if {[info exists settings(engine_fence_width)]} {
+  source $::env(FLOW_DIR)/octave_fences.tcl
+  set fence_west [expr {floor(($sram_x - $halo - $settings(engine_fence_width)) / $site_width) * $site_width}]
+  set fence_east [expr {floor(($sram_x - $halo) / $site_width) * $site_width}]
+  set fence_middle [expr {([lindex $pair_channel(2) 0] + [lindex $pair_channel(2) 1]) / 2.0}]
+  set fence_low [expr {$margin_y + floor(($fence_middle - $settings(engine_fence_height) / 2.0 - $margin_y) / $row_height) * $row_height}]
+  set fence_high [expr {$margin_y + ceil(($fence_middle + $settings(engine_fence_height) / 2.0 - $margin_y) / $row_height) * $row_height}]
+  create_engine_fence [lmap value [list $fence_west $fence_low $fence_east $fence_high] {expr {round($value * $dbu)}}]
+}
+
 # Keep-outs around tiles and SRAMs
 cut_rows -halo_width_x $halo -halo_width_y $halo
+set gap_west [expr {round(floor(($sram_x - $halo) / $site_width) * $site_width * $dbu)}]
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[$box xMax] <= $gap_west} continue
+  foreach gap $pair_gaps {
+    lassign $gap low high
+    if {$row_middle < $low || $row_middle > $high} continue
+    set site [$row getSite]
+    set name [$row getName]
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    set sites [expr {($gap_west - $x) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+    }
+    incr trimmed
+    break
+  }
+}
+puts "Rows cut back to the spine between the SRAM pairs: $trimmed"
 
 # Pins by edge
 # Each ADC bus enters beside its tile and the sample clock in the channel between tiles 1 and 2.

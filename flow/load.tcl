@@ -238,3 +238,48 @@ proc save_stage {name} {
   global build
   write_db $build/$name.odb
 }
+
+# Fences. Cells that the repair and clock steps add inside a fence join its
+# group before each legalisation, since the placer moves every cell that is
+# not a member out of an exclusive region.
+proc adopt_fenced_cells {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} continue
+    set groups [$region getGroups]
+    if {[llength $groups] != 1} {
+      stop_flow "fence [$region getName] has [llength $groups] groups"
+    }
+    set group [lindex $groups 0]
+    set adopted 0
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        # Only cells wholly inside: the legaliser found no site for a member
+        # that reached across the fence's edge
+        set cell [$inst getBBox]
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+          $group addInst $inst
+          incr adopted
+        }
+      }
+    }
+    if {$adopted} {
+      puts "Fence [$region getName]: $adopted added cells join it"
+    }
+  }
+}
+
+# A level may allow longer moves than the legaliser's default, where cells
+# that global placement left over a macro are more than 500 sites from a row
+# they may use
+proc legalize_placement {} {
+  global settings
+  adopt_fenced_cells
+  if {[info exists settings(legalize_displacement)]} {
+    detailed_placement -max_displacement $settings(legalize_displacement)
+  } else {
+    detailed_placement
+  }
+}

@@ -20,13 +20,13 @@ repair_design -max_wire_length 800
 global_connect
 
 # Legal rows
-detailed_placement
+legalize_placement
 
 # Setup repair with ideal clocks, then legal rows again
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 global_connect
-detailed_placement
+legalize_placement
 optimize_mirroring
 check_placement -verbose
 check_constrained

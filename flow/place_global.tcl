@@ -12,6 +12,10 @@ set_global_routing_layer_adjustment Metal4-$settings(top_signal_layer) 0.15
 
 check_constrained 0
 global_placement -density $settings(place_density)
+# A level may fence cells by where this placement put them, and place again
+if {[info exists settings(place_fences)]} {
+  source $::env(FLOW_DIR)/$settings(place_fences)
+}
 
 estimate_parasitics -placement
 report_worst_slack -max
