@@ -26,12 +26,60 @@ estimate_parasitics -global_routing
 # extraction's (an SRAM output pin came out 1% over its 64 fF limit)
 repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup -repair_tns 100
-# Hold is left to the ECO on the extracted routes. At the top, the global
-# route's detours gave 1,087 hold misses that the tree stage did not have,
-# and their repair against global-route parasitics had not ended after half
-# an hour.
+# Hold is repaired here unless the level's settings leave it to the ECO. At
+# the top, the global route's detours gave 1,087 hold misses that the tree
+# stage did not have, and their repair against global-route parasitics had
+# not ended after half an hour. The tile without it missed sign-off's setup
+# by 0.083 ns and fast hold by 0.036 ns (run R5).
+if {![info exists settings(groute_hold_repair)] || $settings(groute_hold_repair)} {
+  repair_timing -hold -hold_margin $settings(hold_margin)
+}
+# A hardened block's abstract has no antenna values, so neither the router nor
+# check_antennas sees the gates behind the block's inputs or the diffusion
+# behind its outputs, and the nets across its edge can break the rule in the
+# GDS while the checks pass. Each block input gets a diode beside its pin, and
+# each gate that a block output drives gets one beside it, after repair has
+# settled the sinks. A net between blocks alone, such as a scan link across
+# the channel between two tiles, has no cell of this level and no room for one.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $settings(antenna_cell)]
+set edge_diodes 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $settings(kit_macros)} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set cells 0
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} {
+        incr cells
+      }
+    }
+    if {$cells == 0} continue
+    set beside {}
+    if {[$iterm isInputSignal]} {
+      lappend beside $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          lappend beside $sink
+        }
+      }
+    }
+    foreach pin $beside {
+      set box [$pin getBBox]
+      set diode [odb::dbInst_create $block $diode_master "block_edge_antenna_$edge_diodes"]
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr edge_diodes
+    }
+  }
+}
+puts "route: $edge_diodes diodes at the edges of hardened blocks"
 global_connect
-detailed_placement
+legalize_placement
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion_repaired.rpt -verbose -allow_congestion
 # Reported here, since after antenna repair on a route with overflow the
 # global routes were no longer there to estimate from (EST-0005)

@@ -79,6 +79,7 @@ set settings(clock_layers) Metal2-Metal5
 set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set settings(route_threads) 6
 set settings(antenna_rounds) 3
+set settings(antenna_cell) sg13g2_antennanp
 set settings(eco_setup_margin) 0.05
 set settings(eco_hold_margin) 0.1
 set settings(sram_hold_margin) 0.15

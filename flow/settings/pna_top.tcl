@@ -23,6 +23,13 @@ set settings(sram_pair_gap) 150.0
 set settings(sram_bank_pattern) {bank\D*(\d+)}
 set settings(sram_slice_pattern) {slice\D*(\d+)}
 
+# Octave fences (flow/octave_fences.tcl) are off. With the engine fenced at
+# the spine's east edge and each pair channel fenced after a first placement
+# (settings engine_module, slice_cell_pattern, engine_walk_fanout,
+# engine_fence_width, engine_fence_height and place_fences), global routing
+# overflowed more than without them (runs F1 to F3, record Octave placement
+# at the top).
+
 # Pins by edge
 set settings(pin_layer_horizontal) Metal3
 set settings(pin_layer_vertical) Metal2
@@ -96,9 +103,12 @@ set settings(hold_margin) 0.05
 # cross the SRAMs upright. On Metal4 alone the global route's detours turned
 # a +0.07 ns hold path into -1.135 ns and left 1,145 hold misses to repair.
 set settings(clock_layers) Metal2-TopMetal1
+# Hold is left to the ECO on the extracted routes
+set settings(groute_hold_repair) 0
 set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set settings(route_threads) 6
 set settings(antenna_rounds) 3
+set settings(antenna_cell) sg13g2_antennanp
 set settings(eco_setup_margin) 0.05
 set settings(eco_hold_margin) 0.1
 set settings(sram_hold_margin) 0.15
