@@ -253,3 +253,57 @@ propagated clocks. Area is standard-cell area without macros.
      - not run
      - -
      - First full pass of both levels
+   * - R5
+     - pna_tile on the flow without hold repair at global route
+     - 6_final, sign-off timing group
+     - -0.083 / -0.148 (sign-off, func)
+     - -0.036 (sign-off, fast)
+     - -
+     - -
+     - -
+     - Octave placement at the top, and the tile on the current flow
+   * - R6
+     - pna_tile, hold repair at global route again (netlist and views equal to R4)
+     - 6_final, SIGNOFF PASS
+     - +0.099 / 0 (sign-off, func)
+     - +0.060 (sign-off, fast)
+     - 0
+     - router 0; DRC, LVS, antenna pass; SIGNOFF PASS, 28 checks
+     - 524,621 placed, 24,883 logic cells
+     - Octave placement at the top, and the tile on the current flow
+   * - F1
+     - pna_top, engine fence 110 x 2,313 um at the spine's east edge, pair-channel fences
+     - 5_1_grt (stopped)
+     - clk_smp -1.942 / -15.6 at global route
+     - -0.434 (slow), -0.525 (fast) at global route
+     - 169; 189 after repair
+     - not run
+     - -
+     - Octave placement at the top, and the tile on the current flow
+   * - F2
+     - pna_top, engine fence 320 x 507 um level with the middle channel
+     - first global route (stopped)
+     - clk_smp -1.118 / -12.4 after the tree
+     - -
+     - 11,062
+     - not run
+     - -
+     - Octave placement at the top, and the tile on the current flow
+   * - F3
+     - F1 with SRAM Metal5 straps at 36 um
+     - first global route (stopped)
+     - clk_smp -0.445 / -1.2 after the tree
+     - -
+     - 140
+     - not run
+     - -
+     - Octave placement at the top, and the tile on the current flow
+   * - T5
+     - pna_top on the committed flow: no fences, rows cut back between SRAM pairs, 652 diodes at the tiles' edges
+     - 5_1_grt; detailed routing running at landing
+     - clk_smp -2.509 / -53.6 at global route (after the tree -0.015)
+     - -2.098 (slow), -1.678 (fast) at global route, not repaired
+     - 105; 123 after repair
+     - not run
+     - -
+     - Octave placement at the top, and the tile on the current flow
