@@ -101,7 +101,7 @@ overflowed more than in T3::
 T3's 24 at the first global route was not repeated with the same settings
 apart from the rows, so the overflow of the present floorplan lies
 between about 25 and 190 whatever the placement inside it. Detailed
-routing of T5 was running when this record was written.
+routing of T5 was stopped unfinished at landing.
 
 Diodes at the tiles' edges
 --------------------------
