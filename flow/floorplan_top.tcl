@@ -128,26 +128,6 @@ for {set slice 0} {$slice < 5} {incr slice} {
   puts "Slice $slice: [$sram($slice,0) getName] at [format %.2f $lower_y] $lower_orientation, [$sram($slice,1) getName] at [format %.2f $upper_y] $upper_orientation"
 }
 
-# No cells between the pairs, where only the SRAMs' backs face. Logic placed
-# there reached the spine over the SRAMs, which leave only TopMetal1 upright.
-# The rows there are cut back to the spine below (not a placement blockage,
-# which the global placer counts into every fence as fixed area).
-set pair_gaps {}
-set gap_bottom $margin_y
-for {set slice 0} {$slice <= 5} {incr slice} {
-  if {$slice < 5} {
-    set gap_top [expr {[lindex $pair_channel($slice) 0] - $sram_height - $halo}]
-  } else {
-    set gap_top [expr {$margin_y + $core_height}]
-  }
-  if {$gap_top > $gap_bottom} {
-    lappend pair_gaps [list $gap_bottom $gap_top]
-  }
-  if {$slice < 5} {
-    set gap_bottom [expr {[lindex $pair_channel($slice) 1] + $sram_height + $halo}]
-  }
-}
-
 # Where the settings ask for it, the octave's engine goes in a fence at the
 # spine's east edge, level with the middle pair channel and clear of the
 # SRAMs' keep-outs. Placed freely, the engine goes into the middle channels,
@@ -155,8 +135,11 @@ for {set slice 0} {$slice <= 5} {incr slice} {
 # TopMetal1 is free.
 if {[info exists settings(engine_fence_width)]} {
   source $::env(FLOW_DIR)/octave_fences.tcl
-  set fence_west [expr {floor(($sram_x - $halo - $settings(engine_fence_width)) / $site_width) * $site_width}]
-  set fence_east [expr {floor(($sram_x - $halo) / $site_width) * $site_width}]
+  # settings(engine_fence_gap) leaves a strip between the fence and the
+  # column, for the wires from the pair channels to the fence
+  set fence_gap [expr {[info exists settings(engine_fence_gap)] ? $settings(engine_fence_gap) : $halo}]
+  set fence_west [expr {floor(($sram_x - $fence_gap - $settings(engine_fence_width)) / $site_width) * $site_width}]
+  set fence_east [expr {floor(($sram_x - $fence_gap) / $site_width) * $site_width}]
   set fence_middle [expr {([lindex $pair_channel(2) 0] + [lindex $pair_channel(2) 1]) / 2.0}]
   set fence_low [expr {$margin_y + floor(($fence_middle - $settings(engine_fence_height) / 2.0 - $margin_y) / $row_height) * $row_height}]
   set fence_high [expr {$margin_y + ceil(($fence_middle + $settings(engine_fence_height) / 2.0 - $margin_y) / $row_height) * $row_height}]
@@ -165,29 +148,47 @@ if {[info exists settings(engine_fence_width)]} {
 
 # Keep-outs around tiles and SRAMs
 cut_rows -halo_width_x $halo -halo_width_y $halo
-set gap_west [expr {round(floor(($sram_x - $halo) / $site_width) * $site_width * $dbu)}]
+# Beside the SRAM column only the pair channels hold cells, clear of the
+# SRAMs' keep-outs. Elsewhere the rows end settings(sram_column_channel) um
+# west of the column:
+# - Between the pairs only the SRAMs' backs face, and logic placed there
+#   reached the spine over the SRAMs, which leave only TopMetal1 upright.
+# - Beside each SRAM the free strip is a routing channel, in which the wires
+#   from a pair channel turn up or down into the spine. With a keep-out of
+#   10 um they turned over the SRAMs' west ends instead, where only Metal5
+#   runs across, and most of the global route's overflow stood there (run T5).
+# The rows are cut back, not blocked: the global placer counts a placement
+# blockage into every fence as fixed area.
+set column_west [expr {round(floor(($sram_x - $settings(sram_column_channel)) / $site_width) * $site_width * $dbu)}]
+set placeable {}
+for {set slice 0} {$slice < 5} {incr slice} {
+  lassign $pair_channel($slice) low high
+  lappend placeable [list [expr {round(($low + $halo) * $dbu)}] [expr {round(($high - $halo) * $dbu)}]]
+}
 set trimmed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set row_middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  if {[$box xMax] <= $gap_west} continue
-  foreach gap $pair_gaps {
-    lassign $gap low high
-    if {$row_middle < $low || $row_middle > $high} continue
-    set site [$row getSite]
-    set name [$row getName]
-    lassign [$row getOrigin] x y
-    set orient [$row getOrient]
-    set sites [expr {($gap_west - $x) / [$site getWidth]}]
-    odb::dbRow_destroy $row
-    if {$sites > 0} {
-      odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+  if {[$box xMax] <= $column_west} continue
+  set in_channel 0
+  foreach span $placeable {
+    lassign $span low high
+    if {[$box yMin] >= $low && [$box yMax] <= $high} {
+      set in_channel 1
     }
-    incr trimmed
-    break
   }
+  if {$in_channel} continue
+  set site [$row getSite]
+  set name [$row getName]
+  lassign [$row getOrigin] x y
+  set orient [$row getOrient]
+  set sites [expr {($column_west - $x) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+  }
+  incr trimmed
 }
-puts "Rows cut back to the spine between the SRAM pairs: $trimmed"
+puts "Rows cut back to [format %.2f [expr {$column_west / double($dbu)}]] um beside the SRAM column: $trimmed"
 
 # Pins by edge
 # Each ADC bus enters beside its tile and the sample clock in the channel between tiles 1 and 2.

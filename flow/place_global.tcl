@@ -11,7 +11,14 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$settings(top_signal_layer) 0.15
 
 check_constrained 0
-global_placement -density $settings(place_density)
+# Routability- and timing-driven modes where the level's settings name them
+set place_options {}
+if {[info exists settings(place_options)]} {
+  set place_options $settings(place_options)
+}
+global_placement -density $settings(place_density) {*}$place_options
+# The timing-driven mode adds buffers, whose supply pins join the grid here
+global_connect
 # A level may fence cells by where this placement put them, and place again
 if {[info exists settings(place_fences)]} {
   source $::env(FLOW_DIR)/$settings(place_fences)

@@ -86,8 +86,10 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/co
 estimate_parasitics -global_routing
 report_stage_timing $build/reports/groute_timing.txt
 
-# Antennas: diodes where the ratio is exceeded, with margin for the extraction's differences
-repair_antennas -iterations 5 -ratio_margin 30
+# Antennas: diodes where the ratio is exceeded, with margin for the extraction's differences.
+# The repair routes its nets again, and may leave overflow as the global route
+# did: without that, the top's repair stopped on an edge count (GRT-0228, run T5).
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 global_connect
 
 # Fill cells without decap, placed before detailed routing so that the router sees them

@@ -8,6 +8,13 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set chains $settings(scan_chains)
 
+# A scan flop of any drive strength: the timing-driven placer may have resized some
+proc is_scan_flop {master_name} {
+  global settings
+  regsub {_[0-9]+$} $settings(scan_flop) {} family
+  return [regexp "^${family}_\[0-9\]+\$" $master_name]
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -62,7 +69,7 @@ foreach domain $settings(scan_domains) {
 }
 set count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $settings(scan_flop)} continue
+  if {![is_scan_flop [[$inst getMaster] getName]]} continue
   set domain [clock_domain [[$inst findITerm CLK] getNet]]
   if {$domain ni $settings(scan_domains)} {
     stop_flow "scan flop [$inst getName] is clocked from '$domain', which settings(scan_domains) does not list"
@@ -109,9 +116,13 @@ foreach domain $settings(scan_domains) {
     set source [$driver getInst]
     set source_master [[$source getMaster] getName]
     set reset [[$inst findITerm RESET_B] getNet]
+    while {$reset ne "NULL" && [driver_of $reset] ne {}
+           && [string match sg13g2_buf_* [[[[driver_of $reset] getInst] getMaster] getName]]} {
+      set reset [[[[driver_of $reset] getInst] findITerm A] getNet]
+    }
     set reset_port [expr {$reset ne "NULL" && [driver_of $reset] eq {} && [llength [$reset getBTerms]]}]
     if {!([string match sg13g2_tie* $source_master] && $reset_port)
-        && !($source_master eq $settings(scan_flop) && [clock_domain [[$source findITerm CLK] getNet]] ne $domain)} continue
+        && !([is_scan_flop $source_master] && [clock_domain [[$source findITerm CLK] getNet]] ne $domain)} continue
     set q [[$inst findITerm Q] getNet]
     if {$q eq "NULL"} continue
     set loads {}
@@ -122,7 +133,7 @@ foreach domain $settings(scan_domains) {
     }
     if {[llength $loads] != 1} continue
     set next [[lindex $loads 0] getInst]
-    if {[[$next getMaster] getName] eq $settings(scan_flop) && [[lindex $loads 0] getMTerm] eq [[$next findITerm D] getMTerm]
+    if {[is_scan_flop [[$next getMaster] getName]] && [[lindex $loads 0] getMTerm] eq [[$next findITerm D] getMTerm]
         && [clock_domain [[$next findITerm CLK] getNet]] eq $domain} {
       dict set first_stages [$inst getName] 1
     }
@@ -319,7 +330,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     } elseif {$master eq $settings(scan_lockup_cell)} {
       set elements [linsert $elements 0 [list latch $inst]]
       set net [[$inst findITerm D] getNet]
-    } elseif {$master eq $settings(scan_flop)} {
+    } elseif {[is_scan_flop $master]} {
       set elements [linsert $elements 0 [list flop $inst]]
       set net [[$inst findITerm $settings(scan_data_pin)] getNet]
     } else {

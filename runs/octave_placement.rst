@@ -100,8 +100,17 @@ overflowed more than in T3::
 
 T3's 24 at the first global route was not repeated with the same settings
 apart from the rows, so the overflow of the present floorplan lies
-between about 25 and 190 whatever the placement inside it. Detailed
-routing of T5 was stopped unfinished at landing.
+between about 25 and 190 whatever the placement inside it. T5 did not
+reach detailed routing: the antenna repair after the second global route
+stopped on the router's own edge count::
+
+  [INFO GRT-0015] Inserted 374 diodes.
+  [INFO GRT-0009] rerouting 841 nets.
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (246, 149) usage=65535 limit=3400
+
+The repair routes its nets again and, unlike the global route, was not
+allowed to leave overflow; it now is (record Routability-driven placement
+at the top).
 
 Diodes at the tiles' edges
 --------------------------

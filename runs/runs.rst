@@ -300,7 +300,7 @@ propagated clocks. Area is standard-cell area without macros.
      - Octave placement at the top, and the tile on the current flow
    * - T5
      - pna_top on the committed flow: no fences, rows cut back between SRAM pairs, 652 diodes at the tiles' edges
-     - 5_1_grt; detailed routing stopped unfinished at landing
+     - second global route; the antenna repair after it stopped (GRT-0228)
      - clk_smp -2.509 / -53.6 at global route (after the tree -0.015)
      - -2.098 (slow), -1.678 (fast) at global route, not repaired
      - 105; 123 after repair

@@ -15,11 +15,17 @@ set settings(tile_channel) 18.9
 # with the tiles on the core's edge they were placed in the spine, and each
 # ADC bus crossed its tile twice where the tile leaves no horizontal track
 set settings(port_column) 14.4
-set settings(spine_width) 420.0
+# The spine held 715,000 um2 of cells after the tree at 420 um (63%, above
+# the plan's 60%); at 480 um it is near 55%, with room for hold buffers
+set settings(spine_width) 480.0
 set settings(macro_halo) 10.0
+# Rows end this far west of the SRAM column, except in the pair channels
+# (floorplan_top.tcl). A free strip of 40 um there routed worse at the first
+# global route (281 against 0, runs G2 and G3), so it is the keep-out alone.
+set settings(sram_column_channel) 10.0
 set settings(sram) RM_IHPSG13_2P_256x32_c2_bm_bist
 set settings(sram_orientations) {MX R0}
-set settings(sram_pair_gap) 150.0
+set settings(sram_pair_gap) 170.0
 set settings(sram_bank_pattern) {bank\D*(\d+)}
 set settings(sram_slice_pattern) {slice\D*(\d+)}
 
@@ -67,6 +73,11 @@ set settings(scan_end_latch) 0
 
 # Placement
 set settings(place_density) 0.60
+# Placed for wirelength alone, the octave's engine filled the middle pair
+# channels and the global route overflowed at the channels' mouths (runs T3
+# to T5); the placer now spreads cells where its route estimate is congested
+# and weights the critical nets
+set settings(place_options) {-routability_driven -timing_driven}
 set settings(port_buffer) sg13g2_buf_4
 
 # Clock tree
