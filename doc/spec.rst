@@ -647,17 +647,20 @@ The top stacks the four tiles along the west edge, R0, with channels under
 30 um. A column of rows 14.4 um wide between the die's west edge and the tiles
 holds the buffers of the ADC ports, beside the tiles' ADC pins, because a tile
 leaves no horizontal track for a wire to cross it. East of the tiles runs a
-logic spine 420 um wide. The plan sized it at 300 um for about 430,000 um2 of
-cells, and the top came to 632,000 um2 at synthesis and about 700,000 um2
-placed, so the spine was widened to keep it near 60%. The gather registers
+logic spine 480 um wide. The plan sized it at 300 um for about 430,000 um2 of
+cells, and the top came to 632,000 um2 at synthesis and about 715,000 um2 in
+the spine after the clock tree, so the spine was widened to keep it below
+60% with room for hold buffers. The gather registers
 sit beside each tile, the fit and loop at mid-height and the AHB slave and
 crossings at the north end, with the AHB pins on the north edge over the
 spine. East of the spine the ten 2P SRAMs (702.83 x 136.97 um, pins
 on the bottom edge) form one column of five facing pairs, bank 0 and bank 1
-of one slice in each pair, with 150 um between the two for that slice's
+of one slice in each pair, with 170 um between the two for that slice's
 datapath and the wires to both SRAMs' pins. The gaps between pairs, where the
-SRAMs' backs face, are blocked for cells, so that no logic outside a slice is
-placed behind an SRAM and reaches the spine over it on TopMetal1 alone. The
+SRAMs' backs face, have no rows, so that no logic is placed behind an SRAM
+and reaches the spine over it on TopMetal1 alone. The top is placed in the
+placer's routability- and timing-driven modes, which keep the first global
+route free of overflow. The
 stream registers sit in the middle pair's channel at the east edge. Orientation is R0 or MX only. The first estimate of the die is about
 2,500 x 2,820 um, and the outline follows the tile size after trial synthesis.
 The top routes signals up to TopMetal1, and TopMetal2 carries horizontal power

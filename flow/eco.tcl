@@ -90,7 +90,9 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+# With congestion allowed as in the route stage, so that the detailed router
+# takes the guides of a level whose global route left overflow (DRT-0352)
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt -allow_congestion
 
 lassign [route_until_clean eco] violations antennas
 puts "eco: $violations routing and $antennas antenna violations"

@@ -226,7 +226,9 @@ proc route_until_clean {name} {
     puts "$name: $antennas antenna violations after round $round"
     if {$antennas == 0} break
     remove_fillers
-    repair_antennas -iterations 5 -ratio_margin 30
+    # The repair routes its nets again globally; with congestion allowed, as in
+    # the global route, the detailed router still takes the guides (DRT-0352)
+    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
     filler_placement $settings(fill_cells)
     global_connect
     detailed_route -output_drc $build/reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1

@@ -19,8 +19,17 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # some overflow and the count is judged at detailed routing
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose -allow_congestion
 
-# Repair against global-route parasitics, then global routing again from the
-# start, since the incremental mode stopped on an edge count (GRT-0229) here
+# Repair against global-route parasitics, then global routing again. A level
+# whose settings ask for it routes again only the nets that the repair and the
+# diodes changed: at the top, routing every net again turned a first route
+# without overflow into 196 after 140 repair buffers, with detours that left
+# -3.6 ns of setup after detailed routing (run G2), and the incremental route
+# kept it at none. The incremental mode had stopped on an edge count (GRT-0229)
+# after a first route with overflow.
+set incremental [expr {[info exists settings(groute_incremental)] && $settings(groute_incremental)}]
+if {$incremental} {
+  global_route -start_incremental
+}
 estimate_parasitics -global_routing
 # Margins for sign-off's slow corner, whose wire capacitance is 12% above the
 # extraction's (an SRAM output pin came out 1% over its 64 fF limit)
@@ -80,7 +89,11 @@ foreach inst [$block getInsts] {
 puts "route: $edge_diodes diodes at the edges of hardened blocks"
 global_connect
 legalize_placement
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion_repaired.rpt -verbose -allow_congestion
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt -allow_congestion
+} else {
+  global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion_repaired.rpt -verbose -allow_congestion
+}
 # Reported here, since after antenna repair on a route with overflow the
 # global routes were no longer there to estimate from (EST-0005)
 estimate_parasitics -global_routing

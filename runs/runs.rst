@@ -307,3 +307,57 @@ propagated clocks. Area is standard-cell area without macros.
      - not run
      - -
      - Octave placement at the top, and the tile on the current flow
+   * - G1
+     - pna_top as T5, placed in the routability and timing modes
+     - second global route; the legaliser found no site for a repair buffer (DPL-0036)
+     - clk_smp -0.039 / -0.04 after the tree
+     - +0.041 (fast) after the tree
+     - 16
+     - not run
+     - -
+     - Routability-driven placement at the top
+   * - G2
+     - G1 with the spine at 480 um and pair channels of 170 um
+     - detailed route clean; the antenna round after it stopped (DRT-0352)
+     - clk_smp 0.000 after the tree; -2.429 / -41.2 at global route
+     - +0.042 (fast) after the tree; -1.164 (fast) at global route
+     - 0; 196 after repair
+     - router 0 after 15 min
+     - -
+     - Routability-driven placement at the top
+   * - G3
+     - G2 with a free strip of 40 um west of the SRAM column
+     - second global route
+     - clk_smp -3.525 / -15.0 at global route
+     - -0.766 (fast) at global route
+     - 281; 187 after repair
+     - not run
+     - -
+     - Routability-driven placement at the top
+   * - G4
+     - G2 with the engine fenced in the spine, 50 um from the column, routability mode alone
+     - first global route
+     - clk_smp -0.019 / -0.05 after the tree
+     - +0.043 (fast) after the tree
+     - 412
+     - not run
+     - -
+     - Routability-driven placement at the top
+   * - G5
+     - as G4, 100 um from the column
+     - first global route
+     - clk_smp 0.000 after the tree
+     - +0.042 (fast) after the tree
+     - 1,564
+     - not run
+     - -
+     - Routability-driven placement at the top
+   * - R7
+     - pna_tile rebuilt on the flow of G2 (placement options, stitcher, route script)
+     - 6_final
+     - as R6
+     - as R6
+     - 0
+     - netlist, views and SPEF equal to R6's; the GDS differs only in its time stamps
+     - as R6
+     - Routability-driven placement at the top

@@ -116,6 +116,8 @@ set settings(hold_margin) 0.05
 set settings(clock_layers) Metal2-TopMetal1
 # Hold is left to the ECO on the extracted routes
 set settings(groute_hold_repair) 0
+# After repair, only the changed nets are routed again (route.tcl)
+set settings(groute_incremental) 1
 set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set settings(route_threads) 6
 set settings(antenna_rounds) 3
