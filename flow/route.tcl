@@ -26,11 +26,13 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/co
 # -3.6 ns of setup after detailed routing (run G2), and the incremental route
 # kept it at none. The incremental mode had stopped on an edge count (GRT-0229)
 # after a first route with overflow.
+# The estimate comes first: after -start_incremental on a route with overflow
+# the routes were no longer there to estimate from (EST-0005).
 set incremental [expr {[info exists settings(groute_incremental)] && $settings(groute_incremental)}]
+estimate_parasitics -global_routing
 if {$incremental} {
   global_route -start_incremental
 }
-estimate_parasitics -global_routing
 # Margins for sign-off's slow corner, whose wire capacitance is 12% above the
 # extraction's (an SRAM output pin came out 1% over its 64 fF limit)
 repair_design -cap_margin 15 -slew_margin 10
