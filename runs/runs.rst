@@ -361,3 +361,21 @@ propagated clocks. Area is standard-cell area without macros.
      - netlist, views and SPEF equal to R6's; the GDS differs only in its time stamps
      - as R6
      - Routability-driven placement at the top
+   * - R8
+     - pna_tile rebuilt on the flow of T6 (antenna rounds and the ECO may leave overflow, incremental route as a setting)
+     - 6_final, SIGNOFF PASS
+     - +0.099 / 0 (sign-off, func)
+     - +0.060 (sign-off, fast)
+     - 0
+     - netlist, views and SPEF equal to R6's; SIGNOFF PASS, 28 checks, in 20 minutes at three jobs
+     - 524,621 placed, 24,898 cells at synthesis
+     - Routability-driven placement at the top
+   * - T6
+     - pna_top on the committed flow: placed in the routability and timing modes, spine 480 um, channels 170 um, incremental route after repair
+     - detailed routing, unfinished at landing
+     - clk_smp 0.000 after the tree; -0.052 / -0.05 at global route
+     - +0.042 (fast) after the tree; -0.128 (fast) at global route
+     - 181 at the first global route; none reported by the incremental route
+     - router 2,004 after eight iterations (70 min), still running
+     - -
+     - Routability-driven placement at the top

@@ -79,4 +79,53 @@ marked the guides congested, and the detailed router then refused them
 rounds after detailed routing and the ECO's global route now allow
 congestion as well.
 
-G2's floorplan and placement modes are the committed flow (T6).
+G2 went on through the ECO and the final stage on that flow, as a preview.
+After extraction, setup stood at -3.568 ns on engine nets of 0.36 to
+0.42 pF, which the second global route's detours had made. The ECO, by
+sizing alone, took it to -0.684 ns (slow) but found 1,041 hold misses and
+placed only 29 delay cells (``[WARNING RSZ-0064] Unable to repair all hold
+checks within margin.``), since most of those paths also missed setup; the
+final stage read hold at -0.215 ns (slow). It rerouted 6,841 nets clean.
+
+Incremental route after the repair
+----------------------------------
+
+From G2's tree, the same repair with the global route continued
+incrementally (``-start_incremental`` before it, ``-end_incremental``
+after the diodes) left no overflow and read -0.704 ns of setup and
+-0.451 ns of hold (fast) at global route, against -2.429 and -1.164 ns.
+The top now routes so (``settings(groute_incremental)``); the tile keeps
+its full second route.
+
+The top on the committed flow (T6)
+----------------------------------
+
+T6 placed with the same figures as G2 (the same inflation, 31,998 and
+32,706 um2), but its first global route met 181 of overflow (Metal5 141,
+Metal3 30) where G2's met none: the placements differ only in the repair
+details of detailed placement and the tree, and the router's outcome here
+turns on such details. With the estimate taken before the incremental
+route starts (after ``-start_incremental`` on a route with overflow the
+estimate found no routes, EST-0005), the repair added 59 buffers and sized
+44 cells, and global route timing read::
+
+  slow  setup clk_smp   WNS   -0.052 ns  TNS     -0.052 ns
+  slow  hold clk_smp    WNS   -0.108 ns  TNS     -0.108 ns
+  fast  hold clk_smp    WNS   -0.128 ns  TNS     -0.895 ns
+
+Detailed routing then converged slowly::
+
+  [INFO DRT-0199]   Number of violations = 18114.
+  [INFO DRT-0199]   Number of violations = 4269.
+  [INFO DRT-0199]   Number of violations = 4062.
+  [INFO DRT-0199]   Number of violations = 2153.
+  ...
+  [INFO DRT-0199]   Number of violations = 2004.
+
+The ninth iteration had 1,988 at 90% after 11 minutes, and the run was
+still going at landing, 77 minutes into the stage. G2's route from no
+overflow had fallen to 29 by its fourth iteration. The overflow of T6's
+first route stood at the SRAM column's west ends (x 1,800 to 1,900 um,
+174 of 181 horizontal), where G2's second route had overflowed too.
+The floorplan's margin there is the open item.
+

@@ -22,8 +22,11 @@ bench figures come from the commit that added the record First full pass of
 both levels; R6, the tile rebuilt on the current flow with the same
 netlist and views as R4 and the same sign-off figures, from the commit that
 added the record Octave placement at the top, and the tile on the current
-flow. The tile is signed off; the top is placed with its clock tree but
-not yet routed, so the design as a whole is not signed off.
+flow; R8, G1 to G5 and T6 from the commit that added the record
+Routability-driven placement at the top. The tile is signed off; the top
+is placed and globally routed on the committed flow (T6) but its detailed
+route had not converged at landing, so the design as a whole is not signed
+off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,8 +37,8 @@ not yet routed, so the design as a whole is not signed off.
 | tile cells | plan 19,000; size limit 57,000 | 24,883 logic cells | R4 |
 | top cells without tiles | plan 15,000; size limit 45,000 | 34,489 logic cells | C3 |
 | tile outline | 2:1, 54% at floorplan | 1,305.12 x 661.50 um die, 53.7% at floorplan | R4, P1 |
-| top outline | four tiles west, spine, SRAM column east | 2,502.24 x 2,732.94 um die | C3 |
-| tile sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R4, R6 |
+| top outline | four tiles west, spine, SRAM column east | 2,562.24 x 2,732.94 um die (spine 480 um, pair channels 170 um) | T6 |
+| tile sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R4, R6, R8 |
 | tile setup, both modes, three corners | met | +0.099 ns (func, slow) | R4, R6 |
 | tile hold, both modes, three corners | met | +0.060 ns (fast) | R4, R6 |
 | tile insertion and skew (slow) | 2.7 ns mean, spread within 0.5 ns | 2.693 ns, 0.374 ns | R4 (`checks/clock_tree`) |
@@ -43,8 +46,8 @@ not yet routed, so the design as a whole is not signed off.
 | tile IR drop | at most 1.8% | 0.124% | R4 |
 | tile DRC, LVS and antennas | clean | 0 DRC, LVS and antenna pass | R4 |
 | tile power, workload | - | 33.1 mW | R4 |
-| top after the tree (slow) | met | clk_smp 0.000 ns, clk_fab +2.298 ns; hold +0.074 / +0.042 ns (slow / fast) | C3 |
-| top global route | no overflow | 114 after 100 iterations (T1); 24, and 108 after repair, in 30 iterations with overflow allowed (T3); 105 and 123 on the committed flow (T5) | T1, T3, T5 |
+| top after the tree (slow) | met | clk_smp 0.000 ns, clk_fab +2.298 ns; hold +0.052 / +0.042 ns (slow / fast) | T6 |
+| top global route | no overflow | 0 in G2; 181 in T6 from a placement that differs from G2's only in the repair details, with clk_smp at -0.052 ns and hold at -0.128 ns (fast) after the incremental route | G2, T6 |
 | scan shift through every chain | pass | tile 8 chains of 519 to 526 flops; top after the tree with the R4 tile, 8 chains of 3,006 to 3,042 flops | R4, C3 (`checks/scan_shift`) |
 | latencies in netlist simulation | 137 and 160 cycles | 137 and 160 (routed R4 tile, synthesized top, 168 s) | R4 (`checks/netlist_latency`) |
 | no unknown control output after reset | none | none | `checks/four_state` |
@@ -66,24 +69,22 @@ on a bad input.
 
 Open:
 
-- The top's routing. A full global route stalled at an overflow of 114 on a
-  few octave nets that cross the SRAMs, and hold repair against its
-  parasitics met 1,145 misses on detoured clock nets. With clock nets on
-  TopMetal1, global routing that may end with overflow, and hold left to the
-  ECO, the overflow is 24 after the first global route and 108 after repair
-  (T3), but the detours of the second global route leave setup at -1.356 ns
-  and hold at -1.255 ns (T4). Detailed routing of the top has not finished.
-  The cause is where the octave's cells stand: most of its engine in the
-  middle pair channels, and some slices' registers in other slices'
-  channels. Fences that keep the engine at the spine's east edge and each
-  slice in its own channel (F1 to F3) put every slice register in place but
-  overflowed more (140 to 189; 11,062 with a compact engine fence), since
-  about 600 octave nets must then join five channels spread over 2.3 mm to
-  one engine through the spine's edge, and the SRAM column offers them only
-  TopMetal1 upright. The fences stay in the flow, off. The committed flow
-  without them (T5) overflowed 105, and 123 after repair, with setup at
-  -2.509 ns and hold at -2.098 ns at global route. The floorplan around the
-  SRAM column is the open question.
+- The top's routing. Up to T5 the top was placed for wirelength alone: the
+  octave's engine filled the middle pair channels and the global route
+  overflowed (24 to 189) at the channels' mouths, with fences no better
+  (F1 to F3). Placed in the routability and timing modes, with the spine
+  widened to 480 um (63% full at 420 um) and pair channels of 170 um, the
+  first global route had no overflow and detailed routing ended clean in
+  15 minutes (G2). Routing every net again after the repair brought 196 of
+  overflow and -3.6 ns of setup after detailed routing (G2), so the top now
+  routes again only the changed nets. T6, on the committed flow, met 181 at
+  its first global route from a placement that differs from G2's only in
+  small repair details, and after the incremental route stood at -0.052 ns
+  of setup and -0.128 ns of hold (fast); detailed routing from that route stood near 2,000 violations after nine of its 64 iterations (18,114 at the first, 2,004 at the eighth, in 70 minutes), against 0 after 15 minutes in G2, and was still running at landing. The global router's
+  outcome on this floorplan swings between 0 and about 200 with small
+  changes, so the overflow at the SRAM column's west end is still the
+  weakness of the floorplan. Fencing the engine in the spine overflowed
+  more (G4, G5).
 - Top sign-off in both modes, flat timing across the hierarchy, the top's
   skew and insertion, hold buffers in total, top IR drop, DRC and LVS, and
   the scan shift and netlist-latency checks on the top's routed netlist.
