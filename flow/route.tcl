@@ -11,8 +11,9 @@ set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layer
 
 # Global route. TopMetal1, where the top routes, keeps its full capacity, since
 # it is the only upright layer over the SRAMs.
+# A level's settings may keep more of Metal3 (settings groute_metal3_adjustment).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 [expr {[info exists settings(groute_metal3_adjustment)] ? $settings(groute_metal3_adjustment) : 0.5}]
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # The top's global route stalled at an overflow of 114 after 100 iterations
 # (GRT-0230), on a few octave nets over the SRAMs, so the router may leave

@@ -34,7 +34,9 @@ set settings(sram_slice_pattern) {slice\D*(\d+)}
 # (settings engine_module, slice_cell_pattern, engine_walk_fanout,
 # engine_fence_width, engine_fence_height and place_fences), global routing
 # overflowed more than without them (runs F1 to F3, record Octave placement
-# at the top).
+# at the top). Placed in the routability mode with the engine fenced in the
+# spine 50 or 100 um west of the column, it overflowed more again (412 and
+# 1,564, runs G4 and G5, record Routability-driven placement at the top).
 
 # Pins by edge
 set settings(pin_layer_horizontal) Metal3
@@ -118,6 +120,15 @@ set settings(clock_layers) Metal2-TopMetal1
 set settings(groute_hold_repair) 0
 # After repair, only the changed nets are routed again (route.tcl)
 set settings(groute_incremental) 1
+# Metal3 derated by 35% in the global route, not by half as in the tile. The
+# west mouth of each middle pair channel carries 550 to 575 nets to the spine.
+# With Metal3 at half, the first global route of two placements that differ
+# in one mirrored cell ended with 0 and with 181 of overflow (runs G2 and T6),
+# as the rip-up rounds spread the mouths' overflow over the SRAMs' west ends.
+# At 35% the trees of four placements routed without overflow, each in about
+# a minute (runs E1 and E3 to E5, record Routing at the top). A lower
+# derating in the channels and mouths alone did not serve (247, run E2).
+set settings(groute_metal3_adjustment) 0.35
 set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set settings(route_threads) 6
 set settings(antenna_rounds) 3
