@@ -98,7 +98,11 @@ make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1's tracks 3.28 um apart, its minimum width and spacing, not the
+# kit's pitch of 2.28 um: there the detailed router could use only every
+# second track, while the global route counted every one, and it stalled over
+# the SRAMs on TopMetal1 shorts between neighbouring tracks (run T8)
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Tiles on the west edge, tile 0 in the south
@@ -144,6 +148,28 @@ if {[info exists settings(engine_fence_width)]} {
   set fence_low [expr {$margin_y + floor(($fence_middle - $settings(engine_fence_height) / 2.0 - $margin_y) / $row_height) * $row_height}]
   set fence_high [expr {$margin_y + ceil(($fence_middle + $settings(engine_fence_height) / 2.0 - $margin_y) / $row_height) * $row_height}]
   create_engine_fence [lmap value [list $fence_west $fence_low $fence_east $fence_high] {expr {round($value * $dbu)}}]
+}
+
+# Routing obstructions on Metal2 and Metal4 over the column's SRAMs, but for
+# a 1 um band along the pin edge. Their abstract obstructs all of Metal3 but
+# only parts of Metal2 and Metal4, between its upright Metal4 supply pins, and
+# the detailed router ran signal wires into those gaps at the SRAMs' edges,
+# where they shorted the supply pins (runs T7 and T8). The global route
+# already counts no capacity there.
+set tech [[ord::get_db] getTech]
+set pin_band [expr {round(1.0 * $dbu)}]
+foreach inst $srams {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set low [expr {[$box yMin] + $pin_band}]
+    set high [$box yMax]
+  } else {
+    set low [$box yMin]
+    set high [expr {[$box yMax] - $pin_band}]
+  }
+  foreach layer {Metal2 Metal4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $low [$box xMax] $high
+  }
 }
 
 # Keep-outs around tiles and SRAMs

@@ -9,12 +9,14 @@ set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
 
-# Global route. TopMetal1, where the top routes, keeps its full capacity, since
-# it is the only upright layer over the SRAMs.
-# A level's settings may keep more of Metal3 (settings groute_metal3_adjustment).
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 [expr {[info exists settings(groute_metal3_adjustment)] ? $settings(groute_metal3_adjustment) : 0.5}]
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# Global route. Each layer's capacity is derated by the share in
+# settings(groute_adjustments), by default 65% of Metal2, half of Metal3 and
+# 15% of Metal4 and Metal5, which leaves room for pin access on the lower
+# layers. TopMetal1 keeps its full track count by default.
+set adjustments [expr {[info exists settings(groute_adjustments)] ? $settings(groute_adjustments) : {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}}]
+foreach {layers adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 # The top's global route stalled at an overflow of 114 after 100 iterations
 # (GRT-0230), on a few octave nets over the SRAMs, so the router may leave
 # some overflow and the count is judged at detailed routing

@@ -379,3 +379,129 @@ propagated clocks. Area is standard-cell area without macros.
      - router 2,004 after eight iterations (70 min), still running
      - -
      - Routability-driven placement at the top
+   * - E1
+     - pna_top, T6's tree, first global route with Metal3 derated by 35%
+     - first global route
+     - -
+     - -
+     - 0
+     - not run
+     - -
+     - Routing at the top
+   * - E2
+     - pna_top, T6's tree, Metal3 derated by 25% in the pair channels and their mouths alone
+     - first global route
+     - -
+     - -
+     - 247
+     - not run
+     - -
+     - Routing at the top
+   * - E3
+     - pna_top, G2's tree, Metal3 derated by 35%
+     - first global route
+     - -
+     - -
+     - 0
+     - not run
+     - -
+     - Routing at the top
+   * - E4
+     - pna_top as T6 with the SRAMs' Metal5 straps at 24 um pitch, placed anew
+     - first global route
+     - clk_smp -0.160 after the tree
+     - +0.097 (slow) after the tree
+     - 0 with Metal3 at 35%; at half, stopped in its 21st rip-up round
+     - not run
+     - -
+     - Routing at the top
+   * - E5
+     - E4 with a placement density of 0.55
+     - first global route
+     - -
+     - -
+     - 0 with Metal3 at 35% and at half
+     - not run
+     - -
+     - Routing at the top
+   * - R9
+     - pna_tile rebuilt on the flow of E1 (Metal3 derating as a setting)
+     - 6_final, SIGNOFF PASS
+     - +0.099 / 0 (sign-off, func)
+     - +0.060 (sign-off, fast)
+     - 0
+     - netlist, views and SPEF equal to R6's; SIGNOFF PASS, 28 checks, in 19 minutes at three jobs
+     - 524,621 placed, 24,898 cells at synthesis
+     - Routing at the top
+   * - T7
+     - pna_top on the committed flow with Metal3 derated by 35%; its tree byte-equal to G2's
+     - detailed routing, stopped after seven passes
+     - clk_smp 0.000 after the tree; -0.185 / -0.33 at global route
+     - +0.042 (fast) after the tree; -0.157 (slow), -0.059 (fast) at global route
+     - 0 at the first global route
+     - router 2,547 after seven passes, 1,037 of 2,644 on TopMetal1
+     - -
+     - Routing at the top
+   * - E6
+     - pna_top, T7's tree, Metal3 derated by 35% and TopMetal1 by 30%
+     - first global route
+     - -
+     - -
+     - 0
+     - not run
+     - -
+     - Routing at the top
+   * - E7
+     - pna_top, T7's tree, Metal3 derated by half and TopMetal1 by 30%
+     - first global route
+     - -
+     - -
+     - 191
+     - not run
+     - -
+     - Routing at the top
+   * - R10
+     - pna_tile rebuilt on the flow of T8 (layer derating as a setting)
+     - 6_final, SIGNOFF PASS
+     - +0.099 / 0 (sign-off, func)
+     - +0.060 (sign-off, fast)
+     - 0
+     - netlist, views and SPEF equal to R6's; SIGNOFF PASS, 28 checks
+     - 524,621 placed, 24,898 cells at synthesis
+     - Routing at the top
+   * - T8
+     - T7's tree, Metal3 derated by 35% and TopMetal1 by 30%
+     - detailed routing, stopped after ten passes
+     - clk_smp -0.679 / -0.74 at global route
+     - -0.544 (fast) at global route
+     - 0 at the first global route
+     - router 1,114 after ten passes
+     - -
+     - Routing at the top
+   * - E8
+     - T8's global route with Metal2 and Metal4 obstructed over the SRAMs, detailed route alone
+     - detailed routing, stopped after two passes
+     - -
+     - -
+     - as T8
+     - router 3,893 after two passes (T8 4,048)
+     - -
+     - Routing at the top
+   * - T9
+     - pna_top with TopMetal1's tracks at 3.28 um and the SRAMs obstructed on Metal2 and Metal4, placed anew
+     - first global route; stopped at the repair
+     - clk_smp 0.000 after the tree
+     - +0.042 (fast) after the tree
+     - 101
+     - not run
+     - -
+     - Routing at the top
+   * - E9
+     - T9's tree, Metal3 derated by 25%, Metal4 and Metal5 by 5%
+     - first global route
+     - -
+     - -
+     - 0
+     - not run
+     - -
+     - Routing at the top

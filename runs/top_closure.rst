@@ -54,6 +54,106 @@ the layer's, so it was not pursued. E4's tree read -0.160 ns of clk_smp setup,
 where T6's read 0.000 ns, and its wider strap pitch thins the SRAMs'
 supply, so the grid stays as it was.
 
-The top now derates Metal3 by 35% in its global route
-(``settings(groute_metal3_adjustment)``); the tile keeps half. The placer's
-estimate keeps half at both levels, so the placement is T6's.
+The top now derates Metal3 by 35% in its global route; the tile keeps
+half. The placer's estimate keeps half at both levels, so the placement is
+T6's.
+
+TopMetal1 in detailed routing (T7, E6, E7)
+------------------------------------------
+
+T7 ran the committed flow with Metal3 at 35%. Its tree came out byte-equal
+to G2's, not to T6's: the tree stage does not repeat exactly from one run
+to the next. The first global route had no overflow (26 s, 4.60 m), the
+repair at global route added 32 buffers and resized five cells, and the
+incremental route read::
+
+  slow  setup clk_smp   WNS   -0.185 ns  TNS     -0.326 ns
+  slow  hold clk_smp    WNS   -0.157 ns  TNS     -0.157 ns
+  fast  hold clk_smp    WNS   -0.059 ns  TNS     -0.455 ns
+
+Detailed routing then stalled as T6's had::
+
+  [INFO DRT-0199]   Number of violations = 17898.
+  [INFO DRT-0199]   Number of violations = 4693.
+  [INFO DRT-0199]   Number of violations = 4837.
+  [INFO DRT-0199]   Number of violations = 2750.
+  [INFO DRT-0199]   Number of violations = 2690.
+  [INFO DRT-0199]   Number of violations = 2644.
+  [INFO DRT-0199]   Number of violations = 2547.
+
+The sixth pass left 632 TopMetal1 spacing and 405 TopMetal1 short
+violations and 1,054 Metal4 shorts. The same detailed route, run beside
+it from the stored global route with a report after every pass, placed
+them: after the second pass 1,179 of the 4,693 were on TopMetal1 over the
+SRAM column and 795 on Metal4 in the column, against 11 on TopMetal1 in
+the spine. The global route had put 36,000 gcell edges on TopMetal1,
+against G2's 26,000.
+
+TopMetal1's tracks lay 2.28 um apart (the kit's pitch), but two wires of
+its minimum width and spacing need 3.28 um, so the global route counted
+more TopMetal1 capacity than the detailed router finds. Each wire that
+crosses the SRAMs on TopMetal1 also drops through Metal5 and Metal4 to a
+cell in a channel. T7 was stopped after seven passes.
+
+=====  ===============================================  ===========  ===============  ===========
+run    tree and route                                   overflow     wire (m)         route time
+=====  ===============================================  ===========  ===============  ===========
+E6     T7, Metal3 at 35%, TopMetal1 derated by 30%      0 (7)        4.90             55 s
+E7     T7, Metal3 at half, TopMetal1 derated by 30%     191 (30)     5.49             7 min
+=====  ===============================================  ===========  ===============  ===========
+
+E6 put 26,400 on TopMetal1, as G2 had. E7, on the tree that had routed
+without overflow at half with TopMetal1 free (G2), overflowed: at half,
+Metal3 leaves the router no margin either way.
+
+T8 routed with E6's setting (2.28 / 3.28 = 0.70). The repair at global
+route added 125 buffers and resized 25 cells, and the incremental route
+read -0.679 ns of setup (slow, a clock gate's enable on a 0.11 pF net) and
+-0.544 ns of hold (fast, SRAM address pins driven straight from their
+registers). Detailed routing stalled again, lower::
+
+  [INFO DRT-0199]   Number of violations = 18521.
+  [INFO DRT-0199]   Number of violations = 4048.
+  [INFO DRT-0199]   Number of violations = 3514.
+  [INFO DRT-0199]   Number of violations = 1328.
+  ...
+  [INFO DRT-0199]   Number of violations = 1114.
+
+After the ninth pass 533 of 1,136 were Metal4 shorts and 392 TopMetal1 spacing and
+shorts. The TopMetal1 shorts are between neighbouring tracks: with wires
+1.64 um wide and 1.64 um apart, the router can use only every second track
+of 2.28 um, so even the derated global route overstated TopMetal1 by 40%.
+The Metal4 shorts were signal wires against the SRAMs' supply pins: the
+SRAM abstract obstructs all of Metal3 but only half of Metal4 and 2% of
+Metal2, and the router took the gaps at the SRAMs' edges. A detailed route
+of T8's global route with Metal2 and Metal4 obstructed over the SRAMs
+(run E8, stopped after two passes) had 3,893 violations after its second
+pass against T8's 4,048; of them about 100 were Metal4 shorts over the
+SRAMs, against 641 in T7's, while about 900 TopMetal1 ones remained.
+
+The top now lays TopMetal1's tracks 3.28 um apart and obstructs Metal2 and
+Metal4 over the column's SRAMs, but for a 1 um band at their pin edge; the
+global route keeps TopMetal1's full track count. The SRAMs' supply vias
+are the same in number with the obstructions as without.
+
+TopMetal1 at its true pitch (T9, E9)
+------------------------------------
+
+With TopMetal1's tracks at 3.28 um and the SRAMs obstructed, T9 placed
+anew (its placement differs from T7's: the placer's route estimate reads
+the new tracks) with the same channel traffic: 553 to 584 nets across each
+middle mouth. TopMetal1 now offers 75,000 gcell edges, not 135,000, and
+the first global route used only 6,900 of them; it took 24 rip-up rounds
+and 8 minutes and left 101 of overflow, 83 of it horizontal at the mouths
+and the SRAMs' west ends (x = 1,800 to 2,000 um). T9 was stopped at the
+repair after that route. On T9's tree:
+
+=====  ===============================================  ===========  ===============  ===========
+run    route                                            overflow     wire (m)         route time
+=====  ===============================================  ===========  ===============  ===========
+E9     Metal3 derated by 25%, Metal4 and Metal5 by 5%   0 (8)        4.95             54 s
+=====  ===============================================  ===========  ===============  ===========
+
+Metal3 at 20% with Metal4 and Metal5 at 15%, and Metal3 at 35% with
+Metal5 free, were both still in overflow after 18 rounds. E9's setting is
+the top's now; it put 11,100 on TopMetal1.

@@ -120,15 +120,19 @@ set settings(clock_layers) Metal2-TopMetal1
 set settings(groute_hold_repair) 0
 # After repair, only the changed nets are routed again (route.tcl)
 set settings(groute_incremental) 1
-# Metal3 derated by 35% in the global route, not by half as in the tile. The
-# west mouth of each middle pair channel carries 550 to 575 nets to the spine.
-# With Metal3 at half, the first global route of two placements that differ
-# in one mirrored cell ended with 0 and with 181 of overflow (runs G2 and T6),
-# as the rip-up rounds spread the mouths' overflow over the SRAMs' west ends.
-# At 35% the trees of four placements routed without overflow, each in about
-# a minute (runs E1 and E3 to E5, record Routing at the top). A lower
-# derating in the channels and mouths alone did not serve (247, run E2).
-set settings(groute_metal3_adjustment) 0.35
+# Global-route derating by layer (route.tcl): 25% of Metal3 and 5% of Metal4
+# and Metal5, against half and 15% in the tile. The west mouth of each
+# middle pair channel carries 550 to 585 nets to the spine, and the router's
+# result there had no margin (record Routing at the top):
+# - With Metal3 at half, two trees that differ in one mirrored cell ended
+#   their first global route with 0 and 181 of overflow (runs G2 and T6).
+# - At 35% four trees routed without overflow (runs E1, E3 to E5), but only
+#   by sending 36,000 gcell edges over the SRAMs on TopMetal1, where the
+#   detailed router stalled (runs T7, T8).
+# - With TopMetal1's tracks at its true pitch (floorplan_top.tcl), 35%
+#   left 101 at the mouths (run T9); 25% with 5% on Metal4 and Metal5 left
+#   none (run E9).
+set settings(groute_adjustments) {Metal2 0.65 Metal3 0.25 Metal4-Metal5 0.05}
 set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set settings(route_threads) 6
 set settings(antenna_rounds) 3
