@@ -155,5 +155,6 @@ E9     Metal3 derated by 25%, Metal4 and Metal5 by 5%   0 (8)        4.95       
 =====  ===============================================  ===========  ===============  ===========
 
 Metal3 at 20% with Metal4 and Metal5 at 15%, and Metal3 at 35% with
-Metal5 free, were both still in overflow after 18 rounds. E9's setting is
+Metal5 free, also ended without overflow, but only after 28 and 27 rounds
+(6.5 minutes), with 5.68 and 5.64 m of wire in detours. E9's setting is
 the top's now; it put 11,100 on TopMetal1.
