@@ -659,8 +659,13 @@ of one slice in each pair, with 170 um between the two for that slice's
 datapath and the wires to both SRAMs' pins. The gaps between pairs, where the
 SRAMs' backs face, have no rows, so that no logic is placed behind an SRAM
 and reaches the spine over it on TopMetal1 alone. The top is placed in the
-placer's routability- and timing-driven modes, which keep the first global
-route free of overflow. The
+placer's routability- and timing-driven modes. Each middle pair channel
+passes 550 to 585 nets to the spine through its west end, so the top's
+global route derates Metal3 by 25% and Metal4 and Metal5 by 5%, against half
+and 15% in the tile. Over the SRAMs only Metal5 runs across and TopMetal1
+up and down: their abstract leaves gaps in Metal2 and Metal4, which the top
+obstructs but for a 1 um band at the pin edge, and TopMetal1's tracks lie
+3.28 um apart, its minimum width and spacing. The
 stream registers sit in the middle pair's channel at the east edge. Orientation is R0 or MX only. The first estimate of the die is about
 2,500 x 2,820 um, and the outline follows the tile size after trial synthesis.
 The top routes signals up to TopMetal1, and TopMetal2 carries horizontal power

@@ -158,3 +158,30 @@ Metal3 at 20% with Metal4 and Metal5 at 15%, and Metal3 at 35% with
 Metal5 free, also ended without overflow, but only after 28 and 27 rounds
 (6.5 minutes), with 5.68 and 5.64 m of wire in detours. E9's setting is
 the top's now; it put 11,100 on TopMetal1.
+
+Routed top (T10)
+----------------
+
+T10 routed T9's tree with E9's setting. The first global route had no
+overflow (42 s, 4.95 m); the repair at global route and the incremental
+route read -0.356 ns of setup and -0.223 ns of hold (slow). Detailed
+routing converged in seven passes, 23 minutes at six threads::
+
+  [INFO DRT-0199]   Number of violations = 17463.
+  [INFO DRT-0199]   Number of violations = 3354.
+  [INFO DRT-0199]   Number of violations = 2749.
+  [INFO DRT-0199]   Number of violations = 72.
+  [INFO DRT-0199]   Number of violations = 12.
+  [INFO DRT-0199]   Number of violations = 12.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The check then found 58 antenna violations; after their repair the second
+detailed route ended clean too, with 3.97 m of wire, and the stage ended
+with ``route: 0 routing and 0 antenna violations`` after 32 minutes.
+
+Extracted, the routed top read -1.609 ns of setup (slow, TNS -46.6 ns) and
+-0.682 ns (slow) and -0.473 ns (fast) of hold. The worst setup paths are
+the octave engine's square sums, whose nets of 0.34 to 0.36 pF run between
+the pair channels and the spine. The ECO's sizing took setup to -0.027 ns
+with 12 endpoints left against its 0.05 ns margin, and its hold repair
+placed 474 delay cells for 1,323 endpoints; it routed 6,558 nets again.
