@@ -39,6 +39,14 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $settings(dont_use)
+# A level may give each tied pin a tie cell of its own (settings
+# eco_tie_fanout). Synthesis leaves one tie-high cell for each module, and at
+# the top one drove the reset pins of 1,665 flops across the spine, with a
+# slew of 38 ns at sign-off (run T10).
+if {[info exists settings(eco_tie_fanout)] && $settings(eco_tie_fanout)} {
+  repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
+  repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
+}
 # Sizing and cloning only: rebuffering a routed net stopped on reset-tree nets
 # whose guides no longer reach every pin (RSZ-0074)
 repair_timing -setup -repair_tns 100 -setup_margin $settings(eco_setup_margin) -skip_buffer_removal -skip_buffering
@@ -51,7 +59,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-repair_timing -hold -hold_margin $settings(eco_hold_margin)
+# A level may keep setup slack on the paths that hold repair lengthens
+# (settings eco_hold_setup_margin): the new delay cells' nets have no wires
+# yet, and at the top the routed delay cells took setup from the repair's
+# -0.027 ns to -0.245 ns (run T10).
+set hold_setup_margin [expr {[info exists settings(eco_hold_setup_margin)] ? [list -setup_margin $settings(eco_hold_setup_margin)] : {}}]
+repair_timing -hold -hold_margin $settings(eco_hold_margin) {*}$hold_setup_margin
 global_connect
 detailed_placement
 

@@ -73,3 +73,25 @@ reason = "asynchronous resets, released through a reset synchronizer in each dom
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk_smp to clk_fab registers, transparent while the clock is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_crossing.request_reg", "u_ahb.u_crossing.acknowledge_reg"]
+reason = "request and acknowledge of the AHB word handshake between clk_fab and clk_smp, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_crossing.held_word[*]_reg"]
+to = ["u_ahb.u_crossing.destination_word[*]_reg"]
+reason = "the request word is held while request is high; the destination captures it through a clock gate enabled from the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_crossing.source_response[*]_reg"]
+to = ["u_ahb.hrdata[*]_reg", "u_ahb.hreadyout_reg", "u_ahb.hresp_reg", "u_ahb.state[*]_reg"]
+reason = "the response word is held until acknowledge falls; the AHB slave reads it only once the synchronised acknowledge has arrived"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hmastlock", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "AHB-Lite burst, protection and lock signals and the low bit of htrans: the register slave serves every transfer as a single word, SEQ as NONSEQ, and grants no locked or protected access, so it reads none of them"
