@@ -185,3 +185,55 @@ the octave engine's square sums, whose nets of 0.34 to 0.36 pF run between
 the pair channels and the spine. The ECO's sizing took setup to -0.027 ns
 with 12 endpoints left against its 0.05 ns margin, and its hold repair
 placed 474 delay cells for 1,323 endpoints; it routed 6,558 nets again.
+
+First sign-off run of the routed top (T10)
+------------------------------------------
+
+``signoff run signoff/pna_top.toml`` on T10's final database and GDS (the
+tile's R10) took 25 minutes at 12 jobs and ended in ``SIGNOFF FAIL``:
+25 checks passed, among them drc, lvs, ir, power, routing, antenna, grid,
+equiv, rtl, gatesim, levels and goals, and five failed::
+
+  FAIL  structure    9 unread inputs not listed: ahb_hburst[0], ...
+  FAIL  crossings    99 crossings with no [[crossing]] entry (the AHB
+                     word handshake); reset/rst_smp_n: rst_fab_n reaches
+                     u_ahb.u_crossing.u_capture_gate.u_cell.GATE ...
+  FAIL  electrical   slew: 5391 pins over; worst
+                     u_octave/request_bank_reg/RESET_B 38.44 ns;
+                     capacitance: 72 pins over; worst
+                     u_stream/res_data[29]_reg/Q 442.4 fF (at most 300)
+  FAIL  slack        setup/func/slow -0.245 ns, 10 endpoints;
+                     hold/shift -3.071 ns (slow), 62 endpoints;
+                     output_hold/shift -2.543 ns (slow), 34 of 76
+  FAIL  clocks       clock-pin slew 241.7 ps (typ, at most 150), 5 pins;
+                     port_skew/shift/clk_scan 3.18 ns (slow, at most 1.2),
+                     84 of 143 port registers
+
+Causes, each read from the reports:
+
+- structure: the AHB-Lite slave reads neither hburst, hprot, hmastlock
+  nor htrans[0]. They are now listed, with their reason, and the check
+  passes on T10 (a run of structure and crossings alone).
+- crossings: the AHB word handshake's request and acknowledge
+  synchronisers and its two held words are now listed; those entries pass.
+  The reset entry fails on the RTL: the reset synchroniser's output is
+  ``stage[1] & rst_n``, so the raw port reaches the AHB slave's and the
+  handshake's logic through the running flags as data. Since stage[1] is
+  cleared by rst_n itself, the AND adds nothing, and taking it out is the
+  fix; that changes the RTL and is not done here.
+- electrical, slew: synthesis leaves one tie cell for each module, and a
+  tie-high cell drove the reset pins of 1,665 flops of u_gather across the
+  spine (927 in u_fit, 878 in u_octave, 417 in u_loop). The ECO now gives
+  each tied pin a tie cell of its own (T11).
+- electrical, capacitance: the stream's res_data registers drive the east
+  edge's ports over up to 442 fF. Not yet mended.
+- slack, setup: the ECO's hold repair put delay cells on paths whose new
+  nets it timed without wire, and routed they missed setup by up to
+  0.245 ns (u_octave/step[0]_reg to u_octave/record_address[23]_reg, six
+  delay cells in series).
+- slack and clocks in shift mode: clk_scan drives both trees, and the
+  clk_fab tree gave its registers 1.2 ns against the clk_smp tree's 5.1 ns.
+  The AHB registers then sit 3.2 ns before the clock's mean, which the
+  port budgets count from (port_skew, output_hold), and the handshake's
+  paths between the trees miss hold by 3 ns. T12 delays the clk_fab tree
+  to the same 5.1 ns.
