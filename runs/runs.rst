@@ -505,3 +505,21 @@ propagated clocks. Area is standard-cell area without macros.
      - not run
      - -
      - Routing at the top
+   * - T10
+     - T9's tree, Metal3 derated by 25%, Metal4 and Metal5 by 5%
+     - 6_final and GDS; sign-off run FAIL (25 passed; structure, crossings, electrical, slack, clocks failed)
+     - clk_smp -1.609 routed, -0.245 / -1.14 after the ECO (sign-off, func, slow)
+     - -3.071 (sign-off, shift, slow); func met
+     - 0
+     - router 0 after seven passes, ECO router 0; sign-off DRC and LVS pass
+     - 909,500 placed
+     - Routing at the top
+   * - T11
+     - T10's ECO again with a tie cell for each tied pin
+     - 6_final
+     - clk_smp -2.722 / -231.0 (final stage)
+     - +0.158 (slow, final stage)
+     - -
+     - ECO router 0
+     - -
+     - Routing at the top

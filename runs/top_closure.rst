@@ -237,3 +237,23 @@ Causes, each read from the reports:
   port budgets count from (port_skew, output_hold), and the handshake's
   paths between the trees miss hold by 3 ns. T12 delays the clk_fab tree
   to the same 5.1 ns.
+
+Tie cells in the ECO (T11)
+--------------------------
+
+T11 ran T10's ECO again from the same routed database, with each tied pin
+given a tie cell of its own (``repair_tie_fanout``, 5,979 tie-high and
+1,543 tie-low cells) before the repair. The repair then warned
+``[WARNING EST-0027] no estimated parasitics. Using wire load models.``,
+and timed against wire-load models its hold repair placed eight delay
+cells where T10's had placed 474, two of them on the scan enable's buffer
+tree, and it routed 15,781 nets again. The final stage read::
+
+  slow  setup clk_smp   WNS   -2.722 ns  TNS   -231.039 ns
+  slow  hold clk_smp    WNS    0.158 ns
+
+The tie cells stay off (``settings(eco_tie_fanout)`` is not set); they
+belong before global routing, where the repair estimates its own
+parasitics. A first start of T11 that also kept 0.4 ns of setup in the
+hold repair placed the same eight cells and was stopped; the setup margin
+is not set either. T10 stays the routed top of record.

@@ -139,8 +139,8 @@ set settings(antenna_rounds) 3
 set settings(antenna_cell) sg13g2_antennanp
 set settings(eco_setup_margin) 0.05
 set settings(eco_hold_margin) 0.1
-# Each tied pin gets its own tie cell in the ECO (eco.tcl, run T10). Hold
-# repair keeps no extra setup margin: with 0.4 ns it placed 8 delay cells
-# for 1,323 endpoints and left hold unrepaired (run T11).
-set settings(eco_tie_fanout) 1
+# The ECO's own tie cells (settings eco_tie_fanout, eco.tcl) stay off: made
+# after the extraction was read, they left the repair timing on wire-load
+# models (EST-0027), and its delay cells on the scan enable's buffer tree
+# took setup to -2.722 ns (run T11). The tie-high nets' slew is open.
 set settings(sram_hold_margin) 0.15
