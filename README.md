@@ -19,14 +19,15 @@ records are in `runs/`.
 
 Figures name the run in the runs table (Runs) that gave them. R4 and the
 bench figures come from the commit that added the record First full pass of
-both levels; R6, the tile rebuilt on the current flow with the same
-netlist and views as R4 and the same sign-off figures, from the commit that
-added the record Octave placement at the top, and the tile on the current
-flow; R8, G1 to G5 and T6 from the commit that added the record
-Routability-driven placement at the top. The tile is signed off; the top
-is placed and globally routed on the committed flow (T6) but its detailed
-route had not converged at landing, so the design as a whole is not signed
-off.
+both levels; R6 from the commit that added the record Octave placement at
+the top, and the tile on the current flow; R8, G1 to G5 and T6 from the
+commit that added the record Routability-driven placement at the top; R9 to
+R11, E1 to E9 and T7 to T11 from the commits that added and extended the
+record Routing at the top. The tile is signed off. The top is routed
+without a violation and streamed out (T10), and its first whole sign-off
+run passed 25 checks, DRC and LVS among them, and failed five (structure,
+crossings, electrical, slack and clocks; record Routing at the top), so
+the design as a whole is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -47,21 +48,27 @@ off.
 | tile DRC, LVS and antennas | clean | 0 DRC, LVS and antenna pass | R4 |
 | tile power, workload | - | 33.1 mW | R4 |
 | top after the tree (slow) | met | clk_smp 0.000 ns, clk_fab +2.298 ns; hold +0.052 / +0.042 ns (slow / fast) | T6 |
-| top global route | no overflow | 0 in G2; 181 in T6 from a placement that differs from G2's only in the repair details, with clk_smp at -0.052 ns and hold at -0.128 ns (fast) after the incremental route | G2, T6 |
+| top global route | no overflow | 0 at the first route, 42 s (Metal3 derated by 25%, TopMetal1 at its true pitch) | T10 |
+| top detailed route | no violation | 0 after seven passes (23 min) and after the ECO; sign-off routing and antenna pass | T10 |
+| top setup and hold, both modes | met | setup -0.245 ns (func, slow, 10 endpoints); hold met in func, -3.071 ns in shift (slow) | T10 sign-off run |
+| top DRC and LVS | clean | pass | T10 sign-off run |
+| top IR drop | at most 1.2% | 0.96% (VSS), 0.80% (VDD) | T10 sign-off run |
+| top power, workload | - | 154.3 mW, the four tiles' 33.1 mW each included | T10 sign-off run |
 | scan shift through every chain | pass | tile 8 chains of 519 to 526 flops; top after the tree with the R4 tile, 8 chains of 3,006 to 3,042 flops | R4, C3 (`checks/scan_shift`) |
 | latencies in netlist simulation | 137 and 160 cycles | 137 and 160 (routed R4 tile, synthesized top, 168 s) | R4 (`checks/netlist_latency`) |
 | no unknown control output after reset | none | none | `checks/four_state` |
 | mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 27 of 30 and 20 of 20 | M3 |
 | coverage | 90% lines and branches | tile 100% and 100%, top pass | R4, M3 |
-| top sign-off, flat timing, top skew and insertion, hold buffers in total, top IR drop, DRC, LVS | specification | not reached | - |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed, 5 failed | T10 sign-off run |
+| flat timing, top skew and insertion, hold buffers in total, scan shift and netlist latencies on the routed top | specification | not run on the routed top | - |
 
 ## Status
 
 Closed: specification and interface, reference model, RTL of every unit at
 full size (four tiles, 14 SRAMs), the self-checking testbench with twelve
 runs that pass bit-exactly on the RTL, constraints of both levels and modes,
-the flow of both levels through the clock tree, and of the tile through
-routing, ECO, extraction, stream-out and hand-off views. The tile passes
+the flow of both levels through routing, ECO, extraction and stream-out,
+and the tile's hand-off views. The tile passes
 sign-off. Scan chains with lockup latches, the plan check, early sign-off of
 both levels, and the project's own checks (scan shift, four-state reset,
 netlist latencies, flat timing, clock tree, hold buffers), each seen to fail
@@ -69,25 +76,31 @@ on a bad input.
 
 Open:
 
-- The top's routing. Up to T5 the top was placed for wirelength alone: the
-  octave's engine filled the middle pair channels and the global route
-  overflowed (24 to 189) at the channels' mouths, with fences no better
-  (F1 to F3). Placed in the routability and timing modes, with the spine
-  widened to 480 um (63% full at 420 um) and pair channels of 170 um, the
-  first global route had no overflow and detailed routing ended clean in
-  15 minutes (G2). Routing every net again after the repair brought 196 of
-  overflow and -3.6 ns of setup after detailed routing (G2), so the top now
-  routes again only the changed nets. T6, on the committed flow, met 181 at
-  its first global route from a placement that differs from G2's only in
-  small repair details, and after the incremental route stood at -0.052 ns
-  of setup and -0.128 ns of hold (fast); detailed routing from that route stood near 2,000 violations after nine of its 64 iterations (18,114 at the first, 2,004 at the eighth, in 70 minutes), against 0 after 15 minutes in G2, and was still running at landing. The global router's
-  outcome on this floorplan swings between 0 and about 200 with small
-  changes, so the overflow at the SRAM column's west end is still the
-  weakness of the floorplan. Fencing the engine in the spine overflowed
-  more (G4, G5).
-- Top sign-off in both modes, flat timing across the hierarchy, the top's
-  skew and insertion, hold buffers in total, top IR drop, DRC and LVS, and
-  the scan shift and netlist-latency checks on the top's routed netlist.
+- Top sign-off. T10 fails five checks (record Routing at the top):
+  - crossings: the reset synchroniser's output ANDs the raw reset port
+    (pna_reset_sync), so rst_fab_n reaches the AHB slave's logic as data.
+    The AND is redundant, since the synchroniser's last stage is cleared by
+    the same port; taking it out is an RTL change, not made.
+  - electrical: one tie-high cell for each module drives the reset pins of
+    up to 1,665 flops (38 ns of slew); tie cells made in the ECO broke its
+    timing (T11), so they belong before global routing. The stream's
+    res_data registers sit in the second pair channel, 800 um from their
+    ports, with up to 442 fF on their outputs.
+  - slack: setup -0.245 ns on ten octave paths that the ECO's delay cells
+    lengthened; in shift mode the clk_fab tree reaches its registers 3.2 ns
+    before the clk_smp tree, so the handshake's paths miss hold by 3.07 ns
+    and the AHB outputs' hold and port skew fail. A run that delays the
+    clk_fab tree to the same 5.1 ns (T12) had not ended at landing.
+  - clocks: the shift-mode port skew above, and five clock pins at 241.7 ps
+    of slew (typical corner).
+  - structure passes once the unread AHB inputs are listed (run of
+    structure and crossings on T10).
+- Flat timing across the hierarchy, the top's skew and insertion, hold
+  buffers in total, and the scan shift and netlist-latency checks on the
+  top's routed netlist: not run.
+- The tree stage does not repeat exactly: T6 and T7 placed identically, and
+  their trees differ in one cell's orientation, which changed the first
+  global route at the old derating from 0 to 181.
 - RTL freeze.
 - Mutant survivors that the specification argues equivalent (section
   Verification) stay survivors. A tile draw with another seed left one that
