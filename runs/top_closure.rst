@@ -257,3 +257,23 @@ belong before global routing, where the repair estimates its own
 parasitics. A first start of T11 that also kept 0.4 ns of setup in the
 hold repair placed the same eight cells and was stopped; the setup margin
 is not set either. T10 stays the routed top of record.
+
+Project checks on the routed top (T10)
+--------------------------------------
+
+The final stage was run again on T10's final database (its netlist and
+extraction had been overwritten by T11's), and gave the same timing
+(-0.245 ns setup, +0.215 ns hold, slow). On it:
+
+- ``checks/hold_buffers``: pass; hold cells are 3.36% of the top's
+  standard-cell area and 2.17% of the top and four tiles together.
+- ``checks/clock_tree``: fail. The top's registers arrive at 4.857 ns on
+  average and the tiles' at 4.634 to 4.712 ns, against the plan's
+  5.1 +- 0.15 ns; the tiles' clock pins see 1.95 to 2.04 ns where the tree
+  aimed at 2.4, since routed clock wires came out faster than the tree
+  stage's estimate. All clk_smp sinks spread over 2.073 ns (4.095 to
+  6.168 ns), against 0.8; the tiles' own spreads are 0.374 ns.
+- ``checks/flat_timing``: fail, with sign-off's figures: func setup
+  -0.245 ns (slow), shift hold -3.071 ns (slow) and -1.317 ns (fast).
+
+Scan shift and netlist latencies were not run on the routed top.

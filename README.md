@@ -60,7 +60,9 @@ the design as a whole is not signed off.
 | mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 27 of 30 and 20 of 20 | M3 |
 | coverage | 90% lines and branches | tile 100% and 100%, top pass | R4, M3 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed, 5 failed | T10 sign-off run |
-| flat timing, top skew and insertion, hold buffers in total, scan shift and netlist latencies on the routed top | specification | not run on the routed top | - |
+| top insertion and skew (slow) | 5.1 ns mean, spread within 0.8 ns | 4.857 ns (top), 4.634 to 4.712 ns (tiles); spread 2.073 ns | T10 (`checks/clock_tree`) |
+| hold-buffer area | under 10% | 2.17% in total, 3.36% at the top | T10 (`checks/hold_buffers`) |
+| scan shift and netlist latencies on the routed top | pass | not run | - |
 
 ## Status
 
@@ -95,9 +97,11 @@ Open:
     of slew (typical corner).
   - structure passes once the unread AHB inputs are listed (run of
     structure and crossings on T10).
-- Flat timing across the hierarchy, the top's skew and insertion, hold
-  buffers in total, and the scan shift and netlist-latency checks on the
-  top's routed netlist: not run.
+- Project checks on the routed top (T10): hold buffers pass (2.17% in
+  total); the clock tree fails (registers at 4.63 to 4.86 ns on average
+  against 5.1 +- 0.15, all clk_smp sinks spread over 2.07 ns against 0.8);
+  flat timing fails with sign-off's slack. Scan shift and netlist
+  latencies were not run on the routed top.
 - The tree stage does not repeat exactly: T6 and T7 placed identically, and
   their trees differ in one cell's orientation, which changed the first
   global route at the old derating from 0 to 181.
