@@ -523,3 +523,12 @@ propagated clocks. Area is standard-cell area without macros.
      - ECO router 0
      - -
      - Routing at the top
+   * - T12
+     - T10's placement with the clk_fab tree delayed to 5.1 ns
+     - 6_final and GDS; sign-off run (structure passes; crossings, electrical, slack and clocks fail)
+     - clk_smp -0.461 / -8.79 (sign-off, func, slow)
+     - -1.014 (sign-off, shift, slow); func met
+     - 0
+     - router 0, ECO router 0
+     - -
+     - Routing at the top

@@ -277,3 +277,28 @@ extraction had been overwritten by T11's), and gave the same timing
   -0.245 ns (slow), shift hold -3.071 ns (slow) and -1.317 ns (fast).
 
 Scan shift and netlist latencies were not run on the routed top.
+
+The clk_fab tree delayed to 5.1 ns (T12)
+----------------------------------------
+
+T12 built the tree again on T10's placement with the clk_fab tree delayed
+to the clk_smp registers' 5.1 ns (32 root buffers; 1.164 ns before them,
+5.182 ns after), then routed (no overflow, detailed route clean in its
+sixth pass), ran the ECO (hold repaired to its margin, 5,777 nets routed
+again, clean) and the final stage: setup -0.461 ns (slow, TNS -8.79 ns),
+hold +0.238 ns (slow). Its sign-off run (the tile's R11) read, against
+T10's:
+
+- clocks: port skew in shift mode passes at every corner; five to eight
+  clock pins still exceed 150 ps of slew (220.8 ps at
+  u_stream/res_valid_reg/CLK).
+- slack: output hold in shift mode passes; hold in shift mode misses by
+  1.014 ns (slow) on 85 endpoints, the handshake's response word into the
+  AHB slave's hrdata registers, against 3.071 ns; setup in func misses by
+  0.461 ns on 55 endpoints (u_loop/difference_step_reg to
+  u_loop/g_lane[1].integ[31]_reg), against 0.245 ns on 10.
+- structure passes; crossings fails on the reset entry alone; electrical
+  fails as in T10 (tie nets' slew up to 30.9 ns, 44 output pins over
+  300 fF).
+
+The committed flow delays the clk_fab tree so.

@@ -95,8 +95,13 @@ set settings(sram_walk_fanout) 16
 set settings(cts_cluster_diameter) 60
 set settings(cts_buffer_distance) 100
 # Mean register arrival at the slow corner, by clock and root driver: the top's
-# registers meet the tiles' registers at 5.1 ns, and clk_fab keeps its own tree
-set settings(cts_insertion) {clk_smp u_smp_clock_mux/u_cell/X 5.1}
+# registers meet the tiles' registers at 5.1 ns, and the clk_fab tree is
+# delayed to the same 5.1 ns. In shift mode clk_scan drives both trees; with
+# clk_fab's at 1.2 ns the AHB registers sat 3.2 ns before the clock's mean,
+# which failed port skew and output hold, and the handshake's paths between
+# the trees missed hold by 3.07 ns (run T10). Delayed, port skew and output
+# hold passed and the handshake's hold miss fell to 1.01 ns (run T12).
+set settings(cts_insertion) {clk_smp u_smp_clock_mux/u_cell/X 5.1 clk_fab u_fab_clock_mux/u_cell/X 5.1}
 # Tile clock pins hang on a branch of their own from the clock mux, delayed so
 # that the tile's own 2.7 ns tree brings its registers to the same 5.1 ns
 set settings(cts_block_clock_pins) {u_tile0/clk_smp u_tile1/clk_smp u_tile2/clk_smp u_tile3/clk_smp}

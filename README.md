@@ -22,7 +22,7 @@ bench figures come from the commit that added the record First full pass of
 both levels; R6 from the commit that added the record Octave placement at
 the top, and the tile on the current flow; R8, G1 to G5 and T6 from the
 commit that added the record Routability-driven placement at the top; R9 to
-R11, E1 to E9 and T7 to T11 from the commits that added and extended the
+R11, E1 to E9 and T7 to T12 from the commits that added and extended the
 record Routing at the top. The tile is signed off. The top is routed
 without a violation and streamed out (T10), and its first whole sign-off
 run passed 25 checks, DRC and LVS among them, and failed five (structure,
@@ -91,8 +91,10 @@ Open:
   - slack: setup -0.245 ns on ten octave paths that the ECO's delay cells
     lengthened; in shift mode the clk_fab tree reaches its registers 3.2 ns
     before the clk_smp tree, so the handshake's paths miss hold by 3.07 ns
-    and the AHB outputs' hold and port skew fail. A run that delays the
-    clk_fab tree to the same 5.1 ns (T12) had not ended at landing.
+    and the AHB outputs' hold and port skew fail. With the clk_fab tree
+    delayed to the same 5.1 ns (T12, the committed flow) port skew and
+    output hold pass, the handshake's hold miss falls to 1.01 ns, and
+    setup misses by 0.461 ns on 55 endpoints.
   - clocks: the shift-mode port skew above, and five clock pins at 241.7 ps
     of slew (typical corner).
   - structure passes once the unread AHB inputs are listed (run of
