@@ -286,8 +286,10 @@ to the clk_smp registers' 5.1 ns (32 root buffers; 1.164 ns before them,
 5.182 ns after), then routed (no overflow, detailed route clean in its
 sixth pass), ran the ECO (hold repaired to its margin, 5,777 nets routed
 again, clean) and the final stage: setup -0.461 ns (slow, TNS -8.79 ns),
-hold +0.238 ns (slow). Its sign-off run (the tile's R11) read, against
-T10's:
+hold +0.238 ns (slow). Its whole sign-off run (the tile's R11, 27 minutes
+at 12 jobs) ended ``SIGNOFF FAIL pna_top (not signed off): 26 passed;
+failed: crossings, slack, clocks, electrical``, with drc, lvs, ir and
+structure among those passed. Against T10's:
 
 - clocks: port skew in shift mode passes at every corner; five to eight
   clock pins still exceed 150 ps of slew (220.8 ps at

@@ -59,7 +59,7 @@ the design as a whole is not signed off.
 | no unknown control output after reset | none | none | `checks/four_state` |
 | mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 27 of 30 and 20 of 20 | M3 |
 | coverage | 90% lines and branches | tile 100% and 100%, top pass | R4, M3 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed, 5 failed | T10 sign-off run |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; crossings, slack, clocks and electrical failed | T12 sign-off run |
 | top insertion and skew (slow) | 5.1 ns mean, spread within 0.8 ns | 4.857 ns (top), 4.634 to 4.712 ns (tiles); spread 2.073 ns | T10 (`checks/clock_tree`) |
 | hold-buffer area | under 10% | 2.17% in total, 3.36% at the top | T10 (`checks/hold_buffers`) |
 | scan shift and netlist latencies on the routed top | pass | not run | - |
