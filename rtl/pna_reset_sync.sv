@@ -14,8 +14,10 @@ module pna_reset_sync (
       stage <= {stage[0], 1'b1};
   end
 
-  // The port also asserts the output at once, before any edge reaches the stages.
+  // The port clears both stages at once, so the output asserts without a clock
+  // edge and releases on the second edge after the port. The port reaches the
+  // stages' reset pins only, never a data input.
   // Scan bypass: the port drives the reset directly so that shift and capture control it.
-  assign rst_sync_n = test_mode ? rst_n : stage[1] & rst_n;
+  assign rst_sync_n = test_mode ? rst_n : stage[1];
 
 endmodule

@@ -725,7 +725,17 @@ module pna_top_tb;
     res_ready = 1'b1;
     load_cases();
 
-    // Power-up reset, then a short run so the held ADC samples are zero, then the run's own reset
+    // Power-up reset, then a short run so the held ADC samples are zero, then the run's own reset.
+    // The reset ports are low from time zero, and rise and fall again at 1 and 2 ps, before any
+    // clock edge, so that every asynchronous clear sees a falling edge: a flop's clear acts on
+    // the level from power-up, but a simulated one on the edge alone, and a reset synchronizer
+    // kept its initial value until the first clock edge.
+    #(0.001);
+    rst_smp_n = 1'b1;
+    rst_fab_n = 1'b1;
+    #(0.001);
+    rst_smp_n = 1'b0;
+    rst_fab_n = 1'b0;
     #(100.0);
     align_reset();
     rst_fab_n = 1'b1;
