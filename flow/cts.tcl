@@ -153,6 +153,28 @@ foreach entry $sram_clocks {
   puts "cts: [$macro getName]/[[$iterm getMTerm] getName] on $best ([llength [[$block findNet $best] getITerms]] pins with it)"
 }
 
+# One buffer for a group of a clock net's loads ({iterm x y} each), at their
+# centre, driven from the net
+proc buffer_group {net master name members} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set out_net [odb::dbNet_create $block "${name}_out"]
+  $out_net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign $member iterm x y
+    $iterm disconnect
+    $iterm connect $out_net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out_net
+  $buffer setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
+  $buffer setPlacementStatus PLACED
+}
+
 # Clock nets over the fanout limit (the tree builder leaves some roots of gated
 # branches at 16) are split, nearest loads together, under buffers of their own
 proc split_clock_fanout {limit} {
@@ -176,29 +198,128 @@ proc split_clock_fanout {limit} {
     set loads [lsort -real -index 1 $loads]
     set size [expr {int(ceil(double($count) / $groups))}]
     for {set group 0} {$group < $groups} {incr group} {
-      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-      set name "[$net getName]_split_$group"
-      set buffer [odb::dbInst_create $block $master $name]
-      set out_net [odb::dbNet_create $block "${name}_out"]
-      $out_net setSigType CLOCK
-      set sum_x 0
-      set sum_y 0
-      foreach member $members {
-        lassign $member iterm x y
-        $iterm disconnect
-        $iterm connect $out_net
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $out_net
-      $buffer setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
-      $buffer setPlacementStatus PLACED
+      buffer_group $net $master "[$net getName]_split_$group" \
+        [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     }
     puts "cts: [$net getName] split from $count loads into $groups"
   }
 }
 split_clock_fanout $settings(cts_cluster_size)
+
+# Leaf nets whose sinks lie far apart, or far from their driver. The tree
+# builder's clusters are not held to their diameter: at the top a leaf of
+# eight registers spanned 690 um and gave 221 ps of clock slew at the typical
+# corner (run T12). A level may bound a leaf's sinks (settings cts_leaf_span,
+# half the perimeter of their box in um): they are halved at the median of the
+# longer side until each part fits, and each part gets a buffer of its own at
+# its centre; so does a single part whose centre lies farther than the span
+# from the driver.
+proc span_groups {loads span_dbu} {
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$width + $height <= $span_dbu || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $span_dbu] \
+                 [span_groups [lrange $sorted $half end] $span_dbu]]
+}
+proc net_pins_of_type {net type} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq $type} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+proc split_clock_span {span} {
+  global block settings
+  set master [[ord::get_db] findMaster $settings(cts_split_buffer)]
+  set span_dbu [expr {round($span * [$block getDbUnitsPerMicron])}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm [expr {int($x)}] [expr {int($y)}]]
+    }
+    if {!$leaf || ![llength $loads]} continue
+    set groups [span_groups $loads $span_dbu]
+    if {[llength $groups] == 1} {
+      # One compact group: a buffer of its own only if the driver stands
+      # farther from it than the span (legalisation had moved some leaf
+      # buffers 365 um from their sinks, run T14)
+      set driver [lindex [net_pins_of_type $net OUTPUT] 0]
+      if {$driver eq {}} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set sum_x 0
+      set sum_y 0
+      foreach member [lindex $groups 0] {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+      }
+      set count [llength [lindex $groups 0]]
+      if {abs($sum_x / $count - $driver_x) + abs($sum_y / $count - $driver_y) <= $span_dbu} continue
+    }
+    if {[llength $groups] > $settings(cts_cluster_size)} {
+      stop_flow "clock net [$net getName] needs [llength $groups] parts for a span of $span um"
+    }
+    set index 0
+    foreach group $groups {
+      buffer_group $net $master "[$net getName]_span_$index" $group
+      incr index
+    }
+    puts "cts: [$net getName] split by span into [llength $groups]"
+  }
+}
+if {[info exists settings(cts_leaf_span)]} {
+  split_clock_span $settings(cts_leaf_span)
+}
+
+# A gated branch's first buffer beside its clock gate. The tree builder puts
+# that buffer at its sinks, and at the top a clock gate then drove 370 fF to a
+# buffer in the next channel, at 2.31 ns of slew, which made its 32 registers
+# the latest of clk_smp by 2.3 ns (run T13). A level may bound the distance
+# (settings cts_gate_reach, um).
+proc pull_gated_roots {reach} {
+  global block settings
+  set reach_dbu [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $settings(clock_gate_cell)} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    lassign [$inst getLocation] gate_x gate_y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y) <= $reach_dbu} continue
+    $buffer setLocation $gate_x $gate_y
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+  puts "cts: $moved gated branches' first buffers moved beside their clock gates"
+}
+if {[info exists settings(cts_gate_reach)]} {
+  pull_gated_roots $settings(cts_gate_reach)
+}
 global_connect
 legalize_placement
 
@@ -282,16 +403,24 @@ foreach {clock driver target} $settings(cts_insertion) {
   puts [format "cts: %s mean arrival %.3f ns with %d root buffers" $clock $mean $stage]
 }
 
-# Blocks: a branch of their own from the root (rising edge, late), so that their own trees add the rest of the target
-proc late_arrival {iterm} {
+# Blocks: a branch of their own from the root, so that their own trees add the
+# rest of the target. A block pin's arrival is the midpoint of the rising
+# clock's early and late arrival at the slow corner, as for the registers'
+# mean. The worst arrival path at the pin had been read before, and it was
+# the tag of a path under a crossing exception, one clock period late, so the
+# branch was never delayed (runs T10 and T12: 9.16 to 9.25 ns read, 1.95 to
+# 2.04 ns routed).
+proc block_arrival {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set vertex [lindex [$pin vertices] 0]
   sta::worst_slack_cmd max
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL"} {
-    stop_flow "no clock arrival at [get_full_name $pin]"
+  sta::worst_slack_cmd min
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock corners} $rising {
+    if {[dict exists $corners slow]} {
+      return [sta::time_sta_ui [dict get $corners slow]]
+    }
   }
-  return [expr {[$path arrival] * 1e9}]
+  stop_flow "no clock arrival at [get_full_name $pin] at the slow corner"
 }
 proc buffer_before_pin {iterm name} {
   global block chain_master
@@ -311,7 +440,7 @@ proc latest_block_arrival {} {
   global block_clocks
   set latest 0.0
   foreach iterm $block_clocks {
-    set latest [expr {max($latest, [late_arrival $iterm])}]
+    set latest [expr {max($latest, [block_arrival $iterm])}]
   }
   return $latest
 }
@@ -369,7 +498,7 @@ if {[llength $block_clocks]} {
   set latest [latest_block_arrival]
   foreach iterm $block_clocks {
     set stage 0
-    while {[late_arrival $iterm] < $latest - $settings(cts_chain_step) * $settings(late_derate)} {
+    while {[block_arrival $iterm] < $latest - $settings(cts_chain_step)} {
       buffer_before_pin $iterm "[[$iterm getInst] getName]_clock_balance_$stage"
       global_connect
       legalize_placement
@@ -378,8 +507,7 @@ if {[llength $block_clocks]} {
     }
   }
   set stage 0
-  set derate_mean [expr {1.0 / $settings(late_derate)}]
-  while {[latest_block_arrival] * $derate_mean < $settings(cts_block_target) - $settings(cts_chain_step) / 2.0} {
+  while {[latest_block_arrival] < $settings(cts_block_target) - $settings(cts_chain_step) / 2.0} {
     buffer_after $branch "block_clock_delay_$stage" {*}[chain_location $x $y $stage]
     global_connect
     legalize_placement
@@ -390,7 +518,7 @@ if {[llength $block_clocks]} {
     }
   }
   foreach iterm $block_clocks {
-    puts [format "cts: %s/%s late arrival %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [late_arrival $iterm]]
+    puts [format "cts: %s/%s clock arrival %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [block_arrival $iterm]]
   }
 }
 global_connect

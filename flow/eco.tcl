@@ -65,8 +65,43 @@ foreach inst [$block getInsts] {
 # -0.027 ns to -0.245 ns (run T10).
 set hold_setup_margin [expr {[info exists settings(eco_hold_setup_margin)] ? [list -setup_margin $settings(eco_hold_setup_margin)] : {}}]
 repair_timing -hold -hold_margin $settings(eco_hold_margin) {*}$hold_setup_margin
+# A level may repair hold in its shift clock's domain as well (settings
+# eco_shift_clock: port, period, hold uncertainty and the functional clocks it
+# excludes). The flow's constraints are the functional mode's, where paths
+# between the two trees are crossings; in shift mode one clock drives both
+# trees, and at the top the AHB handshake's response word missed hold there
+# by 1.01 ns on 85 paths (run T12). The shift clock joins the functional
+# constraints for this repair alone, exclusive of the functional clocks.
+if {[info exists settings(eco_shift_clock)]} {
+  lassign $settings(eco_shift_clock) port period uncertainty functional
+  unset_case_analysis [get_ports $port]
+  create_clock -name eco_shift -period $period [get_ports $port]
+  set_propagated_clock [get_clocks eco_shift]
+  set_clock_uncertainty -hold $uncertainty [get_clocks eco_shift]
+  set_clock_groups -physically_exclusive -group [get_clocks eco_shift] -group [get_clocks $functional]
+  repair_timing -hold -hold_margin $settings(eco_hold_margin) {*}$hold_setup_margin
+}
 global_connect
+# A level may hold every cell that the repair left as it was in place, so that
+# only new and resized cells move and fewer routed nets are touched (settings
+# eco_lock_unchanged). At the top, 5,777 nets were routed again and setup fell
+# from the repair's 0.000 ns to -0.461 ns (run T12).
+set locked {}
+if {[info exists settings(eco_lock_unchanged)] && $settings(eco_lock_unchanged)} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] cells held in place"
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Wires of every net on a new, resized or moved cell, or whose pins changed, are routed again
 set touched {}

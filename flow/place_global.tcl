@@ -16,6 +16,8 @@ set place_options {}
 if {[info exists settings(place_options)]} {
   set place_options $settings(place_options)
 }
+# The timing-driven mode buffers nets too, from the cells the level allows
+set_dont_use $settings(dont_use)
 global_placement -density $settings(place_density) {*}$place_options
 # The timing-driven mode adds buffers, whose supply pins join the grid here
 global_connect

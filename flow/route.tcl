@@ -37,9 +37,17 @@ if {$incremental} {
   global_route -start_incremental
 }
 # Margins for sign-off's slow corner, whose wire capacitance is 12% above the
-# extraction's (an SRAM output pin came out 1% over its 64 fF limit)
-repair_design -cap_margin 15 -slew_margin 10
-repair_timing -setup -repair_tns 100
+# extraction's (an SRAM output pin came out 1% over its 64 fF limit). A level
+# may widen them (settings groute_repair_margins, capacitance and slew in %).
+lassign [expr {[info exists settings(groute_repair_margins)] ? $settings(groute_repair_margins) : {15 10}}] cap_margin slew_margin
+if {[info exists settings(repair_max_transition)]} {
+  set_max_transition $settings(repair_max_transition) [current_design]
+}
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+# A level may keep setup margin here (settings groute_setup_margin) for the
+# change from global-route parasitics to the extraction
+set setup_margin [expr {[info exists settings(groute_setup_margin)] ? $settings(groute_setup_margin) : 0.0}]
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 # Hold is repaired here unless the level's settings leave it to the ECO. At
 # the top, the global route's detours gave 1,087 hold misses that the tree
 # stage did not have, and their repair against global-route parasitics had

@@ -81,9 +81,19 @@ set settings(place_density) 0.60
 # and weights the critical nets
 set settings(place_options) {-routability_driven -timing_driven}
 set settings(port_buffer) sg13g2_buf_4
+# The shift clock is held at 0 in the functional constraints, so buffer_ports
+# passed over it, and the port drove both clock muxes and six diodes, 625 fF
+# at 0.96 ns of slew in shift mode (run T12)
+set settings(port_buffer_extra) {clk_scan sg13g2_buf_16}
+set settings(port_buffer_spacing) 600.0
+# Tied pins: at most eight to a tie cell, gathered in 40 um bins
+set settings(tie_fanout) {8 40.0}
 
 # Clock tree
-set settings(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# buf_1 stays out of repair: a buf_1 that repair had put on a fanout of eight
+# drove 250 fF at 1.58 ns of slew and took 1.36 ns of the worst setup path
+# (run T12)
+set settings(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 set settings(cts_root_buffer) sg13g2_buf_16
 set settings(clock_gate_cell) sg13g2_slgcp_1
 set settings(cts_buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -101,12 +111,25 @@ set settings(cts_buffer_distance) 100
 # which failed port skew and output hold, and the handshake's paths between
 # the trees missed hold by 3.07 ns (run T10). Delayed, port skew and output
 # hold passed and the handshake's hold miss fell to 1.01 ns (run T12).
-set settings(cts_insertion) {clk_smp u_smp_clock_mux/u_cell/X 5.1 clk_fab u_fab_clock_mux/u_cell/X 5.1}
+# The targets are met on placement parasitics. Routed and extracted, the
+# clk_smp registers came out 0.24 and 0.30 ns earlier (4.857 ns in run T10,
+# 4.797 ns in run T12), so clk_smp aims 0.25 ns above the specification's
+# 5.1 ns. In shift mode both trees start at their muxes, which clk_scan
+# reaches at nearly the same time, so clk_fab is aimed at the same delay from
+# its mux as clk_smp: the clk_smp port reaches its mux 0.4 ns later than the
+# clk_fab port reaches its own (0.70 and 0.30 ns, run T12), and at 5.1 ns
+# the clk_fab registers sat 1.6 ns after the shift clock's reference register,
+# which failed hold from the AHB inputs by 0.63 ns in shift mode (T12's route
+# with this ECO).
+set settings(cts_insertion) {clk_smp u_smp_clock_mux/u_cell/X 5.35 clk_fab u_fab_clock_mux/u_cell/X 4.7}
 # Tile clock pins hang on a branch of their own from the clock mux, delayed so
 # that the tile's own 2.7 ns tree brings its registers to the same 5.1 ns
 set settings(cts_block_clock_pins) {u_tile0/clk_smp u_tile1/clk_smp u_tile2/clk_smp u_tile3/clk_smp}
 set settings(cts_block_driver) u_smp_clock_mux/u_cell/X
-set settings(cts_block_target) 2.4
+# Met on placement parasitics as well: the trunks came out 0.3 to 0.38 ns
+# faster routed (2.33 ns estimated at the tree stage, 1.95 to 2.04 ns routed,
+# run T10), so the branch aims 0.35 ns above the plan's 2.4 ns.
+set settings(cts_block_target) 2.75
 set settings(cts_trunk_spacing) 400.0
 set settings(cts_trunk_buffer) sg13g2_buf_16
 set settings(cts_chain_buffer) sg13g2_buf_4
@@ -114,6 +137,14 @@ set settings(cts_chain_spacing) 6.0
 set settings(cts_split_buffer) sg13g2_buf_8
 set settings(cts_chain_step) 0.12
 set settings(cts_chain_limit) 60
+# Leaf sinks within a box of 200 um half perimeter: a leaf of eight registers
+# spanned 690 um, and eight register clock pins had up to 221 ps of slew at the
+# typical corner, against sign-off's 150 ps (run T12)
+set settings(cts_leaf_span) 200.0
+# A clock gate's output net reaches its branch's first buffer within 50 um.
+# In runs T14 and T15 no buffer stood farther than that at this step: the
+# legalisation that follows displaces them.
+set settings(cts_gate_reach) 50.0
 set settings(late_derate) 1.05
 set settings(hold_margin) 0.05
 
@@ -142,10 +173,30 @@ set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_
 set settings(route_threads) 6
 set settings(antenna_rounds) 3
 set settings(antenna_cell) sg13g2_antennanp
-set settings(eco_setup_margin) 0.05
+# Repair after global routing keeps wider margins than the tile's 15% and 10%:
+# 44 output pins came out up to 42% over their 300 fF limit at sign-off's
+# slow corner (run T12)
+set settings(groute_repair_margins) {40 25}
+# Slew bound for repair at placement and after global routing, and setup
+# margin after global routing. Extracted, setup read -1.649 ns where the
+# global route's estimate had left 0.000 ns (run T13): the worst path, a
+# clock gate's enable in the octave engine, ran through four nets of 233 to
+# 273 fF at up to 1.72 ns of slew, one of them on a buf_1 from the timing-
+# driven placement.
+set settings(repair_max_transition) 1.0
+set settings(groute_setup_margin) 0.3
+# The ECO keeps setup margin for the nets it routes again, holds the cells it
+# does not change in place, and repairs hold in the shift clock's domain too
+# (eco.tcl). After T12's ECO, routed again, setup fell from 0.000 ns to
+# -0.461 ns, and shift hold missed by 1.014 ns on the AHB handshake.
+set settings(eco_setup_margin) 0.1
 set settings(eco_hold_margin) 0.1
+set settings(eco_hold_setup_margin) 0.1
+set settings(eco_lock_unchanged) 1
+set settings(eco_shift_clock) {clk_scan 40.0 0.05 {clk_smp clk_fab}}
 # The ECO's own tie cells (settings eco_tie_fanout, eco.tcl) stay off: made
 # after the extraction was read, they left the repair timing on wire-load
 # models (EST-0027), and its delay cells on the scan enable's buffer tree
-# took setup to -2.722 ns (run T11). The tie-high nets' slew is open.
+# took setup to -2.722 ns (run T11). Tie nets are split at placement
+# instead (settings tie_fanout).
 set settings(sram_hold_margin) 0.15
