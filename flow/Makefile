@@ -72,8 +72,11 @@ $(foreach level,pna_tile pna_top,\
   $(eval $(call later_stamp,$(ROOT)/build/$(level),3_place,place_detail,$(level),3_2_stitch.odb))\
   $(eval $(call later_stamp,$(ROOT)/build/$(level),4_cts,cts,$(level),3_place.odb))\
   $(eval $(call later_stamp,$(ROOT)/build/$(level),5_route,route,$(level),4_cts.odb))\
-  $(eval $(call later_stamp,$(ROOT)/build/$(level),5_2_eco,eco,$(level),5_route.odb))\
   $(eval $(call later_stamp,$(ROOT)/build/$(level),6_final,final,$(level),5_2_eco.odb)))
+$(eval $(call later_stamp,$(TILE),5_2_eco,eco,pna_tile,5_route.odb))
+$(eval $(call later_stamp,$(TOP),5_1_eco,eco,pna_top,5_route.odb))
+$(eval $(call later_stamp,$(TOP),5_1_extract,extract,pna_top,5_1_eco.odb))
+$(eval $(call later_stamp,$(TOP),5_2_eco,eco,pna_top,5_1_eco.spef))
 
 # Tool invocations
 run_yosys = cd $(ROOT) && mkdir -p $(1)/logs $(1)/reports && \
@@ -123,9 +126,19 @@ $(ROOT)/build/%/4_cts.odb: $(ROOT)/build/%/stamps/4_cts.sum $(ROOT)/build/%/3_pl
 $(ROOT)/build/%/5_route.odb: TIMEOUT = 14400
 $(ROOT)/build/%/5_route.odb: $(ROOT)/build/%/stamps/5_route.sum $(ROOT)/build/%/4_cts.odb
 	$(call run_openroad,$(ROOT)/build/$*,$*,route,CORNERS="slow fast")
-$(ROOT)/build/%/5_2_eco.odb: TIMEOUT = 14400
-$(ROOT)/build/%/5_2_eco.odb: $(ROOT)/build/%/stamps/5_2_eco.sum $(ROOT)/build/%/5_route.odb
-	$(call run_openroad,$(ROOT)/build/$*,$*,eco,CORNERS="slow fast")
+$(TILE)/5_2_eco.odb: TIMEOUT = 14400
+$(TILE)/5_2_eco.odb: $(TILE)/stamps/5_2_eco.sum $(TILE)/5_route.odb
+	$(call run_openroad,$(TILE),pna_tile,eco,CORNERS="slow fast")
+# The top's ECO runs twice: on the route stage's extraction, then on its own
+# first round's (run T15 left four setup endpoints, SRAM input slews and
+# shift-mode port hold to a second round)
+$(TOP)/5_1_eco.odb $(TOP)/5_2_eco.odb: TIMEOUT = 14400
+$(TOP)/5_1_eco.odb: $(TOP)/stamps/5_1_eco.sum $(TOP)/5_route.odb
+	$(call run_openroad,$(TOP),pna_top,eco,CORNERS="slow fast" ECO_IN=5_route ECO_OUT=5_1_eco)
+$(TOP)/5_1_eco.spef: $(TOP)/stamps/5_1_extract.sum $(TOP)/5_1_eco.odb
+	$(call run_openroad,$(TOP),pna_top,extract,EXTRACT_DB=5_1_eco)
+$(TOP)/5_2_eco.odb: $(TOP)/stamps/5_2_eco.sum $(TOP)/5_1_eco.spef
+	$(call run_openroad,$(TOP),pna_top,eco,CORNERS="slow fast" ECO_IN=5_1_eco ECO_OUT=5_2_eco)
 $(ROOT)/build/%/6_final.odb: $(ROOT)/build/%/stamps/6_final.sum $(ROOT)/build/%/5_2_eco.odb
 	$(call run_openroad,$(ROOT)/build/$*,$*,final)
 

@@ -3,18 +3,22 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-read_db $build/5_route.odb
+# The routed database and its extraction, by default the route stage's; a
+# level that runs the ECO twice names each round's input and output
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_2_eco"}]
+read_db $build/$eco_in.odb
 source $kit/setRC.tcl
 set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
 set block [ord::get_db_block]
 
 # Parasitics before constraints, as in sign-off: the port budgets' reference
 # register is the one nearest the mean clock arrival with the wires loaded
-read_corner_parasitics $build/5_route.spef
+read_corner_parasitics $build/$eco_in.spef
 set ::clock_tree_built 1
 read_constraints $settings(sdc_func)
 set_propagated_clock [all_clocks]
-report_stage_timing $build/reports/eco_before_timing.txt
+report_stage_timing $build/reports/${eco_out}_before_timing.txt
 
 # Cells and connections as routed
 proc net_pins {net} {
@@ -39,6 +43,34 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $settings(dont_use)
+# A level may give a buffer of its own to each macro input whose slew at the
+# slow corner exceeds settings(eco_macro_pin_slew) ns. The SRAMs' input limits
+# are 0.595, 0.476 and 0.38 ns at the slow, typical and fast corners, and
+# after T15's ECO 27 of their pins, on data nets shared by both SRAMs of a
+# pair and on two clock leaves, came out up to 1.03 ns at the slow corner.
+if {[info exists settings(eco_macro_pin_slew)]} {
+  set macro_pins 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $settings(kit_macros)} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $settings(eco_macro_pin_slew)} continue
+      lassign [$iterm getAvgXY] found x y
+      set micron [$block getDbUnitsPerMicron]
+      set clock [expr {[[$iterm getNet] getSigType] eq "CLOCK"}]
+      insert_buffer -buffer_cell [expr {$clock ? $settings(cts_split_buffer) : $settings(eco_macro_pin_buffer)}] \
+        -load_pins $pin -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name eco_macro_pin_$macro_pins
+      if {$clock} {
+        [$iterm getNet] setSigType CLOCK
+      }
+      incr macro_pins
+    }
+  }
+  puts "eco: $macro_pins macro inputs over [format %.3f $settings(eco_macro_pin_slew)] ns buffered"
+}
 # A level may give each tied pin a tie cell of its own (settings
 # eco_tie_fanout). Synthesis leaves one tie-high cell for each module, and at
 # the top one drove the reset pins of 1,665 flops across the spine, with a
@@ -79,6 +111,17 @@ if {[info exists settings(eco_shift_clock)]} {
   set_propagated_clock [get_clocks eco_shift]
   set_clock_uncertainty -hold $uncertainty [get_clocks eco_shift]
   set_clock_groups -physically_exclusive -group [get_clocks eco_shift] -group [get_clocks $functional]
+  # And the ports' hold in shift mode, from the shift clock's mean register
+  # arrival with no delay (settings eco_shift_ports: inputs, then outputs).
+  # Without them, shift-mode hold from the AHB inputs missed by 0.054 ns at
+  # the fast corner on 34 endpoints (run T15).
+  if {[info exists settings(eco_shift_ports)]} {
+    source /opt/signoff/sdc.tcl
+    set tester [at_mean_arrival eco_shift]
+    lassign $settings(eco_shift_ports) inputs outputs
+    set_input_delay {*}$tester -min 0.0 -add_delay [get_ports $inputs -filter "direction == input"]
+    set_output_delay {*}$tester -min 0.0 -add_delay [get_ports $outputs -filter "direction == output"]
+  }
   repair_timing -hold -hold_margin $settings(eco_hold_margin) {*}$hold_setup_margin
 }
 global_connect
@@ -140,16 +183,16 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 # With congestion allowed as in the route stage, so that the detailed router
 # takes the guides of a level whose global route left overflow (DRT-0352)
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $build/reports/congestion_${eco_out}.rpt -allow_congestion
 
-lassign [route_until_clean eco] violations antennas
+lassign [route_until_clean $eco_out] violations antennas
 puts "eco: $violations routing and $antennas antenna violations"
 
 remove_fillers
 filler_placement $settings(fill_cells)
 global_connect
 check_placement -verbose
-save_stage 5_2_eco
+save_stage $eco_out
 if {$violations > 0 || $antennas > 0} {
   stop_flow "the ECO route left $violations routing and $antennas antenna violations"
 }

@@ -194,6 +194,12 @@ set settings(eco_hold_margin) 0.1
 set settings(eco_hold_setup_margin) 0.1
 set settings(eco_lock_unchanged) 1
 set settings(eco_shift_clock) {clk_scan 40.0 0.05 {clk_smp clk_fab}}
+set settings(eco_shift_ports) {{adc* res_ready ahb_h* scan_in*} {res_* ahb_h* scan_out*}}
+# SRAM inputs over 0.45 ns at the slow corner get a buffer of their own in
+# the ECO: the fast corner's limit is 0.64 of the slow one's, and the pins'
+# slews there came out 0.68 of the slow ones (run T15)
+set settings(eco_macro_pin_slew) 0.45
+set settings(eco_macro_pin_buffer) sg13g2_buf_4
 # The ECO's own tie cells (settings eco_tie_fanout, eco.tcl) stay off: made
 # after the extraction was read, they left the repair timing on wire-load
 # models (EST-0027), and its delay cells on the scan enable's buffer tree
