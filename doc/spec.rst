@@ -99,7 +99,9 @@ this.
 
 rst_smp_n and rst_fab_n are active low. Each domain has one
 ``pna_reset_sync`` at the top: asynchronous assertion, release after two
-rising edges of its clock. While ``test_mode`` is high the synchronizer is
+rising edges of its clock. The port clears both stages, and the output is the
+second stage alone, so the port reaches only the stages' reset pins and never
+a data input. While ``test_mode`` is high the synchronizer is
 bypassed and the port drives the registers directly. Each domain also sees the
 other domain's reset through a second ``pna_reset_sync`` whose asynchronous
 input is the other reset port. This flag falls as soon as the other reset port
@@ -688,6 +690,16 @@ same 5.1 ns, and each SRAM is clocked from the leaf net of its interface
 registers. Skew budgets are 0.5 ns inside a tile and 0.8 ns across tiles and
 top. clk_fab has its own small tree at the north end.
 
+The tree stage meets its targets on placement parasitics, and routed clock
+wires come out faster, so the top aims its register mean and the tiles' clock
+pins above the plan by the offsets measured on a routed top. In shift mode
+clk_scan drives both trees from their muxes, so the clk_fab tree is aimed at
+the same delay after its mux as the clk_smp tree; it then sits about 0.4 ns
+before the clk_smp registers in the functional mode. The clk_scan port has a
+buffer at its pin and repeaters at most 600 um apart to the two muxes. A leaf
+net's sinks lie within a box of 200 um half perimeter, and each leaf that
+the tree builder left wider is split under buffers of its own.
+
 Timing and hold plan
 --------------------
 
@@ -712,6 +724,20 @@ binds. Each SRAM clock pin hangs on the same leaf net as its interface
 registers, and about one delay cell per hold-checked SRAM input (roughly 700
 cells, 11,000 um2) is budgeted. Hold buffers, those delay cells included, stay
 under 10% of standard-cell area per level and in total.
+
+The implementation times the functional mode. Shift-mode hold between the
+two trees, which the functional mode takes as crossings, is repaired in the
+top's routed ECO with clk_scan added to the functional constraints for that
+repair. Each tie cell drives at most eight pins near it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c9c2b2c, the last change that the first full pass
+of both levels called for: the reset synchronizer's output without the raw
+port, which sign-off's crossings check failed on. A later change to the RTL
+needs a reason from a report, a review or a failing test, written in its
+commit and in the runs record.
 
 Verification
 ------------
@@ -757,6 +783,15 @@ try to kill them. A mutant drawn again at another place must be argued afresh.
    * - top
      - Bit 3 of the tap index inverted in ``index < 16`` of ``fir_tap``
      - The tap index has five bits, and ``index < 16`` depends on bit 4 alone.
+   * - top
+     - ``closing_3`` of ``pna_fir`` in a tile without reset
+     - It loads ``closing_p``, which is reset, at every edge, in step with
+       ``mac_3`` and ``last_3``, which are reset too. It matters only while
+       ``rotate`` (``mac_3`` and ``last_3``) is high: it selects the tail's
+       restart and ``out_valid``, and the tail registers load only on
+       ``rotate``. Until the first edge after reset it may differ, while
+       ``rotate`` is low, and from that edge on it equals the unmutated
+       register.
    * - tile
      - Booth recoding of the FIR coefficient marks the digit from bits 111
        negative

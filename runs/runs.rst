@@ -532,3 +532,66 @@ propagated clocks. Area is standard-cell area without macros.
      - router 0, ECO router 0
      - -
      - Routing at the top
+   * - E10
+     - T12's routed database through the ECO that repairs shift-mode hold and holds unchanged cells in place
+     - 6_final
+     - clk_smp -0.203 / -0.34 (sign-off, func, slow)
+     - -0.634 (sign-off, shift, slow), ahb_hwdata into the crossing's held word
+     - -
+     - ECO router 0
+     - -
+     - Routing at the top
+   * - R12
+     - pna_tile rebuilt on the flow of T13; the bench's power-up reset edge
+     - 6_final, SIGNOFF PASS
+     - +0.099 / 0 (sign-off, func)
+     - +0.060 (sign-off, fast)
+     - 0
+     - netlist, views and SPEF equal to R4's; gatesim failed on all 24 items before the bench's reset edge, then SIGNOFF PASS, 28 checks
+     - 524,621 placed, 24,898 cells at synthesis
+     - Routing at the top
+   * - T13
+     - pna_top from synthesis: reset synchroniser without the AND, tie nets split, clk_scan buffered, leaves split by span, tile branch delayed, shift-mode hold in the ECO
+     - 6_final and GDS; sign-off run FAIL (27 passed; slack, clocks, electrical and record failed)
+     - clk_smp -0.245 / -1.14 (final stage); -0.676 (sign-off, func, slow, nine endpoints)
+     - +0.215 (final stage, slow); -0.010 (sign-off, func, fast); -0.135 (sign-off, shift, fast)
+     - 0
+     - router 0, ECO router 0; sign-off DRC and LVS pass
+     - 942,290 (sign-off)
+     - Routing at the top
+   * - T14
+     - T13's floorplan; repair slew bound 1.0 ns, 0.3 ns of setup after global routing, buf_1 out of the timing-driven placement
+     - detailed routing, stopped
+     - clk_smp 0.000 after global routing (repair)
+     - -
+     - 0
+     - not finished
+     - -
+     - Routing at the top
+   * - T15
+     - T14's placement, leaves whose one group of sinks stands far from its driver buffered
+     - 6_final and GDS; sign-off run FAIL (slack, clocks, electrical; lvs error: the tile's run had not ended)
+     - clk_smp -0.971 / -7.17 before the ECO; -0.226 / -0.54 (final stage); -0.226 / -0.54 (sign-off, func, slow, four endpoints)
+     - +0.243 (final stage, slow); -0.054 (sign-off, shift, fast, 34 endpoints)
+     - 0
+     - router 0, ECO router 0
+     - -
+     - Routing at the top
+   * - R13
+     - pna_tile rebuilt on the flow of T15
+     - 6_final, SIGNOFF PASS
+     - +0.099 / 0 (sign-off, func)
+     - +0.060 (sign-off, fast)
+     - 0
+     - netlist, views and SPEF equal to R4's; SIGNOFF PASS, 28 checks
+     - 524,621 placed, 24,898 cells at synthesis
+     - Routing at the top
+   * - T15b
+     - T15's ECO database through a second ECO round on its own extraction: 69 SRAM inputs buffered, shift-mode port hold repaired
+     - 6_final and GDS; sign-off run FAIL (slack and clocks)
+     - clk_smp -0.179 / -0.37 (final stage and sign-off, func, slow, three endpoints)
+     - +0.110 (final stage, slow); -0.021 (sign-off, fast, both modes, four endpoints)
+     - 0
+     - ECO router 0
+     - 965,177 (sign-off); hold cells 2.26% of both levels
+     - Routing at the top

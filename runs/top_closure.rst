@@ -304,3 +304,185 @@ structure among those passed. Against T10's:
   300 fF).
 
 The committed flow delays the clk_fab tree so.
+
+Sign-off failures of T12 taken up (E10, R12, T13)
+-------------------------------------------------
+
+Each failure of T12's sign-off run was traced to its cause, and the fixes
+went into one run from synthesis (T13):
+
+- crossings: ``pna_reset_sync`` gave ``stage[1] & rst_n``, so the raw reset
+  port reached logic through the AND and then data pins (the running flags
+  into the AHB slave, the capture gate's enable). The output is now the
+  second stage alone, which the port clears. equiv passed between the new
+  RTL and T12's netlist. A variant that kept the AND on the two domain
+  resets and dropped it on the running flags still failed crossings on
+  1,602 endpoints (a run of crossings on a floorplan of that netlist), so
+  the AND is gone from all four.
+- The tile's sign-off run on the new RTL (R12) failed gatesim on all 24
+  items: ``pna_octave.sv:749: Assertion failed`` at 4 ns. The bench's reset
+  ports are low from time zero, so no asynchronous clear saw an edge, and
+  with random initial values the synchronizer's second stage stayed high
+  until the first clock edge, where the engine's schedule assertions are
+  already armed. With the AND the output had followed the port. The bench
+  now raises the reset ports at 1 ps and lowers them at 2 ps, before any
+  clock edge (a first attempt that held them high until 1 ps failed the
+  bench's own check ``res_valid high before the first segment at 0 ns``).
+  gatesim then passed 24 of 24, and the tile's whole run again ended
+  ``SIGNOFF PASS pna_tile: 28 passed`` (R12).
+- electrical, tie nets: the placement stage splits every tie net of more
+  than eight pins by 40 um bins, each group under a tie cell of its own
+  (29 nets into 1,619 cells in T13). ``repair_tie_fanout -max_fanout 8``
+  had given one cell for each of the 7,522 pins.
+- electrical, port buffers: clk_scan is held at 0 in the functional
+  constraints, so ``buffer_ports`` passed over it and the port drove both
+  clock muxes and six diodes (625 fF, 0.96 ns of slew in shift mode). It
+  now has a buf_16 at its pin and three repeaters along the 1,948 um to
+  the muxes.
+- electrical, capacitance: the repair after global routing keeps 40% of
+  capacitance and 25% of slew in hand at the top (15% and 10% in the
+  tile).
+- clocks, slew: a leaf net whose sinks span more than 200 um (half
+  perimeter) is halved until each part fits, each part under a buffer of
+  its own (89 leaves in T13).
+- clock tree: the step that delays the tiles' clock branch read each clock
+  pin's worst arrival path, which was the tag of a path under a crossing
+  exception, one period late (9.16 to 9.36 ns), so the branch was never
+  delayed. It now reads the midpoint of the rising clock's early and late
+  arrival, as for the registers' mean. With the targets raised by the
+  offsets measured between the tree stage and the routed top (clk_smp
+  registers 5.35 ns, tile clock pins 2.75 ns) and the clk_fab tree aimed
+  at 4.7 ns, the same delay after its mux as clk_smp's, T13's tile pins
+  came to 2.45 to 2.58 ns routed.
+- slack, shift hold: the ECO adds clk_scan to the functional constraints
+  for a second hold repair, exclusive of the functional clocks, and holds
+  every cell it does not change in place. buf_1 is no longer used by
+  repair at the top (a buf_1 on a fanout of eight had taken 1.36 ns of
+  T12's worst path).
+
+E10 ran the new ECO on T12's routed database: setup -0.203 ns on two
+endpoints against T12's -0.461 ns on 55, the handshake's shift-mode hold
+misses gone, and a new shift-mode hold miss of -0.634 ns from ahb_hwdata
+into the crossing's held word, since the clk_fab registers sat 1.6 ns after
+clk_scan's reference register; that set the clk_fab target above.
+
+T13 routed with no overflow and no violation after detailed routing, the
+antenna rounds and the ECO (89 shift-mode hold cells, 46,324 cells held,
+4,939 nets routed again against 5,777). Its final stage read setup
+-0.245 ns (TNS -1.14 ns) and hold +0.215 ns (slow). Its whole sign-off run
+(27 minutes at eight jobs) ended ``SIGNOFF FAIL pna_top (not signed off):
+27 passed; failed: slack, clocks, electrical, record``, with crossings,
+structure, gatesim, drc and lvs among those passed (record fails because
+the run was not recorded; its figures differ from T12's). What failed:
+
+- slack: setup -0.676 ns (func, slow) on nine endpoints, from
+  u_octave/product_row[1158]_reg to u_octave/square_sum[42]_reg; hold
+  -0.010 ns (func, fast) from res_ready; hold in shift mode -0.033 to
+  -0.135 ns on 18 to 43 endpoints from the AHB inputs.
+- clocks: port skew 2.29 ns (func, slow): the stream's res_data registers
+  at 7.367 ns against the mean of 5.08. Their clock gate drove 370 fF to
+  its branch's first buffer in the next channel, at 2.31 ns of slew. Clock
+  slew reached 239 ps at 21 register pins, on leaves whose buffer stood
+  460 to 700 um from its compact group of sinks.
+- electrical: 71 pins over the 2.507 ns slew limit at the slow corner (the
+  worst 3.311 ns, on octave data nets); ten outputs over 300 fF (398 fF on
+  u_octave/g_read[1].host_word[16]_reg/Q, 366.9 fF on the data gate's
+  output); eight SRAM inputs over their 0.476 ns limit at the typical
+  corner (0.558 ns at A_ADDR[6]).
+
+The tie nets' slew and the port buffers pass. Project checks on T13:
+
+- ``checks/clock_tree``: the means pass (top 5.080 ns, tiles 5.139 to
+  5.250 ns against 5.1 +- 0.15; tile clock pins 2.454 to 2.579 ns, plan
+  2.4); the spread over all clk_smp sinks fails, 3.355 ns (4.012 ns at an
+  SRAM clock pin to 7.367 ns at u_stream/res_data[18]_reg/CLK) against
+  0.8.
+- ``checks/hold_buffers``: pass, 2.17% in total.
+
+Repair before the extraction (T14, T15)
+---------------------------------------
+
+T13's worst setup path, a clock gate's enable in the octave engine, ran
+through four nets of 233 to 273 fF at up to 1.72 ns of slew, one of them on a
+buf_1 that the timing-driven placement had added; its global-route estimate
+had left 0.000 ns and the extraction read -1.649 ns. The flow now bounds the
+slew at 1.0 ns for repair at placement and after global routing, keeps
+0.3 ns of setup in hand after global routing, and keeps buf_1 out of the
+timing-driven placement as well. T14 placed on this (653 buffers in 587
+nets at placement, 741 in 626 after global routing, no overflow) and was
+stopped in detailed routing when its tree showed that the split of wide
+leaves had left compact groups of sinks 460 to 700 um from their leaf
+buffer, which the legalisation after the tree step had displaced by up to
+365 um (T13's 239 ps of clock slew). A leaf whose one group lies farther
+than the span from its driver now gets a buffer of its own too (130 leaves
+split in T15). The step that was to move a gated branch's first buffer
+beside its clock gate found none to move in T14 and T15, since those buffers
+are displaced by that same legalisation.
+
+T15 (T14's placement, the tree again) read setup -0.971 ns (TNS -7.17 ns)
+and hold -0.224 ns before the ECO, against T13's -1.649 ns (-24.2 ns) and
+-1.544 ns. The final stage read setup -0.226 ns (TNS -0.54 ns) and hold
++0.243 ns (slow). Its sign-off run:
+
+- crossings, structure, gatesim and power pass; clock slew passes at every
+  pin; the outputs' capacitance and the data nets' slew pass.
+- slack: setup -0.226 ns (func, slow) on four endpoints
+  (u_octave/product_row[914]_reg to u_octave/square_sum[42]_reg); hold in
+  shift mode -0.054 ns (fast) on 34 endpoints from the AHB inputs, whose
+  input delays the ECO's shift-mode repair did not have.
+- clocks: port skew 0.591 ns (func, slow) against 0.5: the stream's port
+  registers at 5.784 ns against the mean of 5.194 ns, behind a long net to
+  their leaf's span buffer.
+- electrical: 27 SRAM inputs over their limit (up to 1.03 ns at
+  B_DIN[28] of slice 2 at the slow corner, against 0.595): data nets shared
+  by both SRAMs of a pair, and the clock pins of slice 0's pair.
+- lvs: an error, ``nothing shows that this macro is clean``, since the
+  tile's sign-off run on its rebuilt GDS (R13) had not ended when the top's
+  LVS ran. The tile's run must end before the top's starts.
+
+A second ECO round (T15b)
+-------------------------
+
+The ECO stage runs twice at the top: the first round on the route stage's
+extraction, the second on an extraction of the first round's database
+(``flow/extract.tcl``). Before its repairs, a round may give each SRAM
+input over 0.45 ns of slew at the slow corner a buffer of its own, placed at
+the pin (the fast corner's limit is 0.64 of the slow one's, and T15's pins
+came out there at 0.68 of their slow slews), and its shift-mode repair now
+has the ports' hold budgets, from the shift clock's mean register arrival
+with no delay. T15b ran that second round on T15's ECO database: 69 SRAM
+inputs buffered, setup repaired by sizing to 0.000 ns in the repair's own
+estimate, 39 and 51 delay cells for hold in the two modes, 48,319 cells held
+in place and 2,501 nets routed again, clean. Its final stage read setup
+-0.179 ns (TNS -0.37 ns) and hold +0.110 ns (slow).
+
+Its sign-off run (the tile's R14 before it) ended ``SIGNOFF FAIL`` on slack
+and clocks alone:
+
+- electrical passes, 19 of 19 items: the SRAM inputs' slews now meet their
+  limits at every corner.
+- slack: setup -0.179 ns (func, slow) on three endpoints, from
+  u_octave/product_row[914]_reg to u_octave/square_sum[42]_reg, TNS
+  -0.370 ns; hold -0.021 ns at the fast corner in both modes, on four scan
+  data pins of the octave's read registers (u_octave/g_read[0].word[18]_reg
+  to host_word[16]_reg/SCD). The shift-mode hold from the AHB inputs
+  passes.
+- clocks: port skew 0.611 ns against 0.5 (func, slow); 13 of 59 port
+  registers, the stream's res_last and res_data registers at up to
+  5.802 ns against the mean of 5.192 ns. Their leaf buffer drives a long
+  net to the buffer that the split of wide leaves put beside them. Clock
+  slew passes.
+
+Project checks on T15b: ``checks/flat_timing`` fails with sign-off's
+figures (func slow setup -0.179 ns on three endpoints; hold -0.021 ns on
+four at the fast corner in both modes). ``checks/clock_tree`` fails: the
+top's register mean is 5.192 ns and the tiles' 5.223 to 5.339 ns, tiles 0
+and 3 over 5.1 +- 0.15 (their clock pins 2.54 to 2.67 ns: the branch's
+routed delay came out only 0.1 ns below the tree stage's estimate, against
+0.3 to 0.38 ns in T10, so the raised target overshot); all clk_smp sinks
+spread over 1.592 ns (3.355 ns in T13). ``checks/hold_buffers`` passes with
+2.26% of both levels' standard-cell area.
+
+T15b's first ECO round ran the ECO script of the commit before the second
+round was added; a clean ``make top`` runs both rounds on the committed
+script.
