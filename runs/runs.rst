@@ -595,3 +595,12 @@ propagated clocks. Area is standard-cell area without macros.
      - ECO router 0
      - 965,177 (sign-off); hold cells 2.26% of both levels
      - Routing at the top
+   * - T16
+     - T15's routed database through both ECO rounds of the committed flow
+     - 6_final and GDS; sign-off run FAIL (28 passed; slack failed, clocks open)
+     - clk_smp -0.109 / -0.187 (final stage and sign-off, func, slow, two endpoints)
+     - +0.278 (final stage, slow); met at every corner in both modes (sign-off)
+     - 0
+     - ECO router 0 in both rounds
+     - 965,433 (sign-off); hold cells 2.25% of both levels
+     - Routing at the top

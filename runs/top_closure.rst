@@ -486,3 +486,30 @@ spread over 1.592 ns (3.355 ns in T13). ``checks/hold_buffers`` passes with
 T15b's first ECO round ran the ECO script of the commit before the second
 round was added; a clean ``make top`` runs both rounds on the committed
 script.
+
+Both ECO rounds on the committed script (T16)
+---------------------------------------------
+
+T16 ran the committed flow's two ECO rounds, the extraction between them and
+the final stage on T15's routed database, so that every stage of the top
+from the floorplan on is the committed scripts' result. The first round
+buffered 64 SRAM inputs, the second 28 more; 48,424 cells were held in place
+and 2,449 nets routed again in the second round, clean. The final stage read
+setup -0.109 ns (TNS -0.187 ns) and hold +0.278 ns (slow).
+
+Against T15b: setup -0.109 ns on two endpoints (the same octave path)
+against -0.179 ns on three; the fast corner's hold is met in both modes
+(+0.041 ns in flat timing) where T15b missed by 0.021 ns; port skew
+0.602 ns against 0.611 ns. ``checks/flat_timing`` reads the same setup and
+met hold; ``checks/clock_tree`` fails as in T15b (tiles 0 and 3 at 5.349
+and 5.298 ns, spread 1.554 ns); ``checks/hold_buffers`` passes with 2.25%.
+
+T16's whole sign-off run (the tile's R14 before it, 25 minutes at seven
+jobs) ended ``SIGNOFF FAIL pna_top (not signed off): 28 passed; failed:
+slack; open: clocks``, with crossings, structure, electrical, gatesim, DRC,
+LVS, IR (0.45% VSS, 0.44% VDD) and levels among those passed. slack failed
+on setup -0.109 ns and on the two pending rows of T15b's fast-corner hold,
+under which nothing failed any more. With signoff/pending brought up to date,
+a run of slack and clocks alone on T16 ended with both open and
+``SIGNOFF PARTIAL``: setup -0.109 ns on two endpoints and port skew
+0.602 ns are the top's only failing items.

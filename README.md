@@ -22,9 +22,9 @@ bench figures come from the commit that added the record First full pass of
 both levels; R6 from the commit that added the record Octave placement at
 the top, and the tile on the current flow; R8, G1 to G5 and T6 from the
 commit that added the record Routability-driven placement at the top; R9 to
-R14, E1 to E10 and T7 to T15 from the commits that added and extended the
+R14, E1 to E10 and T7 to T16 from the commits that added and extended the
 record Routing at the top. The tile is signed off (R14). The top is routed
-without a violation and streamed out (T15b), and its sign-off run is given
+without a violation and streamed out (T16, the committed flow), and its sign-off run is given
 under Open with each check that fails, so the design as a whole is not
 signed off.
 
@@ -48,20 +48,20 @@ signed off.
 | tile power, workload | - | 33.1 mW | R4 |
 | top after the tree (slow) | met | clk_smp 0.000 ns, clk_fab +2.298 ns; hold +0.052 / +0.042 ns (slow / fast) | T6 |
 | top global route | no overflow | 0 at the first route (Metal3 derated by 25%, TopMetal1 at its true pitch) | T10, T13, T15 |
-| top detailed route | no violation | 0 after the route stage and after each ECO round; sign-off routing and antenna pass | T13, T15, T15b |
-| top setup and hold, both modes | met | setup -0.179 ns (func, slow, 3 endpoints, TNS -0.370 ns), met elsewhere; hold -0.021 ns (fast, both modes, 4 endpoints), met at the slow and typical corners | T15b sign-off run |
-| top DRC and LVS | clean | pass (862 rules; 0 opens, 0 shorts) | T15b sign-off run |
-| top IR drop | at most 1.2% | 0.43% (VSS), 0.29% (VDD) | T15b sign-off run |
-| top power, workload | - | 155.9 mW, the four tiles' 33.1 mW each included | T15b sign-off run |
+| top detailed route | no violation | 0 after the route stage and after each ECO round; sign-off routing and antenna pass | T13, T15, T16 |
+| top setup and hold, both modes | met | setup -0.109 ns (func, slow, 2 endpoints, TNS -0.187 ns), met elsewhere; hold met in both modes at every corner | T16 sign-off run |
+| top DRC and LVS | clean | pass (862 rules; 0 opens, 0 shorts) | T16 sign-off run |
+| top IR drop | at most 1.2% | 0.45% (VSS), 0.44% (VDD) | T16 sign-off run |
+| top power, workload | - | 156.0 mW, the four tiles' 33.1 mW each included | T16 sign-off run |
 | scan shift through every chain | pass | tile 8 chains of 519 to 526 flops; routed top with the tile, 8 chains of 3,006 to 3,042 flops | R4, T13 (`checks/scan_shift`) |
 | latencies in netlist simulation | 137 and 160 cycles | 137 and 160 (routed tile and routed top, 165,548 cells, 231 s) | T13 (`checks/netlist_latency`) |
 | no unknown control output after reset | none | none | `checks/four_state` |
 | mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 27 of 30 and 20 of 20 | M3 |
 | coverage | 90% lines and branches | tile 100% and 100%, top pass | R4, M3 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed; slack and clocks (port skew 0.611 ns against 0.5) failed | T15b sign-off run |
-| top insertion and skew (slow) | 5.1 ns mean, spread within 0.8 ns | 5.192 ns (top), 5.223 to 5.339 ns (tiles, two over 5.25); spread 1.592 ns | T15b (`checks/clock_tree`) |
-| hold-buffer area | under 10% | 2.26% in total | T15b (`checks/hold_buffers`) |
-| flat timing, both modes, slow and fast | met | func slow setup -0.179 ns (3 endpoints); fast hold -0.021 ns (4 endpoints) in both modes | T15b (`checks/flat_timing`) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed; slack failed (setup -0.109 ns, and two pending rows of T15b that no longer failed); clocks open (port skew 0.602 ns). With the pending rows brought up to date, slack and clocks are both open (run of slack and clocks on T16) | T16 sign-off run |
+| top insertion and skew (slow) | 5.1 ns mean, spread within 0.8 ns | 5.199 ns (top), 5.226 to 5.349 ns (tiles, two over 5.25); spread 1.554 ns | T16 (`checks/clock_tree`) |
+| hold-buffer area | under 10% | 2.25% in total | T16 (`checks/hold_buffers`) |
+| flat timing, both modes, slow and fast | met | func slow setup -0.109 ns (2 endpoints); hold met in both modes at both corners | T16 (`checks/flat_timing`) |
 
 ## Status
 
@@ -73,7 +73,7 @@ and the tile's hand-off views. The tile passes sign-off (R14). Scan chains
 with lockup latches, the plan check, early sign-off of both levels, and the
 project's own checks (scan shift, four-state reset, netlist latencies, flat
 timing, clock tree, hold buffers), each seen to fail on a bad input. At the
-top, crossings, structure, electrical, gatesim, DRC and LVS pass (T15b
+top, crossings, structure, electrical, gatesim, DRC and LVS pass (T16
 sign-off run), and scan shift and both latencies pass on the routed top
 (T13).
 
@@ -83,22 +83,19 @@ review or a failing test, written in its commit and in the runs record.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Top sign-off, run T15b: slack and clocks fail.
-  - setup -0.179 ns (func, slow) on three octave endpoints
+- Top sign-off, run T16: slack fails and clocks are open; with the pending rows brought up to date both are open.
+  - setup -0.109 ns (func, slow) on two octave endpoints
     (product_row to square_sum) after two ECO rounds of sizing;
-  - hold -0.021 ns (fast, both modes) on four scan data pins in the
-    octave's read registers;
-  - port skew 0.611 ns against 0.5 (func, slow): the stream's port
+  - port skew 0.602 ns against 0.5 (func, slow): the stream's port
     registers sit behind a long net from their leaf buffer to the buffer
     that the split of wide leaves gave them.
-- Project checks on T15b: the clock tree fails (tiles 0 and 3 at 5.339 and
-  5.291 ns against 5.1 +- 0.15; all clk_smp sinks spread over 1.592 ns
-  against 0.8); flat timing fails with sign-off's slack; hold buffers pass
-  (2.26% in total).
-- T15b was built from T15's placement and tree, its first ECO round on the
-  previous commit's ECO script and its second on the committed one. A clean
-  `make top` runs both rounds on the committed script; that was not run to
-  its end in this submission, and `build/pna_top` was not stamped as made.
+- Project checks on T16: the clock tree fails (tiles 0 and 3 at 5.349 and
+  5.298 ns against 5.1 +- 0.15; all clk_smp sinks spread over 1.554 ns
+  against 0.8); flat timing fails with sign-off's setup; hold buffers pass
+  (2.25% in total).
+- T16 ran the committed flow's stages in several sessions of their own
+  (placement T14, tree and route T15, both ECO rounds T16), not in one
+  `make top`; `build/pna_top` holds it with its content stamps.
 - The step that moves a gated branch's first buffer beside its clock gate
   (settings `cts_gate_reach`) found nothing to move in T14 and T15: the
   legalisation after it displaces clock buffers by up to 365 um where the
