@@ -700,6 +700,16 @@ buffer at its pin and repeaters at most 600 um apart to the two muxes. A leaf
 net's sinks lie within a box of 200 um half perimeter, and each leaf that
 the tree builder left wider is split under buffers of its own.
 
+The top's routed ECO edits the tree on the routed wires. In its first round,
+a split part that lies more than 200 um from its leaf's driver takes that
+driver's input instead, so that it has no more buffers than other leaves,
+and a clock buffer with a load more than 250 um away becomes a buf_16. In
+the second round, on the first round's extraction, each tile's clock pin
+gets chain buffers before it, or loses its balance buffers, until its
+arrival is within half a buffer's delay of 2.41 ns, the 5.1 ns target less
+the tile's own insertion delay, and the register clock pins of one net whose
+slew exceeds 0.17 ns at the slow corner share a buffer at their centre.
+
 Timing and hold plan
 --------------------
 

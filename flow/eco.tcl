@@ -43,6 +43,199 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $settings(dont_use)
+
+# Clock edits on the routed tree, in one round of a level that names it
+# (settings eco_clock_round: the stage that round writes).
+proc clock_pin_arrival {name} {
+  set pin [get_pins $name]
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock corners} $rising {
+    if {[dict exists $corners slow]} {
+      return [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  stop_flow "no clock arrival at $name at the slow corner"
+}
+# A buffer taken out of a clock net: its loads join its input's net
+proc remove_clock_buffer {inst} {
+  global block
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc pin_distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+if {[info exists settings(eco_clock_round)] && $settings(eco_clock_round) eq $eco_out} {
+  source /opt/signoff/sdc.tcl
+  # Split leaves far from their driver (settings eco_clock_reparent, um): a
+  # part's buffer farther than that from the leaf's driver takes the
+  # driver's own input, and a driver left without loads goes. Such parts had
+  # a buffer more than other leaves and a long net before it: at the top
+  # the stream's port registers came out 0.602 ns after the port registers'
+  # mean (run T16).
+  if {[info exists settings(eco_clock_reparent)]} {
+    set reach [expr {$settings(eco_clock_reparent) * [$block getDbUnitsPerMicron]}]
+    set moved 0
+    set gone 0
+    set parts {}
+    foreach inst [$block getInsts] {
+      if {[string match *_span_* [$inst getName]]} {
+        lappend parts $inst
+      }
+    }
+    foreach inst $parts {
+      set input [$inst findITerm A]
+      set driver [clock_driver [$input getNet]]
+      if {$driver eq "" || [pin_distance $input $driver] <= $reach} continue
+      set leaf_driver [$driver getInst]
+      if {![string match sg13g2_buf_* [[$leaf_driver getMaster] getName]]} continue
+      set parent [[$leaf_driver findITerm A] getNet]
+      set parent_loads [llength [clock_loads $parent]]
+      set driver_loads [llength [clock_loads [$input getNet]]]
+      if {$parent_loads + ($driver_loads == 1 ? 0 : 1) > $settings(cts_cluster_size)} continue
+      $input disconnect
+      $input connect $parent
+      incr moved
+      if {$driver_loads == 1} {
+        [$leaf_driver findITerm A] disconnect
+        odb::dbNet_destroy [[$leaf_driver findITerm X] getNet]
+        odb::dbInst_destroy $leaf_driver
+        incr gone
+      }
+    }
+    puts "eco: $moved split parts moved up to their leaf driver's input, $gone leaf drivers removed"
+  }
+  # Clock buffers that drive a load farther than settings eco_clock_upsize
+  # (um, then the master) are resized to it. At the top the octave's gated
+  # branch crossed 400 um from its gate's first buffer, a buf_8 at 426 fF
+  # whose loads switched 0.66 ns later, and its registers were the latest of
+  # clk_smp by 0.85 ns (run T16).
+  if {[info exists settings(eco_clock_upsize)]} {
+    lassign $settings(eco_clock_upsize) distance master
+    set reach [expr {$distance * [$block getDbUnitsPerMicron]}]
+    set resized 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [clock_driver $net]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+      if {[[[$driver getInst] getMaster] getName] eq $master} continue
+      set far 0
+      foreach load [clock_loads $net] {
+        set far [expr {max($far, [pin_distance $load $driver])}]
+      }
+      if {$far > $reach} {
+        replace_cell [[$driver getInst] getName] $master
+        incr resized
+      }
+    }
+    puts "eco: $resized clock buffers with loads beyond $distance um resized to $master"
+  }
+}
+# Each block's clock pin to the arrival that the routed extraction asks for,
+# in the round a level names (settings eco_block_target: the stage that
+# round writes, then ns at the slow corner). It needs a round of its own
+# after the clock edits, whose resized cells' nets lose their extracted
+# wires: with them the tiles' pins read 1.99 ns where the extraction after
+# the round gave 2.12 to 2.33 ns (run T17). A pin more than half the tree
+# stage's nominal step (settings cts_chain_step) early gets chain buffers
+# before it, one a step; one as late loses its own balance buffers (cts.tcl)
+# in the same way. The tree stage aims at the latest pin's estimate, and the
+# routed pins had come out 2.54 to 2.68 ns, which put the tiles' registers
+# at 5.226 to 5.349 ns against 5.1 (run T16).
+if {[info exists settings(eco_block_target)] && [lindex $settings(eco_block_target) 0] eq $eco_out} {
+  source /opt/signoff/sdc.tcl
+  set target [lindex $settings(eco_block_target) 1]
+  set step $settings(cts_chain_step)
+  foreach name $settings(cts_block_clock_pins) {
+    set iterm [$block findITerm $name]
+    set inst_name [[$iterm getInst] getName]
+    set arrival [clock_pin_arrival $name]
+    set count [expr {int(round(($target - $arrival) / $step))}]
+    set changed 0
+    if {$count > 0} {
+      lassign [$iterm getAvgXY] found x y
+      set micron [$block getDbUnitsPerMicron]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $settings(cts_chain_buffer) -load_pins [get_pins $name] \
+          -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+          -buffer_name ${inst_name}_clock_eco_balance_$i
+        [$iterm getNet] setSigType CLOCK
+        incr changed
+      }
+    } else {
+      while {$changed > $count} {
+        set driver [clock_driver [$iterm getNet]]
+        if {$driver eq "" || ![string match ${inst_name}_clock_balance_* [[$driver getInst] getName]]} break
+        remove_clock_buffer [$driver getInst]
+        incr changed -1
+      }
+    }
+    puts [format "eco: %s clock arrival %.3f ns, %+d buffers for %.3f ns" $name $arrival $changed $target]
+  }
+}
+# Register clock pins over a slew bound in the round a level names (settings
+# eco_clock_slew: the stage that round writes, then ns at the slow corner):
+# those of one net share a buffer at their centre. The tree stage's split of
+# wide leaves passes over a leaf with one of the tree builder's dummy loads,
+# and at the top six octave registers 600 um from their leaf's driver came
+# out at 152.3 ps of clock slew at the typical corner against 150 (run T18).
+if {[info exists settings(eco_clock_slew)] && [lindex $settings(eco_clock_slew) 0] eq $eco_out} {
+  set bound [lindex $settings(eco_clock_slew) 1]
+  set slow_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $bound} {
+      dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set micron [$block getDbUnitsPerMicron]
+  set index 0
+  dict for {net_name pins} $slow_pins {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell $settings(cts_split_buffer) -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $micron}] [expr {$sum_y / $count / $micron}]] \
+      -buffer_name eco_clock_slew_$index
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    puts "eco: $count clock pins on $net_name over [format %.3f $bound] ns behind eco_clock_slew_$index"
+    incr index
+  }
+}
 # A level may give a buffer of its own to each macro input whose slew at the
 # slow corner exceeds settings(eco_macro_pin_slew) ns. The SRAMs' input limits
 # are 0.595, 0.476 and 0.38 ns at the slow, typical and fast corners, and

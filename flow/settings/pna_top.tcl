@@ -200,6 +200,22 @@ set settings(eco_shift_ports) {{adc* res_ready ahb_h* scan_in*} {res_* ahb_h* sc
 # slews there came out 0.68 of the slow ones (run T15)
 set settings(eco_macro_pin_slew) 0.45
 set settings(eco_macro_pin_buffer) sg13g2_buf_4
+# Clock edits on the routed tree (eco.tcl). In the first round, split parts
+# over 200 um from their leaf's driver take that driver's input, and clock
+# buffers with a load over 250 um away become buf_16; in the second, on the
+# first round's extraction, each tile's clock pin is brought to 2.41 ns at
+# the slow corner, the 5.1 ns target less the tile's own 2.693 ns (run R14).
+# In T16 the stream's port registers, the octave's gated branch and the
+# tiles' branch were late for those reasons by 0.6, 0.85 and 0.1 to
+# 0.25 ns.
+set settings(eco_clock_round) 5_1_eco
+set settings(eco_clock_reparent) 200.0
+set settings(eco_clock_upsize) {250.0 sg13g2_buf_16}
+set settings(eco_block_target) {5_2_eco 2.41}
+# Register clock pins over 0.17 ns of slew at the slow corner get a buffer
+# in the second round: the sign-off bound is 150 ps at the typical corner,
+# where the slews came out 0.83 of the slow corner's (run T18).
+set settings(eco_clock_slew) {5_2_eco 0.17}
 # The ECO's own tie cells (settings eco_tie_fanout, eco.tcl) stay off: made
 # after the extraction was read, they left the repair timing on wire-load
 # models (EST-0027), and its delay cells on the scan enable's buffer tree
