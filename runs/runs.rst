@@ -604,3 +604,66 @@ propagated clocks. Area is standard-cell area without macros.
      - ECO router 0 in both rounds
      - 965,433 (sign-off); hold cells 2.25% of both levels
      - Routing at the top
+   * - T17
+     - T16's routed database through the first ECO round with the clock edits: 98 split parts moved up, 33 leaf drivers removed, 69 clock buffers to buf_16
+     - 5_1_eco and its extraction; the second round stopped on a corner copy of the extraction overwritten by a measurement session
+     - clk_smp -0.172 / -0.462 (first round's extraction, func, slow)
+     - -
+     - 0
+     - ECO router 0
+     - -
+     - Routing at the top
+   * - R15
+     - pna_tile rebuilt on the ECO script of T17's first attempt
+     - 6_final
+     - -
+     - -
+     - 0
+     - netlist, views and SPEF equal to R4's
+     - 524,621 placed
+     - Routing at the top
+   * - R16
+     - pna_tile rebuilt on the ECO script of T17's second attempt
+     - 6_final, SIGNOFF PASS
+     - +0.099 / 0 (sign-off, func)
+     - +0.060 (sign-off, fast)
+     - 0
+     - netlist, views and SPEF equal to R4's; SIGNOFF PASS, 28 checks
+     - 524,621 placed, 24,898 cells at synthesis
+     - Routing at the top
+   * - T18
+     - T17's first round through the second round, each tile clock pin brought to 2.41 ns
+     - 6_final and GDS; sign-off run FAIL (28 passed; clocks failed, slack open)
+     - clk_smp -0.072 / -0.116 (final stage and sign-off, func, slow, two endpoints)
+     - +0.260 (final stage, slow); met at every corner in both modes (sign-off)
+     - 0
+     - ECO router 0 in both rounds
+     - 967,462 (sign-off)
+     - Routing at the top
+   * - T19
+     - T18's ECO database through a third round on its own extraction
+     - 6_final, not adopted
+     - clk_smp -0.092 / -0.156 (final stage, func, slow)
+     - +0.262 (final stage, slow)
+     - 0
+     - ECO router 0
+     - -
+     - Routing at the top
+   * - T20
+     - T17's first round through the second round again, register clock pins over 0.17 ns of slew buffered
+     - 6_final and GDS; sign-off run SIGNOFF OPEN (29 passed; slack open on its pending row)
+     - clk_smp -0.079 / -0.133 (final stage, func, slow); -0.079 / -0.133 (sign-off, three endpoints)
+     - +0.262 (final stage, slow); +0.087 (sign-off, fast, both modes)
+     - 0
+     - ECO router 0 in both rounds
+     - 967,496 (sign-off); hold cells 2.29% of both levels
+     - Routing at the top
+   * - R17
+     - pna_tile rebuilt on the ECO script of T20
+     - 6_final, SIGNOFF PASS
+     - +0.099 / 0 (sign-off, func)
+     - +0.060 (sign-off, fast)
+     - 0
+     - netlist, views and SPEF equal to R4's; SIGNOFF PASS, 28 checks
+     - 524,621 placed, 24,898 cells at synthesis
+     - Routing at the top

@@ -513,3 +513,109 @@ under which nothing failed any more. With signoff/pending brought up to date,
 a run of slack and clocks alone on T16 ended with both open and
 ``SIGNOFF PARTIAL``: setup -0.109 ns on two endpoints and port skew
 0.602 ns are the top's only failing items.
+
+Clock edits on the routed tree (T17 to T20)
+-------------------------------------------
+
+T16's three clock items were traced on its final database and extraction:
+
+- The stream's port registers (res_last at 5.800 ns against the port
+  registers' mean of 5.198 ns) sit in a pair channel, and the tree builder
+  had put them in two leaves with registers of the spine, 500 um away. The
+  leaves' buffers stood 766 um from the parts that the split of wide leaves
+  had given them: one buf_8 drove 0.36 pF, and the part's buffer then took
+  0.42 ns.
+- The octave's fold_clk gate stands beside the result registers, and its
+  product_row registers lie 400 um north. The gated tree's second buffer, a
+  buf_8, drove 426 fF there, and the buffer after it switched 0.656 ns
+  later, so the product_row registers were the latest of clk_smp (6.046 ns)
+  and launched the setup path that failed.
+- The tiles' branch: the last of its three delay buffers, a buf_4, drove the
+  four trunks' first repeaters 319 to 346 um away in 0.433 ns, and the tile
+  clock pins came out at 2.54 to 2.68 ns.
+
+The ECO now edits the tree on the routed wires (settings
+``eco_clock_round``, ``eco_clock_reparent``, ``eco_clock_upsize``,
+``eco_block_target``, ``eco_clock_slew``; the specification, section Clock
+tree). T17 ran the first round on T16's routed database (T15's route): 98
+parts moved up to their leaf driver's input, 33 leaf drivers left without
+loads were removed, and 69 clock buffers with a load over 250 um away became
+buf_16; 64 SRAM inputs were buffered, 46,805 cells held in place, and 5,154
+nets routed again, clean. On the round's extraction: clk_smp registers
+5.092 ns mean, 4.773 to 5.834 ns; the stream's registers at most 5.451 ns
+and the product_row registers at most 5.812 ns; setup -0.172 ns (TNS
+-0.462 ns).
+
+In the round itself the tile clock pins read 1.99 ns on average, where the
+extraction after it gave 2.116 to 2.325 ns: a resized cell's nets lose their
+extracted wires in the session. The tiles' pins are therefore set in the
+second round, each on its own: a pin more than half the nominal chain step
+(0.12 ns) from 2.41 ns gets chain buffers before it, or loses its balance
+buffers. The buf_16 that replaced the branch's last delay buffer had made
+the pins 0.3 ns earlier, so each got one or two buffers.
+
+T17's first attempt ended in an error after its route, because the ECO
+script was edited while it ran (OpenROAD reads a script as it goes); the
+experiment scripts now run a copy of the flow. Its second round then stopped
+on a corner copy of the extraction that a measurement session, started in
+the same folder, had written at the same time.
+
+T18 ran the second round and the final stage on T17's first round: tiles
++1, +2, +2 and +2 buffers, 23 SRAM inputs, 110 hold buffers, 48,380 cells
+held, 2,658 nets routed again, clean. The final stage read setup -0.072 ns
+(TNS -0.116 ns, two endpoints: product_row to square_sum[42] again) and hold
++0.260 ns. ``checks/clock_tree`` on T18: the top's registers 5.089 ns, the
+tiles' 5.067, 5.136, 5.132 and 5.167 ns, all within 5.1 +- 0.15 ns; the
+spread of all clk_smp pins 1.420 ns (4.390 ns at an SRAM clock pin to
+5.810 ns at a product_row register; the top's registers alone 1.037 ns).
+``checks/flat_timing``: func slow setup -0.072 ns on two endpoints; hold met
+in both modes (+0.042 ns func and +0.030 ns shift at the fast corner).
+
+T18's sign-off run (the tile's R16 before it) ended ``SIGNOFF FAIL pna_top
+(not signed off): 28 passed; failed: clocks; open: slack``. Port skew now
+passes (0.382 ns; the pending row had nothing under it). Clock slew failed:
+152.3 ps against 150 at the typical corner on six octave registers,
+port_address[9] to [14]. Their leaf net reaches them 600 um from its driver,
+and the tree stage's split of wide leaves had passed over it because one of
+its loads is a dummy load of the tree builder, a buffer. Setup stayed open
+at -0.072 ns on the two octave endpoints. IR drop 0.469%, power 156.2 mW,
+DRC and LVS pass.
+
+T19 ran a third round on T18's extraction: the setup repair found 13
+endpoints and swapped the pins of three cells, 35 hold buffers went in and
+2,356 nets were routed again. The final stage read setup -0.092 ns (TNS
+-0.156 ns), worse than T18, so the flow keeps two rounds.
+
+T20 ran the second round again on T17's first round, with the register
+clock pins over 0.17 ns of slew at the slow corner buffered (the six
+port_address registers, behind one buf_8 at their centre).
+It buffered those six pins and otherwise did as T18: tiles +1, +2, +2 and
++2 buffers, 23 SRAM inputs, 48,380 cells held, 2,662 nets routed again,
+clean. The final stage read setup -0.079 ns (TNS -0.133 ns, three
+endpoints) and hold +0.262 ns; the reroute moved the octave's path by 7 ps
+against T18. ``checks/clock_tree``: the top's registers 5.088 ns, the
+tiles' 5.065 to 5.166 ns, all within 5.1 +- 0.15 ns; all clk_smp pins
+spread over 1.418 ns. ``checks/flat_timing``: func slow setup -0.079 ns on
+three endpoints, hold met in both modes (+0.042 ns func and +0.030 ns shift
+at the fast corner). ``checks/hold_buffers``: 2.29% in total, 3.69% at the
+top.
+
+T20's sign-off run (the tile's R17 before it, 26 minutes at twelve jobs)
+ended ``SIGNOFF OPEN pna_top (not signed off): 29 passed; open: slack``.
+Clocks pass: port skew 0.384 ns (clk_smp; the stream's res_valid at
+5.421 ns against the mean of 5.088 ns), clock slew 106.3 ps at the typical
+corner. Slack stays open on setup -0.079 ns (func, slow, three endpoints,
+TNS -0.133 ns); hold +0.262, +0.157 and +0.087 ns at the slow, typical and
+fast corners in both modes. IR drop 0.468% (VDD) and 0.352% (VSS), power
+156.2 mW, DRC (862 rules) and LVS pass.
+
+The setup path's launch clock is the octave's fold_clk branch. Its second
+net, clknet_1_1_0 of fold_clk, joins a buf_16 beside the clock gate to two
+buffers 400 um north, 450 um of span, with 1,827 um of wire: 650 um of
+Metal5, 594 um of Metal3, 527 um of Metal4 and 55 um of Metal2. It leaves
+the SRAM column westward, climbs the spine and comes back on Metal5, since
+the SRAMs block Metal1 to Metal4. Its extraction reads 1.67 kOhm and
+0.36 pF, and the buffer after it switches 0.6 ns after the net's driver.
+Routing such clock nets over the SRAMs, or the gate beside its registers,
+is the next step for the last setup miss and for the spread of the
+product_row registers.

@@ -22,9 +22,9 @@ bench figures come from the commit that added the record First full pass of
 both levels; R6 from the commit that added the record Octave placement at
 the top, and the tile on the current flow; R8, G1 to G5 and T6 from the
 commit that added the record Routability-driven placement at the top; R9 to
-R14, E1 to E10 and T7 to T16 from the commits that added and extended the
-record Routing at the top. The tile is signed off (R14). The top is routed
-without a violation and streamed out (T16, the committed flow), and its sign-off run is given
+R17, E1 to E10 and T7 to T20 from the commits that added and extended the
+record Routing at the top. The tile is signed off (R17). The top is routed
+without a violation and streamed out (T20, the committed flow), and its sign-off run is given
 under Open with each check that fails, so the design as a whole is not
 signed off.
 
@@ -38,7 +38,7 @@ signed off.
 | top cells without tiles | plan 15,000; size limit 45,000 | 34,489 logic cells | C3 |
 | tile outline | 2:1, 54% at floorplan | 1,305.12 x 661.50 um die, 53.7% at floorplan | R4, P1 |
 | top outline | four tiles west, spine, SRAM column east | 2,562.24 x 2,732.94 um die (spine 480 um, pair channels 170 um) | T6, T15 |
-| tile sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R4, R6, R8, R12 to R14 |
+| tile sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R4, R6, R8, R12 to R14, R16, R17 |
 | tile setup, both modes, three corners | met | +0.099 ns (func, slow) | R4, R6 |
 | tile hold, both modes, three corners | met | +0.060 ns (fast) | R4, R6 |
 | tile insertion and skew (slow) | 2.7 ns mean, spread within 0.5 ns | 2.693 ns, 0.374 ns | R4 (`checks/clock_tree`) |
@@ -48,20 +48,20 @@ signed off.
 | tile power, workload | - | 33.1 mW | R4 |
 | top after the tree (slow) | met | clk_smp 0.000 ns, clk_fab +2.298 ns; hold +0.052 / +0.042 ns (slow / fast) | T6 |
 | top global route | no overflow | 0 at the first route (Metal3 derated by 25%, TopMetal1 at its true pitch) | T10, T13, T15 |
-| top detailed route | no violation | 0 after the route stage and after each ECO round; sign-off routing and antenna pass | T13, T15, T16 |
-| top setup and hold, both modes | met | setup -0.109 ns (func, slow, 2 endpoints, TNS -0.187 ns), met elsewhere; hold met in both modes at every corner | T16 sign-off run |
-| top DRC and LVS | clean | pass (862 rules; 0 opens, 0 shorts) | T16 sign-off run |
-| top IR drop | at most 1.2% | 0.45% (VSS), 0.44% (VDD) | T16 sign-off run |
-| top power, workload | - | 156.0 mW, the four tiles' 33.1 mW each included | T16 sign-off run |
+| top detailed route | no violation | 0 after the route stage and after each ECO round; sign-off routing and antenna pass | T13, T15, T16, T20 |
+| top setup and hold, both modes | met | setup -0.079 ns (func, slow, 3 endpoints, TNS -0.133 ns), met elsewhere; hold met in both modes at every corner | T20 sign-off run |
+| top DRC and LVS | clean | pass (862 rules; 0 opens, 0 shorts) | T20 sign-off run |
+| top IR drop | at most 1.2% | 0.468% (VDD), 0.352% (VSS) | T20 sign-off run |
+| top power, workload | - | 156.2 mW, the four tiles' 33.1 mW each included | T20 sign-off run |
 | scan shift through every chain | pass | tile 8 chains of 519 to 526 flops; routed top with the tile, 8 chains of 3,006 to 3,042 flops | R4, T13 (`checks/scan_shift`) |
 | latencies in netlist simulation | 137 and 160 cycles | 137 and 160 (routed tile and routed top, 165,548 cells, 231 s) | T13 (`checks/netlist_latency`) |
 | no unknown control output after reset | none | none | `checks/four_state` |
 | mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 27 of 30 and 20 of 20 | M3 |
 | coverage | 90% lines and branches | tile 100% and 100%, top pass | R4, M3 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed; slack failed (setup -0.109 ns, and two pending rows of T15b that no longer failed); clocks open (port skew 0.602 ns). With the pending rows brought up to date, slack and clocks are both open (run of slack and clocks on T16) | T16 sign-off run |
-| top insertion and skew (slow) | 5.1 ns mean, spread within 0.8 ns | 5.199 ns (top), 5.226 to 5.349 ns (tiles, two over 5.25); spread 1.554 ns | T16 (`checks/clock_tree`) |
-| hold-buffer area | under 10% | 2.25% in total | T16 (`checks/hold_buffers`) |
-| flat timing, both modes, slow and fast | met | func slow setup -0.109 ns (2 endpoints); hold met in both modes at both corners | T16 (`checks/flat_timing`) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed; slack open on its pending row (setup -0.079 ns); port skew 0.384 ns and clock slew 106.3 ps pass | T20 sign-off run |
+| top insertion and skew (slow) | 5.1 ns mean, spread within 0.8 ns | 5.088 ns (top), 5.065 to 5.166 ns (tiles); spread 1.418 ns (the top's registers alone 1.037 ns) | T20 (`checks/clock_tree`) |
+| hold-buffer area | under 10% | 2.29% in total (top 3.69%, tile 1.65%) | T20 (`checks/hold_buffers`) |
+| flat timing, both modes, slow and fast | met | func slow setup -0.079 ns (3 endpoints); hold met in both modes at both corners | T20 (`checks/flat_timing`) |
 
 ## Status
 
@@ -69,13 +69,14 @@ Closed: specification and interface, reference model, RTL of every unit at
 full size (four tiles, 14 SRAMs), the self-checking testbench with twelve
 runs that pass bit-exactly on the RTL, constraints of both levels and modes,
 the flow of both levels through routing, ECO, extraction and stream-out,
-and the tile's hand-off views. The tile passes sign-off (R14). Scan chains
+and the tile's hand-off views. The tile passes sign-off (R17). Scan chains
 with lockup latches, the plan check, early sign-off of both levels, and the
 project's own checks (scan shift, four-state reset, netlist latencies, flat
 timing, clock tree, hold buffers), each seen to fail on a bad input. At the
-top, crossings, structure, electrical, gatesim, DRC and LVS pass (T16
-sign-off run), and scan shift and both latencies pass on the routed top
-(T13).
+top, port skew, crossings, structure, electrical, gatesim, DRC and LVS
+pass (T20 sign-off run), the tiles' and the top's mean clock arrivals are
+within 5.1 +- 0.15 ns (T20), and scan shift and both latencies pass on the
+routed top (T13).
 
 RTL freeze: the RTL is frozen at commit c9c2b2c (the specification, section
 RTL freeze). A later change to the RTL needs a reason from a report, a
@@ -83,19 +84,31 @@ review or a failing test, written in its commit and in the runs record.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Top sign-off, run T16: slack fails and clocks are open; with the pending rows brought up to date both are open.
-  - setup -0.109 ns (func, slow) on two octave endpoints
-    (product_row to square_sum) after two ECO rounds of sizing;
-  - port skew 0.602 ns against 0.5 (func, slow): the stream's port
-    registers sit behind a long net from their leaf buffer to the buffer
-    that the split of wide leaves gave them.
-- Project checks on T16: the clock tree fails (tiles 0 and 3 at 5.349 and
-  5.298 ns against 5.1 +- 0.15; all clk_smp sinks spread over 1.554 ns
-  against 0.8); flat timing fails with sign-off's setup; hold buffers pass
-  (2.25% in total).
-- T16 ran the committed flow's stages in several sessions of their own
-  (placement T14, tree and route T15, both ECO rounds T16), not in one
-  `make top`; `build/pna_top` holds it with its content stamps.
+- Top sign-off, run T20: `SIGNOFF OPEN`, 29 checks pass and slack is open on its pending row:
+  - setup -0.079 ns (func, slow) on three octave endpoints: the squaring
+    adder, launched from the product_row registers 0.55 ns after its
+    capturing registers. Their gated branch's second net joins points
+    450 um apart with 1.83 mm of wire (Metal3 to Metal5), around the SRAM
+    column rather than over it, and the stage after it takes 0.6 ns. A
+    third ECO round (T19) made setup worse.
+- Project checks on T20: the clock tree fails on the spread of all clk_smp
+  pins, 1.418 ns against 0.8 (SRAM clock pins from 4.389 ns, on the leaves
+  of their clock gates' inputs, to the product_row registers at 5.806 ns;
+  the top's registers alone 1.037 ns); the means pass. Flat timing fails
+  with sign-off's setup; hold buffers pass (2.29% in total).
+- The top of record ran the committed flow's stages in several sessions of
+  their own (placement T14, tree and route T15, the first ECO round T17,
+  the second round and the final stage T20), not in one `make top`;
+  `build/pna_top` holds it with its content stamps. T17's first round ran
+  the ECO script as it stood before the second round's clock steps were
+  changed; those steps run in the second round alone.
+- The tree stage's split of wide leaves passes over a leaf with one of the
+  tree builder's dummy loads; the ECO's slew step (T20) buffers the six
+  registers that this left 600 um from their leaf's driver.
+- `flow/eco.tcl` repeats the tree stage's nine-line reading of a clock
+  pin's arrival (`clock_pin_arrival`, `block_arrival` in `flow/cts.tcl`):
+  sharing it changes the tree stage's script and rebuilds both levels from
+  the tree.
 - The step that moves a gated branch's first buffer beside its clock gate
   (settings `cts_gate_reach`) found nothing to move in T14 and T15: the
   legalisation after it displaces clock buffers by up to 365 um where the
