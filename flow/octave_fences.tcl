@@ -130,15 +130,23 @@ proc create_engine_fence {{box {}}} {
 }
 
 # Each SRAM wrapper's own cells, such as the registers that take the
-# macro's read data, stand beside the macro pins that they connect to:
-# in the first row clear of the keep-out along the pin edge, at the mean x
-# of those pins, a row filled in order of x before the next row out. They
-# are placed and held before global placement, which places the rest round
-# them; a wrapper that holds only its macro has none. Tie cells are left to
-# the placement's split of tie nets, since their nets reach pins along the
-# whole edge. Fences of the global placer served worse: with ten small
-# ones, its routability mode ended in the first iteration and left the top
-# at -3.2 ns of setup (run F1). Returns the cells placed.
+# macro's read data, stand beside the macro pins that they connect to, in
+# the rows along the pin edge. A cell's place is the mean x of the macro pins
+# on its nets of at most settings(sram_cell_net_pins) pins: the nets that it
+# shares with many cells, such as the tie net of its reset and the macro's
+# tied pins, the clock and the scan enable, say nothing of where it belongs,
+# and counted in, they drew every register towards the middle of the edge.
+# Cells are taken in order of that x, and each goes to the free site that is
+# nearest to it, counting the distance across rows as well as along them, so
+# that the registers spread over as many rows as the pin pitch needs instead
+# of drifting along one row: packed row by row, a DOUT[0] register stood
+# 350 um from its pin and the macro pin drove over 64 fF (run T27). They are
+# placed and held before global placement, which places the rest round them;
+# a wrapper that holds only its macro has none. Tie cells are left to the
+# placement's split of tie nets, since their nets reach pins along the whole
+# edge. Fences of the global placer served worse: with ten small ones, its
+# routability mode ended in the first iteration and left the top at -3.2 ns
+# of setup (run F1). Returns the cells placed.
 proc place_sram_cells {} {
   global settings
   set block [ord::get_db_block]
@@ -155,6 +163,7 @@ proc place_sram_cells {} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] > $settings(sram_cell_net_pins)} continue
         foreach pin [$net getITerms] {
           if {[$pin getInst] eq $macro} {
             lassign [$pin getAvgXY] found x y
@@ -182,31 +191,44 @@ proc place_sram_cells {} {
       }
     }
     set rows [lsort -integer -index 0 $rows]
-    set row_index 0
-    set next_x 0
+    set next_x [lrepeat [llength $rows] 0]
+    set used {}
+    set worst 0
     foreach member [lsort -real -index 0 $members] {
       lassign $member x inst
       set width [[$inst getMaster] getWidth]
-      while {1} {
-        if {$row_index >= [llength $rows]} {
-          stop_flow "no row left beside [$macro getName] for [$inst getName]"
-        }
-        set row [lindex $rows $row_index 1]
+      set best {}
+      for {set r 0} {$r < [llength $rows]} {incr r} {
+        lassign [lindex $rows $r] distance row
+        # Rows are taken nearest first, so no further row can do better
+        if {[llength $best] && $distance >= [lindex $best 0]} break
         set row_box [$row getBBox]
         set site [[$row getSite] getWidth]
-        set left [expr {max(round($x - $width / 2.0), $next_x, [$row_box xMin])}]
+        # Centred on its x where the row's end allows, right of the row's
+        # last cell
+        set left [expr {min(round($x - $width / 2.0), [$row_box xMax] - $width)}]
+        set left [expr {max($left, [lindex $next_x $r], [$row_box xMin])}]
         set left [expr {[$row_box xMin] + int(ceil(($left - [$row_box xMin]) / double($site))) * $site}]
-        if {$left + $width <= [$row_box xMax]} break
-        incr row_index
-        set next_x 0
+        if {$left + $width > [$row_box xMax]} continue
+        set cost [expr {abs($left + $width / 2.0 - $x) + $distance}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $r $left]
+        }
       }
+      if {![llength $best]} {
+        stop_flow "no row left beside [$macro getName] for [$inst getName]"
+      }
+      lassign $best cost r left
+      set row [lindex $rows $r 1]
       $inst setOrient [$row getOrient]
-      $inst setLocation $left [$row_box yMin]
+      $inst setLocation $left [[$row getBBox] yMin]
       $inst setPlacementStatus FIRM
-      set next_x [expr {$left + $width}]
+      lset next_x $r [expr {$left + $width}]
+      lappend used $r
+      set worst [expr {max($worst, $cost)}]
       lappend placed $inst
     }
-    puts "SRAM cells: [llength $members] of $wrapper beside its pins, in [expr {$row_index + 1}] rows"
+    puts "SRAM cells: [llength $members] of $wrapper beside its pins, in [llength [lsort -unique $used]] rows, at most [format %.1f [expr {$worst / double($dbu)}]] um from their pins' mean"
   }
   puts "SRAM cells: [llength $placed] placed beside their macros' pins"
   return $placed

@@ -84,6 +84,10 @@ set settings(place_options) {-routability_driven -timing_driven}
 # wrapper, stand beside the macro's pins, so that the data nets stay in the
 # pair's channel and none goes round the SRAM column (octave_fences.tcl)
 set settings(sram_cells_beside_pins) 1
+# Only nets of this many pins or fewer place a wrapper's cell: its data nets
+# join it to one macro pin, while its tied reset, clock and scan enable join
+# pins along the whole edge
+set settings(sram_cell_net_pins) 4
 set settings(port_buffer) sg13g2_buf_4
 # The shift clock is held at 0 in the functional constraints, so buffer_ports
 # passed over it, and the port drove both clock muxes and six diodes, 625 fF
