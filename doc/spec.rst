@@ -854,13 +854,44 @@ stream word, register read and bus response against the reference model. The
 tile has no bench of its own. Its mutant runs use the same bench with the
 mutants placed in ``u_tile0``.
 
+CIC rounding points
+~~~~~~~~~~~~~~~~~~~
+
+The RTL builds the CIC in integrate-and-dump form. Both integrators restart
+with each block of 64 samples, and a block whose sums end at s1 and s2 leaves
+the carry 64 s1 - s2 for the next output of its line (``total_i``, ``total_q``
+and ``block_i``, ``block_q`` hold s1 and s2). The output drops the low 19 bits,
+so an error in the carry shows only when that output lies near a rounding
+step. The limits run therefore moves a few ADC samples in epochs 2 and 3,
+where the words come from the host and the sums are linear in the samples,
+until eight outputs lie on a step. Each path and side has two points, in
+different tiles.
+
+=====  ==========================  ==============  ================================
+side   next output and s2          s1              a carry bit that shows
+=====  ==========================  ==============  ================================
+upper  0 modulo 2^19               -1 modulo 2^13  s2 bit stuck at 1, s1 bit at 0
+lower  -1 modulo 2^19              0 modulo 2^13   s2 bit stuck at 0, s1 bit at 1
+=====  ==========================  ==============  ================================
+
+Bits 0 to 18 of s2 and 0 to 12 of s1 move the carry by less than one output
+step, and at these points each of them, stuck at the value that the table
+gives for the side, moves the next output by exactly one. A copy of the RTL
+with any one of these bits stuck at 0 or 1 in the carry, on either path, fails
+the limits run. The tile's draws place a mutant in tile 0 alone, which has
+only an upper point on I and a lower point on Q. The other runs then catch most of the remaining cases by chance,
+but not ``block_i`` bits 0 to 7 and 11 stuck at 0, ``total_i`` bit 0 stuck at
+1 or ``total_q`` bits 0 to 2 stuck at 0. A tile draw that picks one of these
+needs a lower point on I or an upper point on Q in tile 0.
+
 Mutants that no port can see
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A few mutants of the sign-off draws survive every run. Each changes a register
-or a macro pin inside the design, but we found no legal use in which the
-change reaches a port, so we count them as equivalent and the bench does not
-try to kill them. A mutant drawn again at another place must be argued afresh.
+A few mutants of the sign-off draws, and of a tile draw with seed 2, survive
+every run. Each changes a register or a macro pin inside the design, but we
+found no legal use in which the change reaches a port, so we count them as
+equivalent and the bench does not try to kill them. A mutant drawn again at
+another place must be argued afresh.
 
 .. list-table::
    :header-rows: 1
@@ -919,3 +950,22 @@ try to kill them. A mutant drawn again at another place must be argued afresh.
      - They load every cycle and matter only together with ``valid``, which
        is reset. The first FIR output after reset comes in epoch 1, long after
        eight cycles have flushed them.
+   * - tile
+     - In ``pna_nco``, bit 5 of the sine table value read as 0 where the
+       negative flag of Booth digit 3 of ``sine_negated_digits`` tests
+       bits 6 and 5
+     - Digit 3 is formed from table bits 7, 6 and 5. For the pattern 111 the
+       digit is zero, and the mutant marks it negative, which gives a negative
+       zero. The mixer builds a negative row as the inverted multiple plus one
+       at its lowest bit, so a negative zero adds zero modulo 2^24 like a plain
+       zero. The register differs for 204 of the 1024 phases, but the product
+       is the same for every phase and every one of the 4,096 samples.
+   * - tile
+     - A_REN of ``pna_sram_1p`` held high, so a write also reads
+     - The macro then puts the written word on A_DOUT, and ``history`` holds
+       it one cycle later. The FIR's multiplier takes ``history`` only when
+       ``read_2`` is high, two cycles after a read was on the port. The single
+       port held no write in that read's cycle, so A_DOUT gives the read word
+       with or without the mutant. In every other cycle ``mac_2`` is low and
+       the product is never added, or ``op_closing`` selects the CIC output in
+       place of ``history``.

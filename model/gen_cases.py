@@ -1006,6 +1006,9 @@ CARRY_POINTS = (
 # Moved samples lie past the word change in the middle of block 4
 CARRY_PLACES = range(40, 56)
 CARRY_REACH = 150
+# Bits 0 to 12 of s1 reach the output only through its rounding, since the carry takes 64 s1
+TOTAL_UNIT = 1 << 13
+TOTAL_REACH = 40
 BLOCK_WEIGHTS = np.arange(pm.SAMPLES_PER_EPOCH // 2, 0, -1, dtype=np.int64)
 
 
@@ -1107,27 +1110,64 @@ def nudge(adc, tile, block, coefficients, need):
         adc[64 * block + place, tile] += int(move)
 
 
+def nudge_sums(adc, tile, block, gains, need_s1, need_s2):
+    """Moves six samples of a block so that s1 changes by need_s1 modulo 2^13 and s2 by need_s2 modulo 2^19.
+
+    Both sums are matched at once, three samples from each side. Each side lists its moves by the
+    pair of residues they give, and the two lists meet where the residues add up to the need.
+    """
+    odd = [p for p in CARRY_PLACES if gains[p] & 1]
+    places = (odd + [p for p in CARRY_PLACES if p not in odd])[:6]
+    moves = np.arange(-TOTAL_REACH, TOTAL_REACH + 1, dtype=np.int64)
+    grid = np.stack(np.meshgrid(moves, moves, moves, indexing="ij"), axis=-1).reshape(-1, 3)
+    size = np.abs(grid).max(axis=1)
+
+    def residues(side):
+        ones = grid @ gains[side].astype(np.int64)
+        weighted = grid @ (BLOCK_WEIGHTS[side] * gains[side]).astype(np.int64)
+        return ones % TOTAL_UNIT, weighted % CARRY_UNIT
+
+    left_s1, left_s2 = residues(places[:3])
+    right_s1, right_s2 = residues(places[3:])
+    left_key = left_s1 * CARRY_UNIT + left_s2
+    right_key = (need_s1 - right_s1) % TOTAL_UNIT * CARRY_UNIT + (need_s2 - right_s2) % CARRY_UNIT
+    order = np.lexsort((size, left_key))
+    found = np.searchsorted(left_key[order], right_key)
+    found = np.minimum(found, len(order) - 1)
+    match = left_key[order[found]] == right_key
+    if not match.any():
+        raise RuntimeError(f"limits: no small move for the sums of block {block} of tile {tile}")
+    cost = np.where(match, np.maximum(size[order[found]], size), TOTAL_REACH + 1)
+    right = int(np.argmin(cost))
+    left = int(order[found[right]])
+    for place, move in zip(places, list(grid[left]) + list(grid[right])):
+        adc[64 * block + place, tile] += int(move)
+
+
 def carry_points(adc):
     """Places the CIC carry points.
 
     In the integrate-and-dump form the next output adds the carry 64 s1 - s2 of a block, and bits 0
-    to 18 of s2 act on the output only through its rounding. Above, s2 and the next output are both
-    0 modulo 2^19, so the output sits on a step and a carry bit stuck at 1 lowers it by one. Below,
-    both are -1 modulo 2^19, and a bit stuck at 0 raises it by one. Every path and side has two
-    points, in different tiles, lines and blocks. Each point first moves samples of its block for
-    s2, then samples of the next block for the output, which leaves s2 alone.
+    to 18 of s2 and bits 0 to 12 of s1 act on the output only through its rounding. Above, s2 and
+    the next output are both 0 modulo 2^19 and s1 is -1 modulo 2^13, so the output sits on a step,
+    and a bit of s2 stuck at 1 or a bit of s1 stuck at 0 lowers it by one. Below, s2 and the output
+    are -1 modulo 2^19 and s1 is 0 modulo 2^13, and a bit of s2 stuck at 0 or a bit of s1 stuck at 1
+    raises it by one. Every path and side has two points, in different tiles, lines and blocks.
+    Each point first moves samples of its block for s1 and s2, then samples of the next block for
+    the output, which leaves both sums alone.
     """
     adc = adc.copy()
     gains = mixer_gains(adc)
     for tile, block, line, path, side in CARRY_POINTS:
         target = 0 if side == "above" else CARRY_UNIT - 1
+        total_target = TOTAL_UNIT - 1 if side == "above" else 0
         first = (block - 2 * CARRY_EPOCH) * 64
-        weights = BLOCK_WEIGHTS * gains[path, first:first + 128, tile * LINES + line].reshape(2, 64)
-        _, s2 = block_sums(adc, gains, tile, line, path, block)
-        nudge(adc, tile, block, weights[0], target - s2)
+        line_gains = gains[path, first:first + 128, tile * LINES + line].reshape(2, 64)
+        s1, s2 = block_sums(adc, gains, tile, line, path, block)
+        nudge_sums(adc, tile, block, line_gains[0], total_target - s1, target - s2)
         s1, s2 = block_sums(adc, gains, tile, line, path, block)
         _, next_s2 = block_sums(adc, gains, tile, line, path, block + 1)
-        nudge(adc, tile, block + 1, weights[1], target - (next_s2 + 64 * s1 - s2))
+        nudge(adc, tile, block + 1, BLOCK_WEIGHTS * line_gains[1], target - (next_s2 + 64 * s1 - s2))
     if adc.min() < -2048 or adc.max() > 2047:
         raise RuntimeError("limits: carry points move samples out of range")
 
@@ -1135,9 +1175,10 @@ def carry_points(adc):
     sums = limits_start(adc).probe(CARRY_EPOCH + 2).tiles.comb_sums
     for tile, block, line, path, side in CARRY_POINTS:
         target = 0 if side == "above" else CARRY_UNIT - 1
-        _, s2 = block_sums(adc, gains, tile, line, path, block)
+        total_target = TOTAL_UNIT - 1 if side == "above" else 0
+        s1, s2 = block_sums(adc, gains, tile, line, path, block)
         output = int(sums[block + 1][path, tile * LINES + line])
-        if s2 % CARRY_UNIT != target or output % CARRY_UNIT != target:
+        if s2 % CARRY_UNIT != target or output % CARRY_UNIT != target or s1 % TOTAL_UNIT != total_target:
             raise RuntimeError(f"limits: carry point of tile {tile}, block {block} missed its step")
     return adc
 
