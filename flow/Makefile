@@ -222,8 +222,8 @@ define picture
 	  timeout $(TIMEOUT) klayout -zz -r flow/picture.py
 	rm -f $(1).picture.def
 endef
-.PHONY: pictures picture-tile-placed picture-tile-routed picture-top-placed picture-top-routed
-pictures: picture-tile-placed picture-tile-routed picture-top-placed picture-top-routed
+.PHONY: pictures picture-tile-placed picture-tile-routed picture-top-placed picture-top-routed picture-top-plan
+pictures: picture-tile-placed picture-tile-routed picture-top-placed picture-top-routed picture-top-plan
 picture-tile-placed:
 	$(call picture,$(TILE)/3_place.odb,runs/pna_tile_placed.png,1000)
 picture-tile-routed:
@@ -232,6 +232,13 @@ picture-top-placed:
 	$(call picture,$(TOP)/3_place.odb,runs/pna_top_placed.png,800)
 picture-top-routed:
 	$(call picture,$(TOP)/6_final.odb,runs/pna_top_routed.png,800)
+# The routed top's floorplan: tile outlines, SRAMs, the spine's cells and the
+# ports by side, small enough for the README
+picture-top-plan:
+	cd $(ROOT) && PICTURE_ODB=$(TOP)/6_final.odb PICTURE_TSV=$(TOP)/plan_picture.tsv \
+	  timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit flow/plan_picture.tcl > /dev/null
+	cd $(ROOT) && PICTURE_TSV=$(TOP)/plan_picture.tsv PICTURE_PNG=runs/pna_top_plan.png PICTURE_WIDTH=520 \
+	  timeout $(TIMEOUT) klayout -zz -r flow/plan_picture.py
 
 # Floorplan and scan plan check
 CHECK_STAGE ?= 3_place
