@@ -15,7 +15,7 @@ Figures name the run that made them, as in the runs table: T24 is the top of
 record and R19 the tile of record. The hand-off views that go to chip
 integration come from the clean sign-off run RUN, built at commit COMMIT, and
 their ``MANIFEST`` names that commit. The view figures below were made by the
-same ``make handoff`` on the T24 and R19 databases.
+same ``make handoff`` on the T27 and R20 databases.
 
 Placement on the chip
 ---------------------
@@ -48,9 +48,10 @@ south    scan_in[7:0]                                    Metal2      x 1,143.5 t
 south    clk_scan, test_mode, scan_en, scan_out[7:0]     Metal2      x 1,354.6 to 1,364.2
 =======  ==============================================  ==========  =========================================
 
-The abstract obstructs Metal1 to TopMetal2 over the whole outline, so the
-chip routes nothing across the block. Signals inside reach TopMetal1 and
-TopMetal2 carries the block's supply straps from edge to edge. We suggest
+The abstract obstructs Metal1 to TopMetal2 over the whole outline, except
+for the openings to the supply pins on TopMetal2 described under Hand-off
+views, so the chip routes nothing across the block. Signals inside reach
+TopMetal1 and TopMetal2 carries the block's supply straps from edge to edge. We suggest
 keeping chip cells 10 um clear of the outline, as the block keeps round its
 own macros, so that the pin clusters on the north, east and south edges can
 be reached. The 32 stream pins, for example, lie within 29 um of one another.
@@ -249,12 +250,17 @@ file                                    content and how it was made
 ======================================  ========================================================
 LEVEL.gds                               the layout streamed out by the flow
 pna_top.lef, pna_tile.lef               abstract from ``write_abstract_lef -bloat_occupied_layers``
-                                        on the final database: outline, edge pins, supply pins
-                                        and one obstruction a layer over the whole outline
-LEVEL_slow.lib, _typ.lib, _fast.lib     timing views from ``write_timing_model``, one OpenROAD
-                                        session a corner with that corner's parasitics. The
-                                        session defines the clocks and the functional mode and
-                                        nothing else, and the top reads the tiles' views of the
+                                        on the final database (for the tile, the one the top was
+                                        built with), rewritten by ``flow/handoff_lef.py``: outline,
+                                        edge pins with antenna figures, supply pins, and one
+                                        obstruction a layer over the outline, opened round the
+                                        supply pins
+LEVEL_slow.lib, _typ.lib, _fast.lib     timing views, one OpenROAD session a corner with that
+                                        corner's parasitics. The session defines the clocks and
+                                        the functional mode and nothing else. Delay arcs come
+                                        from ``write_timing_model`` (for the tile, the views the
+                                        top was built with), setup and hold values are measured
+                                        with 5% OCV, and the top reads the tile's view of the
                                         same corner.
 LEVEL.v                                 final netlist without fill, decap and tap cells and
                                         without supply pins, for simulation and timing
@@ -262,9 +268,13 @@ LEVEL_lvs.v                             final netlist with every instance and it
                                         for LVS
 LEVEL_slow.spef, _typ.spef, _fast.spef  parasitics of the final layout
 func.sdc, shift.sdc, environment.sdc    the committed constraints of both modes
-pna_top_clock_arrival_CORNER.txt        mean register arrival of clk_smp and clk_fab
+pna_top_clock_arrival_CORNER.txt        mean register arrival of clk_smp and clk_fab, and the
+                                        early and late arrival of the register that the
+                                        constraints take as the reference of the budgets
 pna_top_ports_CORNER.txt                the top's timing view timed at chip level against the
                                         functional budgets
+pna_top_view_against_flat.txt           worst slack of each port group from the view and from
+                                        flat timing of the same layout, slow and fast corners
 MANIFEST                                commit, whether the tree was clean, and the SHA-256 of
                                         every file
 ======================================  ========================================================
@@ -284,61 +294,96 @@ What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The timing views describe the functional mode only. clk_scan has no arcs and
-shift timing is not in them. Their setup and hold values are nominal, without
-the 5% OCV on the block's own clock and data paths, because derates at chip
-level apply to the views' clock-to-output arcs but not to their checks. The
-values are scalars that do not follow the input slew, the supply pins appear
-as plain inputs of zero capacitance, and there is no power data.
+shift timing is not in them. The values are scalars measured with an ideal
+slew at every pin, the supply pins appear as plain inputs of zero
+capacitance, and there is no power data.
 
-The abstract carries no antenna figures for its pins, so a chip-level antenna
-check cannot judge the nets into the block. The TopMetal2 obstruction covers
-the feed pins and the strip between them and the edge, so a router that
-honours it will not reach the pins, and the chip's stubs must be drawn or
-allowed over it. Only the 10 um ends of the straps are pins.
+The setup and hold values carry the block's own OCV. ``write_timing_model``
+sets the session's derates aside (we wrote the top's view with and without
+5% derates and got the same file but for its library name), so ``flow/handoff.tcl`` measures every
+input's setup and hold value again the way the model writer does, with
+cell and net delays derated 0.95 early and 1.05 late, and writes those
+values into the view. Without derates the same measurement gives the model
+writer's 472 values of the top and the 440 of the tile within 0.00001 ns.
+The tile's view in the hand-off gets its checks the same way, and the
+top's view is written against it, so an ADC or scan input that ends inside
+a tile carries the tile's OCV too. That view differs from the one the top
+was built and signed off with only in its setup and hold values. The delay
+arcs stay nominal, because a chip-level derate applies to them as to any
+cell but never to a check. The chip must therefore time the views with its
+own 5% OCV, as the constraints do.
 
-To see what the timing views miss, we timed the top's view at chip level
-(``flow/handoff_ports.tcl``) and compared each port group with flat timing
-of the same database, in which the tiles' netlists and parasitics are linked
-under the top as the project's flat timing check links them. Slack is
-against the functional budgets, worst over the group, in ns (T24):
+In the abstracts, the obstruction is opened round every supply pin by the
+layer's minimum spacing (TopMetal2 at the top, TopMetal1 in the tile). At the
+top, where nothing lies above TopMetal2, each opening also runs from the pin
+to the nearest edge of the outline, so the chip's stubs from its ring can
+reach the feed pins without crossing an obstruction. Every signal pin carries
+antenna figures summed from the kit's LEFs over the cell pins on its net
+inside the block. An input has ANTENNAGATEAREA, the sum of the gate areas it
+reaches (0 where it reaches none), and an output has ANTENNADIFFAREA, the
+diffusion area of its driver. An input with an antenna diode on its net
+(clk_smp at the top, three in the tile) also has ANTENNADIFFAREA, and the
+figures are given for the pin's own layer. ``make handoff`` checks both
+abstracts with ``flow/handoff_lef.py check``: no supply pin shape lies
+under an obstruction of its layer, every TopMetal2 supply pin has an open
+path to the edge, every signal pin lies on the outline as in the abstract
+that the tool wrote, and every signal pin has the antenna figure of its
+direction. The abstracts written before this change fail it:
+
+=========  =============================================  ============================================
+level      supply pin shapes under the obstruction        signal pins without an antenna figure
+=========  =============================================  ============================================
+pna_top    180 of 180                                     132 inputs, 76 outputs
+pna_tile   34 of 34                                       129 inputs, 48 outputs
+=========  =============================================  ============================================
+
+To see what the timing views miss, ``make handoff`` times the top's view at
+chip level (``flow/handoff_ports.tcl``) and compares each port group with flat
+timing of the same database (``flow/handoff_flat.py``), in which the tiles'
+netlists and parasitics are linked under the top as the project's flat timing
+check links them. At chip level
+each budget counts from the arrival of the register that the constraints
+take as the reference, late for setup and early for hold, as sign-off and
+flat timing count it. Slack is against the functional budgets, worst over
+the group, in ns (T27):
 
 ============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 port group    slow setup  slow setup  slow hold   slow hold   fast setup  fast setup  fast hold   fast hold
               view        flat        view        flat        view        flat        view        flat
 ============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-ADC           1.938       1.309       0.724       0.224       3.140       2.846       0.215       0.033
-stream in     0.749       0.182       1.070       0.559       2.742       2.436       0.312       0.118
-stream out    1.979       2.254       0.476       0.709       3.116       3.266       0.201       0.269
-AHB-Lite in   1.077       0.421       1.429       0.893       3.224       2.949       0.532       0.313
-AHB-Lite out  4.236       4.431       0.163       0.442       4.800       4.890       0.035       0.143
-scan_in       2.248       1.555       0.932       0.455       3.266       2.956       0.286       0.106
-scan_out      2.809       3.085       0.190       0.423       3.500       3.650       0.050       0.118
+ADC           1.343       1.336       0.376       0.344       2.841       2.835       0.062       0.057
+stream in     0.135       0.150       0.573       0.556       2.601       2.601       0.175       0.176
+stream out    2.462       2.406       0.362       0.409       3.487       3.474       0.143       0.151
+AHB-Lite in   1.448       1.418       0.440       0.444       3.421       3.410       0.135       0.138
+AHB-Lite out  4.136       4.098       0.462       0.496       4.772       4.761       0.163       0.170
+scan_in       1.564       1.506       0.527       0.533       2.914       2.897       0.174       0.180
+scan_out      3.115       3.060       0.463       0.510       3.724       3.712       0.162       0.171
 ============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-At the inputs the view reads 0.48 to 0.69 ns more slack than flat at the slow
-corner and 0.18 to 0.31 ns more at the fast one. At the outputs it reads 0.20
-to 0.28 ns less at slow and 0.07 to 0.15 ns less at fast. Three things make
-the difference:
+Before the views carried OCV and the report counted from the reference
+register, the view read 0.45 to 0.63 ns more slack than flat timing at the
+inputs at the slow corner and 0.20 to 0.26 ns more at the fast one (T27).
+Now the two agree within 0.06 ns, but the view is still optimistic in
+places, by at most 0.058 ns at slow (scan_in setup) and 0.017 ns at fast.
+Two things remain:
 
-- Flat timing, like sign-off, counts a budget from its reference register's
-  late arrival for setup and its early arrival for hold, 5% either side of
-  the mean (0.26 ns for clk_smp at slow, 0.11 ns at fast). The chip-level
-  report counts from the mean. This is stricter at the inputs and looser at
-  the outputs.
-- Flat timing takes the mean over the tiles' registers too (5.130 ns at
-  slow against 5.067 ns, 2.163 ns at fast against 2.131 ns), which moves
-  its budgets 0.03 to 0.06 ns later.
-- The view's setup and hold values carry no OCV inside the block.
+- The view's values are measured with an ideal slew at its pins, while
+  sign-off and flat timing drive every pin with an sg13g2_buf_4. At the
+  clk_smp pin that is a slew of about 0.21 ns at slow, which slows the clock
+  mux behind it, and the tile's scalar checks do not follow the slew at the
+  tile pins either. We take this to be most of the difference at the
+  outputs' setup and at scan_in, but we have not measured the two causes
+  apart.
+- Flat timing picks its reference register over the tiles' registers as
+  well, and its late clk_smp arrival is 0.016 ns later than the top's own
+  reference at slow (5.432 against 5.416 ns).
 
-With the view's budgets counted from flat timing's own reference arrivals,
-which takes out the first two, the outputs agree within 0.05 ns, and the
-inputs stay 0.25 to 0.42 ns optimistic at slow and 0.10 to 0.18 ns at fast.
-That remainder is the missing OCV.
-
-So at chip level the inputs need about 0.7 ns of margin at slow and 0.35 ns
-at fast on top of what the view shows, and the worst input hold is the ADC
-bus at the fast corner, where flat timing leaves 0.033 ns.
+So at chip level we suggest 0.06 ns of margin at slow and 0.02 ns at fast on
+top of what the view shows. The worst input hold is the ADC bus at the fast
+corner, where flat timing leaves 0.057 ns.
 
 The Liberty of the tile was not compared in the same way. The LEF was not
-tried in a chip-level route, the netlists were linked in sta but not
-simulated or run through LVS, and the SPEF was not read by another tool.
+tried in a chip-level route or antenna check, and its openings were not
+compared with the layout's own TopMetal2 shapes. The netlists were linked in
+sta but not simulated or run through LVS, and the SPEF was not read by
+another tool.

@@ -32,14 +32,17 @@ file delete $chip_file
 
 # The committed functional constraints. With no register at chip level,
 # at_mean_arrival counts every budget from the clock edge at the port, so
-# the report below moves each slack by the mean register arrival that the
-# top's own session measured at this corner.
+# the report below moves each slack by the reference register's arrival that
+# the top's own session measured at this corner. As in sign-off, setup counts
+# from its late arrival and hold from its early one, at inputs and outputs.
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set arrival_file [open $views/pna_top_clock_arrival_$corner.txt]
+gets $arrival_file
 while {[gets $arrival_file line] >= 0} {
-  lassign $line - clock mean
-  set arrival($clock) $mean
+  lassign $line - clock - early late
+  set arrival($clock,early) $early
+  set arrival($clock,late) $late
 }
 close $arrival_file
 
@@ -63,8 +66,9 @@ foreach {group clock direction pattern} {
       continue
     }
     set raw [get_property $path slack]
-    # An input launched, or an output captured, at the mean arrival rather than at the clock port's edge
-    set shift [expr {($direction eq "in") == ($check eq "setup") ? -$arrival($clock) : $arrival($clock)}]
+    # An input launched, or an output captured, at the reference register's arrival rather than at the port's edge
+    set reference $arrival($clock,[expr {$check eq "setup" ? "late" : "early"}])
+    set shift [expr {($direction eq "in") == ($check eq "setup") ? -$reference : $reference}]
     puts $report [format "%-12s %-8s %-6s %-6s %10.3f %10.3f  %s" $group $clock $check $direction $raw [expr {$raw + $shift}] \
       [get_full_name [get_property $path [expr {$direction eq "in" ? "startpoint" : "endpoint"}]]]]
   }
