@@ -96,6 +96,39 @@ if {$hold_round} {
   # (run T22).
   repair_timing -setup -repair_tns 100 -setup_margin $settings(eco_setup_margin) -skip_buffer_removal -skip_buffering
 }
+# A level may give a buffer of its own to each weak gate on a failing setup
+# path whose output slew exceeds settings(eco_driver_slew) ns at the slow
+# corner (settings eco_driver_buffer). Sizing cannot help a gate with no
+# stronger twin, and rebuffering a routed net fails (RSZ-0075): at the top an
+# a22oi_1 drove the start of a repeater chain round the SRAM column at 0.59 ns
+# of slew, and the path stayed 0.13 ns short after two rounds (run T28).
+if {[info exists settings(eco_driver_slew)]} {
+  set drivers {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_buffer]} continue
+      if {[get_property $pin slew_max] > $settings(eco_driver_slew)} {
+        dict set drivers [get_full_name $pin] [list $pin $iterm]
+      }
+    }
+  }
+  set count 0
+  dict for {name driver} $drivers {
+    lassign $driver pin iterm
+    lassign [$iterm getAvgXY] found x y
+    set micron [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $settings(eco_driver_buffer) -net [get_nets -of_objects $pin] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name eco_driver_$count
+    puts "eco: $name buffered, [format %.3f [get_property $pin slew_max]] ns of slew on a failing path"
+    incr count
+  }
+  puts "eco: $count weak drivers on failing setup paths buffered"
+}
 # SRAM inputs get extra hold margin in repair alone, for the clock-pin and wire differences the estimate misses
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $settings(kit_macros)} continue

@@ -211,6 +211,8 @@ set settings(eco_shift_ports) {{adc* res_ready ahb_h* scan_in*} {res_* ahb_h* sc
 # slews there came out 0.68 of the slow ones (run T15)
 set settings(eco_macro_pin_slew) 0.45
 set settings(eco_macro_pin_buffer) sg13g2_buf_4
+set settings(eco_driver_slew) 0.4
+set settings(eco_driver_buffer) sg13g2_buf_4
 # A third round repairs hold alone, to 0.03 ns, on the second round's
 # extraction (eco.tcl): after T23's second round one scan path missed hold
 # by 0.001 ns at the fast corner.
