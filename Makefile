@@ -67,7 +67,7 @@ clock-tree:
 hold-buffers:
 	checks/hold_buffers/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP))
 check-faults:
-	if checks/four_state/run --fault; then echo "four_state passed a fault"; exit 1; fi
+	checks/four_state/run --fault; test $$? -eq 1 || { echo "four_state did not fail on its fault"; exit 1; }
 	if checks/netlist_latency/run $(NETLIST_TILE) $(NETLIST_TOP) --fault; then echo "netlist_latency passed a fault"; exit 1; fi
 	if checks/scan_shift/run $(NETLIST_TILE) --fault; then echo "scan_shift passed a fault"; exit 1; fi
 	if checks/flat_timing/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)) --fault; then echo "flat_timing passed a fault"; exit 1; fi

@@ -11,16 +11,15 @@ what the block expects at each of these. What the ports and registers do is
 in the interface document, and the arithmetic, schedule and physical plan are
 in the specification.
 
-Figures name the run that made them, as in the runs table: T24 is the top of
-record and R19 the tile of record. The hand-off views that go to chip
-integration come from the clean sign-off run RUN, built at commit COMMIT, and
-their ``MANIFEST`` names that commit. The view figures below were made by the
-same ``make handoff`` on the T27 and R20 databases.
+Figures name the run that made them, as in the runs table. T31 is the top of
+record and R22 the tile of record, both built by one ``make signoff`` from an
+empty build folder at commit 9381bc5. The hand-off views that go to chip
+integration come from that run, and their ``MANIFEST`` names the commit.
 
 Placement on the chip
 ---------------------
 
-The block is a rectangle of 2,562.24 x 2,732.94 um (die, T24), with its core
+The block is a rectangle of 2,562.24 x 2,732.94 um (die, T31), with its core
 14.88 um inside the west and east edges and 15.12 um inside the south and
 north edges. It is placed R0 with the ADCs on its west side, the capture
 engine on its east side, the AHB-Lite fabric on its north side and the
@@ -56,11 +55,11 @@ keeping chip cells 10 um clear of the outline, as the block keeps round its
 own macros, so that the pin clusters on the north, east and south edges can
 be reached. The 32 stream pins, for example, lie within 29 um of one another.
 
-Each input pin that is used drives one cell, a buffer or, on 64 of them, a
-hold delay cell (sg13g2_dlygate4sd3_1). clk_fab drives its clock mux
-directly, and scan_en drives two buffers. The nine AHB inputs that the slave
-does not read are not connected inside and may be tied or driven as the
-fabric likes.
+Each input pin that is used drives one cell, a buffer or, on 86 of them, a
+hold delay cell (sg13g2_dlygate4sd3_1). clk_smp and clk_fab drive their clock
+muxes directly, with antenna diodes on the same nets (two on clk_smp, one on
+clk_fab). The nine AHB inputs that the slave does not read are not
+connected inside and may be tied or driven as the fabric likes.
 
 Clocks
 ------
@@ -88,20 +87,24 @@ arrival moves with the corner, and the ADC interface is closed on it.
 =========  ===============  ===============  ========================
 corner     clk_smp (ns)     clk_fab (ns)     clk_scan, shift (ns)
 =========  ===============  ===============  ========================
-slow       5.067            4.798            5.291
-typical    3.169            2.981            3.324
-fast       2.131            2.004            2.255
+slow       5.186            4.851            5.580
+typical    3.263            3.021            3.505
+fast       2.206            2.033            2.387
 =========  ===============  ===============  ========================
 
-These are the mean arrivals at the top's own registers after the edge at
-the block's pin, from the T24 sign-off run. ``make handoff`` measures the
-same clk_smp and clk_fab figures. The tiles' registers sit at 5.082 to
-5.201 ns on average, and all clk_smp sinks spread over 1.658 ns at the slow
-corner against a budget of 0.8 ns (T24, clock tree check), which is the
-block's one open target. The block allows for 0.22 ns of setup uncertainty
-on clk_smp, 0.30 ns on clk_fab and 1.0 ns on clk_scan, and 0.05 ns for hold,
-so the jitter of each clock at the pin must fit within that. The clk_smp pin crosses the channel towards the mux at the
-spine's centre and loads its driver with 0.236 pF in the slow view.
+These are the mean arrivals at the top's own registers after the edge at the
+block's pin (T31). The clk_smp and clk_fab figures are those that
+``make handoff`` measures, and the clk_scan figures come from the sign-off
+run's shift timing. At the slow corner the tiles' registers sit at 5.082 to
+5.094 ns on average and spread over 0.374 ns within each tile, and the top's
+own registers spread over 0.721 ns. All clk_smp sinks together, the SRAM
+clock pins included, spread over 0.841 ns, from 4.827 ns at an SRAM clock
+pin to 5.669 ns, against a budget of 0.8 ns (T31, clock tree and flat timing
+checks), so that target is not met. The block allows for 0.22 ns of setup
+uncertainty on clk_smp, 0.30 ns on clk_fab and 1.0 ns on clk_scan, and
+0.05 ns for hold, so the jitter of each clock at the pin must fit within
+that. The clk_smp pin crosses the channel towards the mux at the spine's
+centre and loads its driver with 0.121 pF in the slow view.
 
 Resets
 ------
@@ -144,9 +147,10 @@ and with 20 fF on each output (40 fF on the AHB outputs).
 interface     ports                       clock      block's budget        what the chip must give
 ============  ==========================  =========  ====================  ==============================================
 ADC           adcN_data, adcN_strobe      clk_smp    input 3.3 ns          each bit changes only between 0 and 3.3 ns
-                                                                           after the mean arrival, that is 5.07 to
-                                                                           8.37 ns after the pin's edge at slow, 3.17
-                                                                           to 6.47 ns at typical, 2.13 to 5.43 ns at fast
+                                                                           after the mean arrival, that is 5.186 to
+                                                                           8.486 ns after the pin's edge at slow, 3.263
+                                                                           to 6.563 ns at typical, 2.206 to 5.506 ns at
+                                                                           fast
 stream out    res_data, res_valid,        clk_smp    output 3.0 ns         the capture engine's registers are clocked at
               res_last                                                     the mean arrival, the wire and their setup
                                                                            take at most 3.0 ns, and their hold less the
@@ -168,9 +172,9 @@ ports carry no data but are timed against clk_smp (input 3.3 ns, output
 3.0 ns), and test_mode and scan_en are static.
 
 The block's own margin at each interface, from its timing views and from
-flat timing, is in the table under What the views leave out. The block's
-sign-off and the project's flat timing check both pass with every port
-inside its budget (T24).
+flat timing, is in the table under What the views leave out. The project's
+flat timing check passes with every port inside its budget (T31). The
+block's sign-off on T31: @TODO-FIGURE@.
 
 Power
 -----
@@ -194,16 +198,18 @@ The feed pins lie inside the outline, so the chip's TopMetal2 stubs must run
 from its ring into the block to meet them. No other TopMetal2 lies west of
 the west pins or east of the east pins on those straps.
 
-On the testbench's workload at 136 MHz the block draws 156.1 mW at the
-typical corner (T24 sign-off run), about 130 mA at 1.2 V. Of this, each tile
-takes 33.1 mW (R19) and the top logic and SRAMs 23.5 mW.
+On the testbench's workload at 136 MHz the block draws @TODO-FIGURE@ mW at
+the typical corner (T31 sign-off run), about @TODO-FIGURE@ mA at 1.2 V. Of
+this, each tile takes 33.1 mW (R22) and the top logic and SRAMs
+@TODO-FIGURE@ mW.
 
 Static IR drop is 3% of the supply per rail for the whole hierarchy, shared
 as 1.8% in a tile and 1.2% at the top, because the drops of the levels add.
-Measured with ideal supplies at the feed pins, the tile drops 0.124% (R19)
-and the top 0.356% on VDD and 0.340% on VSS (T24 sign-off run). The block's
-3% is counted from its feed pins, so whatever the chip's ring and grid drop
-before them must fit in the chip's own part of its budget.
+Measured with ideal supplies at the feed pins, the tile drops 0.124% on VDD
+and 0.085% on VSS (R22), and the top 0.63% on VDD and 0.81% on VSS (T31
+sign-off run). The block's 3% is counted from its feed pins, so whatever the
+chip's ring and grid drop before them must fit in the chip's own part of its
+budget.
 
 Scan
 ----
@@ -219,20 +225,21 @@ add no shift cycles.
 ==========  ===========  ===========  ===========  ================
 chains      tile flops   top flops    latches      length (cycles)
 ==========  ===========  ===========  ===========  ================
-0 to 6      4 x 526      938          6            3,042
-7           4 x 519      930          6            3,006
+0 to 6      4 x 526      1,052        6            3,156
+7           4 x 519      1,046        6            3,122
 ==========  ===========  ===========  ===========  ================
 
-The project's shift simulation of the routed top with the tiles returns every
-chain's pattern after exactly these lengths (T24, scan shift check). Shift
+The project's shift simulation of the routed top with the tiles returned
+every chain's pattern after exactly these lengths on T27, whose chains have
+the same lengths (scan shift check). It has not been repeated on T31. Shift
 is the only signed-off test mode, and capture was not timed.
 
 For shift the tester holds test_mode, scan_en, rst_smp_n and rst_fab_n high,
 keeps clk_smp and clk_fab low and runs clk_scan at 25 MHz. The shift
 constraints give each side 10 ns of the 40 ns cycle, counted from the
-clk_scan mean arrival in the table above. scan_in may then change 5.3 to
-12.2 ns after a rising clk_scan edge at the pin over all three corners, and
-scan_out is valid 35.3 to 42.2 ns after it. We suggest driving scan_in 8 ns
+clk_scan mean arrival in the table above. scan_in may then change 5.6 to
+12.3 ns after a rising clk_scan edge at the pin over all three corners, and
+scan_out is valid 35.6 to 42.3 ns after it. We suggest driving scan_in 8 ns
 after the edge and strobing scan_out at 38 ns.
 
 Hand-off views
@@ -240,7 +247,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels to ``build/handoff/pna_top``
 and ``build/handoff/pna_tile`` (LEVEL below stands for either). Once both
-levels are built it takes about two minutes. The top's GDS already holds the
+levels are built it takes about five minutes. The top's GDS already holds the
 tiles' and the SRAMs' layouts, so chip integration needs only the top's
 files. The tile's are there for work on the top in its hierarchy, such as
 flat timing or LVS of the top with the tile as a black box.
@@ -322,10 +329,10 @@ antenna figures summed from the kit's LEFs over the cell pins on its net
 inside the block. An input has ANTENNAGATEAREA, the sum of the gate areas it
 reaches (0 where it reaches none), and an output has ANTENNADIFFAREA, the
 diffusion area of its driver. An input with an antenna diode on its net
-(clk_smp at the top, three in the tile) also has ANTENNADIFFAREA, and the
-figures are given for the pin's own layer. ``make handoff`` checks both
-abstracts with ``flow/handoff_lef.py check``: no supply pin shape lies
-under an obstruction of its layer, every TopMetal2 supply pin has an open
+(clk_smp and clk_fab at the top, three in the tile) also has
+ANTENNADIFFAREA, and the figures are given for the pin's own layer.
+``make handoff`` checks both abstracts with ``flow/handoff_lef.py check``:
+no supply pin shape lies under an obstruction of its layer, every TopMetal2 supply pin has an open
 path to the edge, every signal pin lies on the outline as in the abstract
 that the tool wrote, and every signal pin has the antenna figure of its
 direction. The abstracts written before this change fail it:
@@ -345,42 +352,47 @@ check links them. At chip level
 each budget counts from the arrival of the register that the constraints
 take as the reference, late for setup and early for hold, as sign-off and
 flat timing count it. Slack is against the functional budgets, worst over
-the group, in ns (T27):
+the group, in ns (T31):
 
 ============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 port group    slow setup  slow setup  slow hold   slow hold   fast setup  fast setup  fast hold   fast hold
               view        flat        view        flat        view        flat        view        flat
 ============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-ADC           1.343       1.336       0.376       0.344       2.841       2.835       0.062       0.057
-stream in     0.135       0.150       0.573       0.556       2.601       2.601       0.175       0.176
-stream out    2.462       2.406       0.362       0.409       3.487       3.474       0.143       0.151
-AHB-Lite in   1.448       1.418       0.440       0.444       3.421       3.410       0.135       0.138
-AHB-Lite out  4.136       4.098       0.462       0.496       4.772       4.761       0.163       0.170
-scan_in       1.564       1.506       0.527       0.533       2.914       2.897       0.174       0.180
-scan_out      3.115       3.060       0.463       0.510       3.724       3.712       0.162       0.171
+ADC           1.244       1.323       0.781       0.673       2.782       2.830       0.257       0.204
+stream in     0.317       0.416       0.534       0.439       2.630       2.684       0.142       0.094
+stream out    2.863       2.722       0.293       0.418       3.609       3.543       0.112       0.170
+AHB-Lite in   1.072       1.043       0.657       0.680       3.245       3.236       0.224       0.232
+AHB-Lite out  4.113       4.078       0.461       0.489       4.763       4.752       0.162       0.167
+scan_in       1.433       1.447       0.613       0.531       2.843       2.877       0.227       0.181
+scan_out      3.289       3.148       0.392       0.517       3.815       3.750       0.112       0.170
 ============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 Before the views carried OCV and the report counted from the reference
 register, the view read 0.45 to 0.63 ns more slack than flat timing at the
 inputs at the slow corner and 0.20 to 0.26 ns more at the fast one (T27).
-Now the two agree within 0.06 ns, but the view is still optimistic in
-places, by at most 0.058 ns at slow (scan_in setup) and 0.017 ns at fast.
-Two things remain:
+On T31 the two agree within 0.141 ns at slow and 0.066 ns at fast. The view
+is optimistic at the setup of the stream and scan outputs, by 0.141 ns at slow
+and 0.066 ns at fast, and at the hold of the clk_smp inputs, by up to 0.108 ns
+at slow and 0.053 ns at fast (ADC). At the setup of those inputs and the hold
+of those outputs it is pessimistic, by up to 0.125 ns at slow and 0.058 ns at
+fast. The AHB-Lite groups, on clk_fab, agree within 0.035 ns. Two things
+remain:
 
+- Flat timing picks its clk_smp reference register over the tiles' registers
+  as well. Their mean arrival (5.082 to 5.094 ns at slow) lies below the top's
+  own (5.186 ns), so flat timing counts the clk_smp budgets from an earlier
+  edge than the view does. That gives flat timing more slack at the inputs'
+  setup and the outputs' hold and less at the other two checks, which is the
+  direction of every clk_smp difference in the table.
 - The view's values are measured with an ideal slew at its pins, while
   sign-off and flat timing drive every pin with an sg13g2_buf_4. At the
-  clk_smp pin that is a slew of about 0.21 ns at slow, which slows the clock
-  mux behind it, and the tile's scalar checks do not follow the slew at the
-  tile pins either. We take this to be most of the difference at the
-  outputs' setup and at scan_in, but we have not measured the two causes
-  apart.
-- Flat timing picks its reference register over the tiles' registers as
-  well, and its late clk_smp arrival is 0.016 ns later than the top's own
-  reference at slow (5.432 against 5.416 ns).
+  clk_smp pin that slows the clock mux behind it, and the tile's scalar
+  checks do not follow the slew at the tile pins either.
 
-So at chip level we suggest 0.06 ns of margin at slow and 0.02 ns at fast on
-top of what the view shows. The worst input hold is the ADC bus at the fast
-corner, where flat timing leaves 0.057 ns.
+We have not measured the two causes apart. At chip level we suggest 0.15 ns
+of margin at slow and 0.07 ns at fast on top of what the view shows. The
+worst input hold is res_ready at the fast corner, where flat timing leaves
+0.094 ns.
 
 The Liberty of the tile was not compared in the same way. The LEF was not
 tried in a chip-level route or antenna check, and its openings were not
