@@ -174,7 +174,8 @@ ports carry no data but are timed against clk_smp (input 3.3 ns, output
 The block's own margin at each interface, from its timing views and from
 flat timing, is in the table under What the views leave out. The project's
 flat timing check passes with every port inside its budget (T31). The
-block's sign-off on T31: @TODO-FIGURE@.
+block's sign-off on T31 passes as well (SIGNOFF PASS, with every port
+budget met at all three corners).
 
 Power
 -----
@@ -198,15 +199,15 @@ The feed pins lie inside the outline, so the chip's TopMetal2 stubs must run
 from its ring into the block to meet them. No other TopMetal2 lies west of
 the west pins or east of the east pins on those straps.
 
-On the testbench's workload at 136 MHz the block draws @TODO-FIGURE@ mW at
-the typical corner (T31 sign-off run), about @TODO-FIGURE@ mA at 1.2 V. Of
+On the testbench's workload at 136 MHz the block draws 166.6 mW at
+the typical corner (T31 sign-off run), about 139 mA at 1.2 V. Of
 this, each tile takes 33.1 mW (R22) and the top logic and SRAMs
-@TODO-FIGURE@ mW.
+34.1 mW.
 
 Static IR drop is 3% of the supply per rail for the whole hierarchy, shared
 as 1.8% in a tile and 1.2% at the top, because the drops of the levels add.
 Measured with ideal supplies at the feed pins, the tile drops 0.124% on VDD
-and 0.085% on VSS (R22), and the top 0.63% on VDD and 0.81% on VSS (T31
+and 0.085% on VSS (R22), and the top 0.679% on VDD and 0.852% on VSS (T31
 sign-off run). The block's 3% is counted from its feed pins, so whatever the
 chip's ring and grid drop before them must fit in the chip's own part of its
 budget.

@@ -718,10 +718,14 @@ crossings at the north end, with the AHB pins on the north edge over the
 spine. East of the spine the ten 2P SRAMs (702.83 x 136.97 um, pins
 on the bottom edge) form one column of five facing pairs, bank 0 and bank 1
 of one slice in each pair, with 170 um between the two for that slice's
-datapath and the wires to both SRAMs' pins. The cells of each SRAM's wrapper, its
+datapath and the wires to both SRAMs' pins. The 67 cells of each SRAM's wrapper, its
 64 read-data registers among them, are placed and held before global
-placement in the rows along the macro's pin edge, at the mean position of
-the pins they connect to (four rows of 67 cells for each SRAM). The gaps between pairs, where the
+placement in the rows along the macro's pin edge. Each goes to the free site
+nearest the mean position of the macro pins on its nets of at most four pins,
+which are its data nets, and the registers take three rows (16.8 um each,
+against a pin pitch of about 10 um) and stand at most 25.4 um from that mean.
+A read-data pin then drives about 80 um of wire at most, well inside its
+64 fF. The gaps between pairs, where the
 SRAMs' backs face, have no rows, so that no logic is placed behind an SRAM
 and reaches the spine over it on TopMetal1 alone. The top is placed in the
 placer's routability- and timing-driven modes. Each middle pair channel
@@ -818,10 +822,10 @@ fast one, against a clock-to-output of about 0.35 ns, so the slow corner
 binds. Each SRAM's clock pins have a buffer of their own, aimed at the mean
 arrival of the SRAM's interface registers. A register beside a data pin can
 stand 360 um from the macro's clock pin, and at the tree stage the interface
-registers arrived -0.02 to +0.28 ns from their SRAM's clock pin, not within
-the 0.1 ns that would keep one delay cell per input enough. Two delay cells
-per hold-checked SRAM input (860 inputs, about 27,000 um2) are therefore
-budgeted; the routed top used 159 (run T26). Hold buffers, those delay cells
+registers arrived -0.061 to +0.113 ns from their SRAM's clock pin (run T31),
+not quite within the 0.1 ns that would keep one delay cell per input enough.
+Two delay cells per hold-checked SRAM input (860 inputs, about 27,000 um2)
+are therefore budgeted; the routed top used 51 (run T31). Hold buffers, those delay cells
 included, stay under 10% of standard-cell area per level and in total.
 
 The implementation times the functional mode. Shift-mode hold between the

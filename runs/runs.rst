@@ -775,3 +775,57 @@ propagated clocks. Area is standard-cell area without macros.
      - DRC and LVS pass
      - 1,043,209 (hold cells 2.12% of both levels, 3.07% of the top); all clk_smp sinks spread 0.680 ns
      - Clock spread at its cause
+   * - T28
+     - pna_top, each SRAM wrapper's cells at the free sites nearest their own data pins (commit b2faffc), synthesis to the final stage beside the clean run T29
+     - 6_final (no GDS, no sign-off)
+     - clk_smp -0.178 / -0.178 (final stage): one path into ``u_octave/lower_carry_reg``, whose a22oi_1 drives a repeater chain round the SRAM column
+     - +0.295 (final stage, slow)
+     - 0
+     - router 0
+     - longest read-data net 82 um (404 in T27); byte-equal to T29 at every stage that T29 reached
+     - Read data at the SRAM pins, and the release sign-off
+   * - R21
+     - pna_tile in one ``make signoff`` from an empty build folder, commit b2faffc
+     - 6_final, views and GDS; SIGNOFF PASS (29 checks)
+     - +0.099 / 0 (sign-off, func, slow)
+     - +0.060 (sign-off, fast)
+     - 0
+     - DRC, LVS and antennas pass
+     - 524,621 (databases byte-equal to R20's)
+     - Read data at the SRAM pins, and the release sign-off
+   * - T29
+     - pna_top in the same ``make signoff``, commit b2faffc
+     - stopped by hand in the third ECO round, once T28 had shown the setup miss
+     - as T28 (byte-equal databases up to 5_2_eco)
+     - as T28
+     - 0
+     - router 0
+     - -
+     - Read data at the SRAM pins, and the release sign-off
+   * - T30
+     - pna_top, the ECO buffers weak gates on failing setup paths (commit 9381bc5), ECO rounds and final stage from T28's routed database
+     - 6_final, GDS, views; sign-off stopped in DRC (the clean run T31 signs the same databases off)
+     - clk_smp 0.000 / 0 (final stage, the lockup latches' borrowing); ``lower_carry_reg`` +0.005
+     - +0.294 (final stage, slow); +0.060 (func and shift) at the fast corner in ``checks/flat_timing``
+     - 0
+     - router 0
+     - byte-equal to T31 at every stage; all clk_smp sinks spread 0.841 ns (``checks/clock_tree`` FAIL)
+     - Read data at the SRAM pins, and the release sign-off
+   * - R22
+     - pna_tile in the release ``make signoff`` from an empty build folder, commit 9381bc5
+     - 6_final, views and GDS; SIGNOFF PASS (29 checks, and 30 with ``--release``)
+     - +0.099 / 0 (sign-off, func, slow)
+     - +0.060 (sign-off, fast, both modes)
+     - 0
+     - DRC, LVS and antennas pass
+     - 524,621 (databases byte-equal to R20's)
+     - Read data at the SRAM pins, and the release sign-off
+   * - T31
+     - pna_top in the release ``make signoff``, commit 9381bc5
+     - 6_final and GDS; SIGNOFF PASS (30 checks), and with ``--release``
+     - clk_smp 0.000 / 0 (sign-off, every corner and mode, the lockup latches' borrowing); ``lower_carry_reg`` +0.005 in the flow's timing
+     - +0.294 (slow), +0.100 (func and shift, fast) in sign-off; +0.060 at the fast corner in ``checks/flat_timing``
+     - 0
+     - DRC, LVS and antennas pass
+     - 1,050,721; hold cells 2.49% of both levels, 4.18% of the top; all clk_smp sinks spread 0.841 ns
+     - Read data at the SRAM pins, and the release sign-off
