@@ -93,15 +93,18 @@ tree check now fails the spread of all clk_smp sinks by 0.041 ns:
   top   clk_smp  all      spread ns               0.841 <= 0.8           FAIL
                         earliest 4.827 at u_octave/g_bank[0].g_slice[0].u_sram/u_macro/A_CLK, latest 5.669 at u_octave/total_sum[13]_reg/CLK
 
-The latest sinks are the registers behind the octave's ``u_total_gate``. At
-the tree stage the trunk reported that gate's branch in four regions
-(``channel2, spine2, channel3, spine1``) where T27 had two (``channel2,
-channel3``), so the tree below the gate spans more of the spine, and its
-routed arrival ends 0.14 ns later than T27's latest sink. The SRAM clock
+The latest sinks are the squaring registers behind two of the octave's
+clock gates: of the 206 sinks after 5.5 ns, 143 are ``partial[0]`` to
+``partial[3]`` (``u_partial_gate``) and 40 are ``total_sum`` and
+``total_carry`` (``u_total_gate``). At the tree stage the trunk reported both
+branches in four regions (``channel2, spine2, channel3, spine1`` and
+``channel3, channel2, spine2, spine1``) where T27 had two each (``channel2,
+channel3``), so the trees below the gates span more of the spine, and their
+routed arrivals end 0.14 ns later than T27's latest sink. The SRAM clock
 pins, at the early end, moved little (4.853 to 4.827 ns). The tree stage's
 own balance is as tight as T27's (146 groups -0.124 to +0.057 ns from their
 targets, against 142 groups -0.187 to +0.065 ns), so the difference lies between its estimate and the routed,
-extracted clock nets of that one gated branch. This was found on T30's
+extracted clock nets of those two gated branches. This was found on T30's
 final database, after the release run had started, and is not fixed. It
 stands in ``signoff/pending``, and sign-off itself, whose clock checks cover
 port skew and slew, passes.

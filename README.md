@@ -110,8 +110,9 @@ Open:
 - **Clock spread** (in `signoff/pending`): all clk_smp sinks spread over
   0.841 ns against 0.8 (T31), from 4.827 ns at the A clock pin of bank 0,
   slice 0's SRAM to 5.669 ns at `u_octave/total_sum[13]_reg`. The latest
-  sinks sit behind the octave's `u_total_gate`, whose branch now reaches four
-  regions of the spine and the pair channels, against two in T27 (0.680 ns),
+  sinks are the squaring registers behind the octave's `u_partial_gate` and
+  `u_total_gate`, whose branches now reach four regions of the spine and the
+  pair channels each, against two in T27 (0.680 ns),
   since the engine's cells moved when each SRAM's read registers were placed
   at their pins. The top's registers alone, each tile and the means all
   pass.
