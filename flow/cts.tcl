@@ -6,10 +6,8 @@ read_db $build/3_place.odb
 read_constraints $settings(sdc_func)
 source $kit/setRC.tcl
 set_routing_layers -signal $settings(signal_layers)
-# A level whose clock nets above the leaves route on layers of their own
-# (settings clock_wire_layers) estimates them with those layers' RC too
-if {[info exists settings(clock_wire_layers)]} {
-  set_wire_rc -clock -layers $settings(clock_wire_layers)
+if {[info exists settings(clock_wire_layer)]} {
+  set_wire_rc -clock -layer $settings(clock_wire_layer)
 }
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -397,7 +395,10 @@ foreach {clock driver target} $settings(cts_insertion) {
 # latest group's mean. The first round takes whole nominal steps, since a
 # legalised chain's buffers come out slower than the nominal step (a group
 # given 14 overshot the latest by 0.11 ns, run C1); later rounds use the
-# step that the round before measured.
+# step that the round before measured. The SRAM groups get one round more:
+# the groups that hold their interface registers can move in the last round,
+# and the slice 0 and slice 4 SRAMs had been left a step early, 0.10 ns
+# before their registers (run T31).
 if {[info exists settings(trunk_driver)]} {
   set step $settings(cts_chain_step)
   set measured $step
@@ -441,7 +442,7 @@ if {[info exists settings(trunk_driver)]} {
       set target [expr {[dict exists $targets $name] ? [dict get $targets $name] : $latest}]
       lappend offsets [expr {$mean - $target}]
       set count [expr {$round == 1 ? int(floor(($target - $mean) / $step)) : int(round(($target - $mean) / $measured))}]
-      if {$count <= 0 || $round > $settings(trunk_balance_rounds)} continue
+      if {$count <= 0 || ($round > $settings(trunk_balance_rounds) && ![dict exists $targets $name])} continue
       set pin [lindex [dict get $trunk_groups $name] 1]
       lassign [location_um $pin] x y
       for {set i 0} {$i < $count} {incr i} {

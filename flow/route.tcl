@@ -43,6 +43,10 @@ lassign [expr {[info exists settings(groute_repair_margins)] ? $settings(groute_
 if {[info exists settings(repair_max_transition)]} {
   set_max_transition $settings(repair_max_transition) [current_design]
 }
+# The level's dont_use list holds here as in every other repair: without it,
+# the setup repair strung 25 buf_1 rebuffers in series on one octave path and
+# left it at -0.51 ns (run T32)
+set_dont_use $settings(dont_use)
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 # A level may keep setup margin here (settings groute_setup_margin) for the
 # change from global-route parasitics to the extraction

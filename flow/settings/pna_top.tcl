@@ -120,14 +120,13 @@ set settings(trunk_edge_inset) 8.0
 set settings(cts_block_clock_pins) {u_tile0/clk_smp u_tile1/clk_smp u_tile2/clk_smp u_tile3/clk_smp}
 set settings(cts_trunk_buffer) sg13g2_buf_16
 # Targets at the slow corner on placement parasitics: each tile clock pin
-# at 2.41 ns, the 5.1 ns target less the tile's own 2.693 ns (run R14), and
-# the mean of the top's clk_smp registers at 5.1 ns, each less the amount by
-# which the global route came out later than this stage's estimate. At 2.41
-# and 5.1 ns the global route, with the extraction's capacitance scaled for
-# the slow corner, read 2.53 to 2.57 ns at the tile pins and 5.50 ns at the
-# registers (run C1).
-set settings(cts_block_target) 2.25
-set settings(trunk_register_target) 4.68
+# at 2.44 ns, the 5.1 ns target less the tile's own 2.693 ns (run R14) with
+# 0.03 ns to spare, and the mean of the top's clk_smp registers at 5.13 ns,
+# each plus the amount by which this stage's estimate on Metal3 reads later
+# than the extracted routes. On T31's tree that was 0.435 ns at the tile
+# pins and 0.340 ns at the registers.
+set settings(cts_block_target) 2.875
+set settings(trunk_register_target) 5.47
 set settings(trunk_balance_rounds) 3
 # Mean register arrival at the slow corner, by clock and root driver. In
 # shift mode clk_scan drives both trees from their muxes, which it reaches at
@@ -159,10 +158,15 @@ set settings(hold_margin) 0.05
 # octave's gated branch with 1,828 um of wire for 482 um (run T20). Note
 # that the router's layer assignment moves a net below this range wherever
 # the range has no room, and keeps the lower layer for the rest of that net:
-# the trunk's upright runs came out mostly on Metal4 (run C3). The tree
-# stage estimates those nets on Metal5 and TopMetal1.
+# the trunk's upright runs came out mostly on Metal4 (run C3).
 set settings(clock_layers) Metal5-TopMetal1
-set settings(clock_wire_layers) {Metal5 TopMetal1}
+# The tree stage estimates every clock net with Metal3's RC. Estimated on
+# Metal5 and TopMetal1, the gated branches that reach several regions came
+# out up to 0.32 ns later than the mean against their estimate, and others
+# 0.17 ns earlier, so the tree balanced at this stage spread over 0.84 ns
+# routed (run T31). On Metal3 the same tree's groups read between 0.11 ns
+# earlier and 0.18 ns later than the mean against the extracted routes.
+set settings(clock_wire_layer) Metal3
 # Hold is left to the ECO on the extracted routes
 set settings(groute_hold_repair) 0
 # After repair, only the changed nets are routed again (route.tcl)
