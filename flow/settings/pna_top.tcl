@@ -121,12 +121,14 @@ set settings(cts_block_clock_pins) {u_tile0/clk_smp u_tile1/clk_smp u_tile2/clk_
 set settings(cts_trunk_buffer) sg13g2_buf_16
 # Targets at the slow corner on placement parasitics: each tile clock pin
 # at 2.44 ns, the 5.1 ns target less the tile's own 2.693 ns (run R14) with
-# 0.03 ns to spare, and the mean of the top's clk_smp registers at 5.13 ns,
+# 0.03 ns to spare, and the mean of the top's clk_smp registers at 5.1 ns,
 # each plus the amount by which this stage's estimate on Metal3 reads later
-# than the extracted routes. On T31's tree that was 0.435 ns at the tile
-# pins and 0.340 ns at the registers.
+# than the extracted routes: 0.435 ns at the tile pins and 0.34 ns at the
+# registers on T31's tree. Chain buffers come in steps of about 0.12 ns, and
+# at 5.47 ns the common chain took one too many, for a routed mean of 5.224 ns
+# (run T33).
 set settings(cts_block_target) 2.875
-set settings(trunk_register_target) 5.47
+set settings(trunk_register_target) 5.40
 set settings(trunk_balance_rounds) 3
 # Mean register arrival at the slow corner, by clock and root driver. In
 # shift mode clk_scan drives both trees from their muxes, which it reaches at
