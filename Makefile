@@ -66,13 +66,16 @@ clock-tree:
 	checks/clock_tree/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP))
 hold-buffers:
 	checks/hold_buffers/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP))
+# A fault run must fail on its figures (exit 1). Exit 0 missed the fault, and
+# exit 2 means the check reached no verdict, for example a fault that was not placed.
+fault_run = $(2) --fault; status=$$?; test $$status -eq 1 || { echo "$(1) exited with $$status on its fault, expected 1"; exit 1; }
 check-faults:
-	checks/four_state/run --fault; test $$? -eq 1 || { echo "four_state did not fail on its fault"; exit 1; }
-	if checks/netlist_latency/run $(NETLIST_TILE) $(NETLIST_TOP) --fault; then echo "netlist_latency passed a fault"; exit 1; fi
-	if checks/scan_shift/run $(NETLIST_TILE) --fault; then echo "scan_shift passed a fault"; exit 1; fi
-	if checks/flat_timing/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)) --fault; then echo "flat_timing passed a fault"; exit 1; fi
-	if checks/clock_tree/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)) --fault; then echo "clock_tree passed a fault"; exit 1; fi
-	if checks/hold_buffers/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)) --fault; then echo "hold_buffers passed a fault"; exit 1; fi
+	$(call fault_run,four_state,checks/four_state/run)
+	$(call fault_run,netlist_latency,checks/netlist_latency/run $(NETLIST_TILE) $(NETLIST_TOP))
+	$(call fault_run,scan_shift,checks/scan_shift/run $(NETLIST_TILE))
+	$(call fault_run,flat_timing,checks/flat_timing/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)))
+	$(call fault_run,clock_tree,checks/clock_tree/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)))
+	$(call fault_run,hold_buffers,checks/hold_buffers/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)))
 	@echo "every project check failed on its bad input"
 
 # Hand-off views of both levels

@@ -4,10 +4,14 @@ import os
 import re
 import signal
 import subprocess
+import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.dirname(HERE))
+from verdict import CannotJudge, FaultNotPlaced, need  # noqa: E402
+
 STA = os.environ.get("STA", "sta")
 THREADS = 2
 TILE_MODULE = "pna_tile"
@@ -22,16 +26,6 @@ CORNERS = {
 # OpenSTA warns once per report that the asynchronous clocks share no period,
 # which is expected since every crossing is bounded by set_max_delay
 HARMLESS_WARNINGS = ("Warning 1010:",)
-
-
-class CheckFailed(Exception):
-    pass
-
-
-def need(path):
-    if not os.path.isfile(path):
-        raise CheckFailed(f"missing file {path}")
-    return path
 
 
 def kit_liberty(corner, macros):
@@ -67,7 +61,7 @@ class Level:
         self.spef = need(os.path.join(self.folder, "6_final.spef")) if spef else None
         self.source = read_netlist(self.netlist)
         if module not in modules(self.source):
-            raise CheckFailed(f"{self.netlist} holds no module {module}")
+            raise CannotJudge(f"{self.netlist} holds no module {module}")
 
 
 def tile_design(tile_folder):
@@ -88,11 +82,11 @@ def flat_design(tile_folder, top_folder, top_spef=True, skip_tile_spef=()):
     tile = Level(tile_folder, TILE_MODULE)
     top = Level(top_folder, "pna_top", spef=top_spef)
     if TILE_MODULE in modules(top.source):
-        raise CheckFailed(f"{top.netlist} defines {TILE_MODULE} itself")
+        raise CannotJudge(f"{top.netlist} defines {TILE_MODULE} itself")
     instances = re.findall(r"^\s*" + TILE_MODULE + r"\s+(\\\S+ |\S+)\s*\(", top.source, re.M)
     instances = [name.strip().lstrip("\\") for name in instances]
     if len(instances) != TILES:
-        raise CheckFailed(f"{top.netlist} has {len(instances)} {TILE_MODULE} instances, expected {TILES}")
+        raise CannotJudge(f"{top.netlist} has {len(instances)} {TILE_MODULE} instances, expected {TILES}")
     parasitics = [(top.spef, "")] if top.spef else []
     parasitics += [(tile.spef, instance) for instance in instances if instance not in skip_tile_spef]
     return {
@@ -146,7 +140,7 @@ def write_session(folder, design, mode, corner, sdc, steps):
 
 
 def run_sta(session, timeout):
-    """Runs one session and returns its output; any sign that it did not run in full fails."""
+    """Runs one session and returns its output; any sign that it did not run in full leaves it without a verdict."""
     log = os.path.join(os.path.dirname(session), "sta.log")
     started = time.time()
     with open(log, "w") as output:
@@ -154,37 +148,39 @@ def run_sta(session, timeout):
             process = subprocess.Popen([STA, "-no_splash", "-threads", str(THREADS), "-exit", session],
                                        stdout=output, stderr=subprocess.STDOUT, start_new_session=True)
         except OSError as error:
-            raise CheckFailed(f"sta did not start: {error}")
+            raise CannotJudge(f"sta did not start: {error}")
         try:
             process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
-            raise CheckFailed(f"sta timed out after {timeout} s, see {log}")
+            raise CannotJudge(f"sta timed out after {timeout} s, see {log}")
     with open(log) as output:
         text = output.read()
     seconds = time.time() - started
     error = re.search(r"^SESSION ERROR: (.*)$", text, re.M)
+    if error and error.group(1).startswith("the fault could not be placed"):
+        raise FaultNotPlaced(f"{error.group(1)}, see {log}")
     if error:
-        raise CheckFailed(f"{error.group(1)}, see {log}")
+        raise CannotJudge(f"{error.group(1)}, see {log}")
     if process.returncode != 0:
-        raise CheckFailed(f"sta exited with {process.returncode}, see {log}")
+        raise CannotJudge(f"sta exited with {process.returncode}, see {log}")
     if "SESSION DONE" not in text.splitlines():
-        raise CheckFailed(f"sta ended without finishing the session, see {log}")
+        raise CannotJudge(f"sta ended without finishing the session, see {log}")
     for line in text.splitlines():
         if re.match(r"(Warning|Error)", line) and not line.startswith(HARMLESS_WARNINGS):
-            raise CheckFailed(f"sta said '{line.strip()}', see {log}")
+            raise CannotJudge(f"sta said '{line.strip()}', see {log}")
     unannotated = re.search(r"^UNANNOTATED (\d+)(.*)$", text, re.M)
     if not unannotated:
-        raise CheckFailed(f"no parasitic annotation count in {log}")
+        raise CannotJudge(f"no parasitic annotation count in {log}")
     if int(unannotated.group(1)):
-        raise CheckFailed(f"{unannotated.group(1)} drivers without parasitics, first:{unannotated.group(2)}")
+        raise CannotJudge(f"{unannotated.group(1)} drivers without parasitics, first:{unannotated.group(2)}")
     groups = re.search(r"^CHECK_TIMING_GROUPS (\d+)$", text, re.M)
     if not groups:
-        raise CheckFailed(f"no timing check count in {log}")
+        raise CannotJudge(f"no timing check count in {log}")
     if int(groups.group(1)):
         first = re.search(r"^CHECK_TIMING (.*)$", text, re.M)
-        raise CheckFailed(f"check_timing found {groups.group(1)} kinds of problem, first: {first.group(1) if first else '?'}")
+        raise CannotJudge(f"check_timing found {groups.group(1)} kinds of problem, first: {first.group(1) if first else '?'}")
     return text, seconds
 
 
@@ -196,7 +192,7 @@ def arrivals(text):
             continue
         fields = line.split()
         if len(fields) != 10:
-            raise CheckFailed(f"unreadable line '{line}'")
+            raise CannotJudge(f"unreadable line '{line}'")
         clock, group, kind, count, mean, low, high, low_pin, high_pin = fields[1:]
         found[(clock, group, kind)] = (int(count), float(mean), float(low), float(high), low_pin, high_pin)
     return found
