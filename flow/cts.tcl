@@ -266,13 +266,39 @@ proc split_clock_span {span} {
         set out [[$inst findITerm X] getNet]
         if {$out eq "NULL" || [llength [$out getITerms]] < 2} continue
         set leaf 0
-        break
+        continue
       }
       lassign [$iterm getAvgXY] found x y
       lappend loads [list $iterm [expr {int($x)}] [expr {int($y)}]]
     }
-    if {!$leaf || ![llength $loads]} continue
+    if {![llength $loads]} continue
     set groups [span_groups $loads $span_dbu]
+    if {!$leaf} {
+      # Sinks beside the tree's own buffers: each group farther than the span
+      # from the driver gets a buffer of its own. A register at the far end of
+      # such a net, 610 um from its driver, had 150.49 ps of clock slew at the
+      # typical corner against 150 (run T34).
+      set driver [lindex [net_pins_of_type $net OUTPUT] 0]
+      if {$driver eq {}} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set index 0
+      foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+          incr sum_x [lindex $member 1]
+          incr sum_y [lindex $member 2]
+        }
+        set count [llength $group]
+        if {abs($sum_x / $count - $driver_x) + abs($sum_y / $count - $driver_y) <= $span_dbu} continue
+        buffer_group $net $master "[$net getName]_span_$index" $group
+        incr index
+      }
+      if {$index} {
+        puts "cts: [$net getName] gave $index groups of sinks beside its branches a buffer of their own"
+      }
+      continue
+    }
     if {[llength $groups] == 1} {
       # One compact group: a buffer of its own only if the driver stands
       # farther from it than the span (legalisation had moved some leaf
