@@ -8,7 +8,8 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(os.path.dirname(HERE), "checks", "flat_timing"))
-from levels import CheckFailed, flat_design, run_sta, write_session  # noqa: E402
+from levels import flat_design, run_sta, write_session  # noqa: E402
+from verdict import CannotJudge, CheckFailed  # noqa: E402
 
 CORNERS = ("slow", "fast")
 GROUPS = ("adc", "res_ready", "res_out", "ahb_in", "ahb_out", "scan_in", "scan_out")
@@ -64,6 +65,6 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except (CheckFailed, OSError, ValueError, IndexError) as error:
+    except (CheckFailed, CannotJudge, OSError, ValueError, IndexError) as error:
         print(f"handoff_flat: {error}")
         sys.exit(1)
