@@ -11,10 +11,12 @@ what the block expects at each of these. What the ports and registers do is
 in the interface document, and the arithmetic, schedule and physical plan are
 in the specification.
 
-Figures name the run that made them, as in the runs table. T31 is the top of
-record and R22 the tile of record, both built by one ``make signoff`` from an
-empty build folder at commit 9381bc5. The hand-off views that go to chip
-integration come from that run, and their ``MANIFEST`` names the commit.
+Figures name the run that made them, as in the runs table. They describe
+the block of release 1.0 (tag ``v1.0``): T31 is its top and R22 its tile,
+both built by one ``make signoff`` from an empty build folder at commit
+9381bc5. The hand-off views that go to chip integration come from that run,
+and their ``MANIFEST`` names the commit. The runs after the release changed
+the top's clock tree, and their hand-off is not described here yet.
 
 Placement on the chip
 ---------------------

@@ -776,16 +776,27 @@ gate's registers come later than a tap's by the gate and its own tree. The
 tree stage therefore measures every group's mean arrival at the slow corner
 and adds chain buffers at its input, in up to three rounds, until each group
 is within about one step (0.12 ns) of the latest. Each SRAM's group is aimed
-at the mean of its interface registers instead. Chains at the tiles' branch
-and the top's branch then bring the tile clock pins and the top's register
-mean to their targets. Clock nets above the leaves are asked onto Metal5 and
-TopMetal1, the layers that cross the SRAM column, and the tree stage
-estimates them with those layers' resistance and capacitance.
+at the mean of its interface registers instead, in one more round after the
+others, since the groups that hold those registers can still move in the
+last one. Chains at the tiles' branch and the top's branch then bring the
+tile clock pins and the top's register mean to their targets.
 
-The targets are met on placement parasitics, and the global route comes out
-later than that estimate, so the tree stage aims the tile clock pins at
-2.25 ns and the top's register mean at 4.68 ns, for 2.41 and 5.1 ns after
-routing. In shift mode clk_scan drives both trees from their muxes, so the
+Clock nets above the leaves are asked onto Metal5 and TopMetal1, the layers
+that cross the SRAM column, but the router lowers a net where that range is
+full, and the leaves route on Metal2 to Metal4. The tree stage therefore
+estimates every clock net with Metal3's resistance and capacitance. On the
+same tree, the Metal3 estimate put the register groups within 0.28 ns of
+each other relative to their routed arrivals, where an estimate on Metal5
+and TopMetal1 had left 0.49 ns. A gated branch with long wires, such as the
+squaring registers' behind ``u_total_gate``, then gets fewer balance
+buffers than a branch beside its tap (record Clock wires at the tree stage).
+
+The targets are met on placement parasitics, and the Metal3 estimate comes
+out later than the extracted routes, by 0.435 ns at the tile clock pins and
+0.34 ns at the top's registers. The tree stage therefore aims the tile clock
+pins at 2.875 ns and the top's register mean at 5.40 ns, for about 2.44 and
+5.1 ns after routing. Chain buffers come in steps of about 0.12 ns, so each
+mean can land up to half a step from its target. In shift mode clk_scan drives both trees from their muxes, so the
 clk_fab tree is aimed at the same delay after its mux as the clk_smp tree; it
 then sits about 0.4 ns before the clk_smp registers in the functional mode.
 The clk_scan port has a buffer at its pin and repeaters at most 600 um apart
@@ -822,10 +833,10 @@ fast one, against a clock-to-output of about 0.35 ns, so the slow corner
 binds. Each SRAM's clock pins have a buffer of their own, aimed at the mean
 arrival of the SRAM's interface registers. A register beside a data pin can
 stand 360 um from the macro's clock pin, and at the tree stage the interface
-registers arrived -0.061 to +0.113 ns from their SRAM's clock pin (run T31),
-not quite within the 0.1 ns that would keep one delay cell per input enough.
+registers arrived -0.028 to +0.102 ns from their SRAM's clock pin (run T34),
+at the edge of the 0.1 ns that would keep one delay cell per input enough.
 Two delay cells per hold-checked SRAM input (860 inputs, about 27,000 um2)
-are therefore budgeted; the routed top used 51 (run T31). Hold buffers, those delay cells
+therefore stay budgeted; the routed top used 65 (run T34). Hold buffers, those delay cells
 included, stay under 10% of standard-cell area per level and in total.
 
 The implementation times the functional mode. Shift-mode hold between the

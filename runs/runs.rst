@@ -829,3 +829,39 @@ propagated clocks. Area is standard-cell area without macros.
      - DRC, LVS and antennas pass
      - 1,050,721; hold cells 2.49% of both levels, 4.18% of the top; all clk_smp sinks spread 0.841 ns
      - Read data at the SRAM pins, and the release sign-off
+   * - T32
+     - pna_top, the tree stage's estimate on Metal3 with a round more for the SRAM groups, from T31's placement
+     - 5_1_grt; stopped in detailed routing
+     - clk_smp -0.508 / -0.939 (global route): 25 buf_1 rebuffers in series on the path from ``total_sum[2]``
+     - -0.077 (slow), -0.057 (fast) at global route
+     - 0
+     - -
+     - -
+     - Clock wires at the tree stage
+   * - T33
+     - pna_top, T32's tree with the route stage's repair held to the ``dont_use`` list
+     - 6_final (no sign-off run)
+     - clk_smp -0.056 (global route), -0.844 extracted after routing on ``lower_carry_reg``, 0.000 / 0 (final stage, the lockup latches' borrowing)
+     - +0.263 (final stage, slow)
+     - 0
+     - router 0
+     - 1,077,369; hold cells 2.98% of both levels, 5.58% of the top; all clk_smp sinks spread 0.651 ns after routing and 0.658 ns final (``checks/clock_tree`` PASS), top mean 5.236 ns
+     - Clock wires at the tree stage
+   * - R23
+     - pna_tile in ``make signoff`` from an empty build folder, commit 4f62fde
+     - 6_final, views and GDS; SIGNOFF PASS (29 checks, and 30 with ``--release``)
+     - +0.099 / 0 (sign-off, func, slow)
+     - +0.060 (sign-off, fast, both modes)
+     - 0
+     - DRC, LVS and antennas pass
+     - 524,621 (databases byte-equal to R22's)
+     - Clock wires at the tree stage
+   * - T34
+     - pna_top in the same ``make signoff``, commit 4f62fde
+     - 6_final and GDS; SIGNOFF FAIL on the clock slew of one register (150.49 ps at the typical corner against 150), 29 checks pass
+     - clk_smp 0.000 / 0 (sign-off, every corner and mode, the lockup latches' borrowing); -0.478 extracted after routing and -0.247 after the first ECO round, on ``lower_carry_reg``
+     - +0.205 (slow), +0.099 (fast) in sign-off; +0.047 (func) and +0.026 (shift) at the fast corner in ``checks/flat_timing``
+     - 0
+     - DRC, LVS and antennas pass
+     - 1,071,860; hold cells 2.84% of both levels, 5.17% of the top; all clk_smp sinks spread 0.450 ns, top mean 5.064 ns (every project check passes)
+     - Clock wires at the tree stage

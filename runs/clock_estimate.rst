@@ -1,0 +1,125 @@
+Clock wires at the tree stage
+=============================
+
+The release run T31 signed off, but the project's clock-tree check failed the
+spread of all clk_smp sinks at 0.841 ns against 0.8. The tree stage had
+balanced its 146 groups to within one chain step, so the spread opened
+between the tree stage's estimate and the extracted routes.
+
+Where the estimate went wrong
+-----------------------------
+
+We read every clk_smp sink's arrival on T31's own databases, once with the
+tree stage's placement estimate and once from the clock-tree check on the
+extracted routes, and compared them sink by sink. The tree stage estimated
+clock nets with the resistance and capacitance of Metal5 and TopMetal1,
+where the router was asked to put the nets above the leaves. The late groups
+were those with the longest clock wires. ``u_total_gate`` drives registers in
+four regions through a mouth buffer in the spine, whose net runs 494 um up
+the spine on Metal4 rather than TopMetal1:
+
+::
+
+  stage (slow corner)                          estimate   global route   extracted
+  u_total_gate/u_cell_clock_mouth, load pF     0.094      0.162          0.256
+  ..._channel2_balance_1_0, delay ns           0.129      0.219          0.300
+  clock_trunk_top_north, delay ns              0.151      0.275          0.356
+  clock path to total_sum[13]_reg, ns          4.486      4.961          5.669
+
+The same comparison with other wire models shows how far each one leaves the
+groups apart after routing (routed arrival less estimate, by register group,
+against the mean of all top sinks):
+
+==========================================  ===========  ========  ==================
+clock wire model at the tree stage          mean (ns)    SD (ns)   groups (ns)
+==========================================  ===========  ========  ==================
+Metal5 and TopMetal1 (T31)                  +0.553       0.117     -0.172 to +0.321
+Metal3 and Metal4                           -0.214       0.071     -0.130 to +0.220
+the platform's clock wire                   -0.287       0.078     -0.151 to +0.143
+Metal3                                      -0.340       0.065     -0.107 to +0.175
+global route (for comparison)               +0.217       0.070     -0.123 to +0.214
+==========================================  ===========  ========  ==================
+
+Metal3 gives the smallest scatter, and no model does much better than the
+global route itself. The squaring registers behind ``u_partial_gate`` and
+``u_total_gate`` stay the latest groups under every model.
+
+The SRAM clock pins were the earliest sinks. Each SRAM's group is aimed at
+the mean of its interface registers, but those registers' own groups still
+took chain buffers in the last balance round, after the SRAM's count had been
+set. Slice 0 and slice 4 were left 0.10 ns before their registers.
+
+Fix
+---
+
+- The tree stage estimates every clock net with Metal3's RC (settings
+  ``clock_wire_layer``). Its targets move by the new offset between estimate
+  and routes, measured on T31's tree: 0.435 ns at the tile clock pins and
+  0.34 ns at the top's registers.
+- The SRAM groups get one balance round after the others.
+- The route stage's repair keeps to the level's ``dont_use`` list, as every
+  other stage does. See T32 below.
+
+Trials
+------
+
+T32 built the tree with the new estimate from T31's placement. At global
+route the worst setup path was -0.508 ns, against -0.173 ns in T31: the
+route stage's repair had strung 25 sg13g2_buf_1 rebuffers in series on the
+path from ``total_sum[2]`` into ``g_write[2].word[20]``, 3 ns of delay. The
+route stage had never set the ``dont_use`` list, which keeps buf_1 out of
+repair (T31's final top has 20 buf_1 rebuffers in the octave engine). T32
+was stopped in detailed routing.
+
+T33 is T32's tree routed with the list in place. Global route read -0.056 ns.
+After detailed routing the clock-tree check passed: all sinks spread
+0.651 ns, from the tiles' earliest register to ``u_octave/negative_reg``. The
+top's mean, though, was 5.224 ns, 0.026 ns inside its tolerance, because the
+common chain had taken seven buffers of about 0.123 ns where the target of
+5.47 ns asked for 6.6. The target went to 5.40 ns, which gives six, and the
+clean run was started on that commit while T33 went on through its ECO.
+
+T33's three ECO rounds closed setup (0.000 ns at the final stage, the lockup
+latches' borrowing) and hold (+0.263 ns at the slow corner). Its final
+clock-tree check passed with all sinks within 0.658 ns, but the top's mean
+had moved on to 5.236 ns, 0.014 ns inside its tolerance, which confirms the
+change of target. With every SRAM now at its registers' arrival, the top's
+hold cells rose from 4.18% to 5.58% of its standard-cell area (65 of them on
+SRAM inputs, against 51).
+
+The clean run
+-------------
+
+``make signoff`` at commit 4f62fde, from an empty build folder: R23 (the
+tile) and T34 (the top). The tile's databases are byte-equal to R22's at
+every stage, and the top's to T31's up to placement, since nothing before
+the tree stage changed. The tile passed sign-off (29 checks, and 30 with
+``--release``). Six common chain buffers brought the top's register mean to
+5.410 ns at the tree stage, and the SRAM clock pins came out -0.028 to
++0.102 ns from their interface registers.
+
+After detailed routing the clock-tree check already passed with all sinks
+within 0.441 ns (top mean 5.060 ns). The first ECO round met setup, but the
+round's own extraction left ``lower_carry_reg`` at -0.247 ns, and the third
+round buffered its weak driver again (``u_octave/_11640_``, 0.727 ns of
+slew), as in T31.
+
+The top then failed sign-off on one clock pin:
+
+::
+
+  FAIL  clocks       11 of 13 items passed, 192 s
+        fail slew/func/typ_1p20V_25C: 150.49 ps (at most 150), u_loop/g_lane[0].gain_p[15]_reg/CLK; 1 of 8426 pins over
+
+Its net, ``clknet_3_0_0_u_loop/start_clk``, is one the tree builder made
+below the gate of ``u_loop``'s start registers. A buf_8 drives five of the
+tree's own buffers and this one register, 610 um away, over 0.152 pF of
+wire. The span split of the tree stage passed it over, because it only
+looked at nets whose sinks are all registers. It now also gives a buffer of
+its own to each group of sinks on a mixed net that lies farther than the
+span (200 um) from the driver. On T34's placement that touches this one net
+(``cts: clknet_3_0_0_u_loop/start_clk gave 1 groups of sinks beside its
+branches a buffer of their own``). Every other sign-off check of T34 passed,
+with hold +0.205 ns at slow and +0.099 ns at fast, and ``make signoff``
+stopped there, so the hand-off and the project checks were run on its build
+afterwards.
