@@ -128,6 +128,13 @@ if {[info exists settings(eco_driver_slew)]} {
     incr count
   }
   puts "eco: $count weak drivers on failing setup paths buffered"
+
+  # The hold round sizes for setup once more behind the new buffers, since it
+  # has no setup repair of its own: in T35 the last round's buffer on the
+  # a22oi_1 before lower_carry_reg left that path 0.101 ns short
+  if {$hold_round && $count} {
+    repair_timing -setup -repair_tns 100 -setup_margin $settings(eco_setup_margin) -skip_buffer_removal -skip_buffering
+  }
 }
 # SRAM inputs get extra hold margin in repair alone, for the clock-pin and wire differences the estimate misses
 foreach inst [$block getInsts] {
