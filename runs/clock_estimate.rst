@@ -123,3 +123,42 @@ branches a buffer of their own``). Every other sign-off check of T34 passed,
 with hold +0.205 ns at slow and +0.099 ns at fast, and ``make signoff``
 stopped there, so the hand-off and the project checks were run on its build
 afterwards.
+
+The slew fix, and the last setup path
+-------------------------------------
+
+T35 is the top with the split of mixed nets (commit 045fbb7), built from
+T34's placement. A second clean ``make signoff`` at commit 6b16d16 (T36),
+started beside it, gave the same databases at every stage (the SPEF files
+differ only in ``*DATE``), so T35 stands for it. The clock slew passed, and
+the clock-tree check passed with all sinks within 0.474 ns (top mean
+5.050 ns). Two items failed sign-off:
+
+::
+
+  fail setup/func/slow_1p08V_125C: -0.10065 ns (at least 0), u_octave/total_carry[2]_reg/Q to u_octave/lower_carry_reg/D; 1 of 18253 endpoints miss, by 0.1006 ns in all
+  fail slew/func/slow_1p08V_125C: 1 pins over; worst u_octave/g_bank[1].g_slice[2].u_sram/u_macro/B_DIN[29] 0.6035 ns (at most 0.5952)
+
+The setup path is T31's ``lower_carry`` path again: the adder's carry leaves
+the slice 2 channel through an a22oi_1 and seven repeaters round the SRAM
+column. After the second ECO round it was -0.124 ns. The third round repairs
+hold alone; it buffered the a22oi_1 (0.455 ns of slew), which brought the
+path to -0.101 ns, and sized nothing after that. In T34 the same buffer had
+closed the path. The hold round now sizes for setup once more behind any
+buffer that it gives a weak driver. T37 is that round on T35's second-round
+database. Sign-off then met setup and hold at every corner and mode, and
+every project check passed (all clk_smp sinks within 0.470 ns, flat timing
+met, hold cells 2.97% in total). One electrical item still failed:
+
+::
+
+  fail slew/func/slow_1p08V_125C: 1 pins over; worst u_octave/g_bank[1].g_slice[2].u_sram/u_macro/B_DIN[29] 0.6039 ns (at most 0.5952)
+
+That pin shares its write-data net with other SRAMs' pins. The last round
+buffered bank 0, slice 2's pin on the same net and rerouted the net, and no
+later round judged the others. It stands in ``signoff/pending``, and the
+fixes of T35 and T37 have not yet run in one clean ``make signoff``.
+
+(The tile's sign-off folder was not linked into T35's build at first, so its
+LVS reported the tile as unsigned; that item is not a finding of the
+design.)

@@ -865,3 +865,30 @@ propagated clocks. Area is standard-cell area without macros.
      - DRC, LVS and antennas pass
      - 1,071,860; hold cells 2.84% of both levels, 5.17% of the top; all clk_smp sinks spread 0.450 ns, top mean 5.064 ns (every project check passes)
      - Clock wires at the tree stage
+   * - T35
+     - pna_top from T34's placement, with the tree stage's split of mixed clock nets (commit 045fbb7)
+     - 6_final and GDS; sign-off FAIL on setup and one SRAM pin's slew
+     - clk_smp -0.101 (sign-off, func, slow) from ``total_carry[2]`` to ``lower_carry_reg``
+     - +0.262 (final stage, slow)
+     - 0
+     - router 0
+     - hold cells 2.97% of both levels; all clk_smp sinks spread 0.474 ns, top mean 5.050 ns; clock slew passes
+     - Clock wires at the tree stage
+   * - T36
+     - pna_top in ``make signoff`` from an empty build folder at commit 6b16d16 (R24, its tile, SIGNOFF PASS with 29 checks)
+     - 6_final; stopped before sign-off
+     - as T35
+     - as T35
+     - 0
+     - router 0
+     - databases equal to T35's at every stage, SPEF but for ``*DATE``
+     - Clock wires at the tree stage
+   * - T37
+     - pna_top, T35's second ECO round, then the hold round that also sizes for setup behind its driver buffers (commit e9c4444)
+     - 6_final and GDS; sign-off FAIL on one SRAM input's slew (0.6039 ns against 0.5952 ns), slack and clocks pass
+     - clk_smp 0.000 / 0 (sign-off, every corner and mode, the lockup latches' borrowing)
+     - +0.262 (final stage, slow); +0.046 (func) and +0.027 (shift) at the fast corner in ``checks/flat_timing``
+     - 0
+     - router 0
+     - 1,077,754; hold cells 2.97% of both levels, 5.53% of the top; all clk_smp sinks spread 0.470 ns, top mean 5.046 ns (every project check passes)
+     - Clock wires at the tree stage
