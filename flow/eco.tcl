@@ -50,7 +50,12 @@ set_dont_use $settings(dont_use)
 # after T15's ECO 27 of their pins, on data nets shared by both SRAMs of a
 # pair and on two clock leaves, came out up to 1.03 ns at the slow corner.
 if {[info exists settings(eco_macro_pin_slew)]} {
-  set macro_pins 0
+  # Every pin is judged on the extraction before any buffer goes in. Judged
+  # one at a time, a pin whose net had just been given a buffer for another
+  # SRAM read the new net's estimate: in T37 a write-data pin read 0.453 ns
+  # on the extraction, was passed over after its neighbour's buffer, and
+  # came out at 0.604 ns against 0.595 once the net was rerouted.
+  set over {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $settings(kit_macros)} continue
     foreach iterm [$inst getITerms] {
@@ -58,17 +63,22 @@ if {[info exists settings(eco_macro_pin_slew)]} {
       set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
       set slew [get_property $pin slew_max]
       if {$slew eq "" || $slew <= $settings(eco_macro_pin_slew)} continue
-      lassign [$iterm getAvgXY] found x y
-      set micron [$block getDbUnitsPerMicron]
-      set clock [expr {[[$iterm getNet] getSigType] eq "CLOCK"}]
-      insert_buffer -buffer_cell [expr {$clock ? $settings(cts_split_buffer) : $settings(eco_macro_pin_buffer)}] \
-        -load_pins $pin -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name eco_macro_pin_$macro_pins
-      if {$clock} {
-        [$iterm getNet] setSigType CLOCK
-      }
-      incr macro_pins
+      lappend over [list $pin $iterm]
     }
+  }
+  set macro_pins 0
+  foreach entry $over {
+    lassign $entry pin iterm
+    lassign [$iterm getAvgXY] found x y
+    set micron [$block getDbUnitsPerMicron]
+    set clock [expr {[[$iterm getNet] getSigType] eq "CLOCK"}]
+    insert_buffer -buffer_cell [expr {$clock ? $settings(cts_split_buffer) : $settings(eco_macro_pin_buffer)}] \
+      -load_pins $pin -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name eco_macro_pin_$macro_pins
+    if {$clock} {
+      [$iterm getNet] setSigType CLOCK
+    }
+    incr macro_pins
   }
   puts "eco: $macro_pins macro inputs over [format %.3f $settings(eco_macro_pin_slew)] ns buffered"
 }

@@ -156,8 +156,16 @@ met, hold cells 2.97% in total). One electrical item still failed:
 
 That pin shares its write-data net with other SRAMs' pins. The last round
 buffered bank 0, slice 2's pin on the same net and rerouted the net, and no
-later round judged the others. It stands in ``signoff/pending``, and the
-fixes of T35 and T37 have not yet run in one clean ``make signoff``.
+later round judged the others: the macro-pin step had judged the pins one at
+a time, so bank 1's pin was read from the new net's estimate after bank 0's
+buffer went in, although the extraction had put it at 0.453 ns, over the
+step's 0.45 ns. The step now judges every pin on the extraction before it
+inserts any buffer. T38 is the hold round so changed, again on T35's
+second-round database. Its final stage reads 0.076 ns at that pin and 0.446 ns at
+the worst SRAM input (0 pins over 0.5952 ns), with a worst setup slack of
+0.000 ns, in an OpenROAD session that gave T37's 0.6039 ns exactly. Sign-off was
+not run on T38, and the fixes of T35 to T38 have not yet run in one clean
+``make signoff``.
 
 (The tile's sign-off folder was not linked into T35's build at first, so its
 LVS reported the tile as unsigned; that item is not a finding of the

@@ -892,3 +892,12 @@ propagated clocks. Area is standard-cell area without macros.
      - router 0
      - 1,077,754; hold cells 2.97% of both levels, 5.53% of the top; all clk_smp sinks spread 0.470 ns, top mean 5.046 ns (every project check passes)
      - Clock wires at the tree stage
+   * - T38
+     - pna_top, T35's second ECO round, then the hold round with every SRAM input judged on the extraction before any buffer (the commit after e9c4444)
+     - 6_final; no sign-off run
+     - worst 0.000 (final stage, slow)
+     - -
+     - 0
+     - -
+     - ``B_DIN[29]`` of bank 1, slice 2 at 0.076 ns; worst SRAM input 0.446 ns, 0 over 0.5952 ns
+     - Clock wires at the tree stage

@@ -43,7 +43,9 @@ e9c4444). T37 is that round on T35's second-round database. It meets setup
 and hold at every corner and passes every project check, with all clk_smp
 sinks within 0.470 ns, but sign-off still fails one electrical item:
 the slew at one SRAM write-data pin, 0.6039 ns against 0.5952 ns at the slow
-corner (`signoff/pending`). A second clean run at commit 6b16d16 (T36) was
+corner. The ECO now judges every SRAM input on the
+extraction before it buffers any (T38, final stage 0.076 ns at that pin,
+sign-off not run). A second clean run at commit 6b16d16 (T36) was
 stopped after its final stage, whose databases equal T35's at every stage.
 
 **The design is not signed off in full.** No single `make signoff` has yet
@@ -122,8 +124,9 @@ Open:
 - **Sign-off of the top in one clean run.** T34 missed the clock slew limit
   at one pin, and T35, with that fixed, missed setup into
   `u_octave/lower_carry_reg` by 0.101 ns. T37 meets both but misses the
-  slew limit at one SRAM write-data pin (`signoff/pending`). The fixes of
-  T35 and T37 have not yet run in one clean `make signoff`.
+  slew limit at one SRAM write-data pin, which T38's
+  final stage meets (0.076 ns) without a sign-off run. The fixes of T35 to T38
+  have not yet run in one clean `make signoff`.
 - Each SRAM's interface registers arrive -0.028 to +0.102 ns from the
   SRAM's clock pin at the tree stage (T34), not all within 0.1 ns, so two
   delay cells per SRAM input stay budgeted. The routed top has 65 hold
