@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 6
 CI_OUT := build/ci
 
-.PHONY: test ci cases bench mutants tile top early place-ci plan-fault clean checks check-faults four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers handoff signoff
+.PHONY: test ci cases bench mutants carry-reach tile top early place-ci plan-fault clean checks check-faults four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers handoff signoff
 
 # The test command of continuous integration
 test: ci
@@ -23,6 +23,10 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/pna_tile.toml --only mutants --out $(CI_OUT)/mutants_tile -j $(JOBS)
 	$(SIGNOFF) run signoff/pna_top.toml --only mutants --out $(CI_OUT)/mutants_top -j $(JOBS)
+
+# Every carry bit of tile 0's CIC stuck in turn, against the limits run
+carry-reach:
+	tests/carry_reach/run
 
 # Implementation to placement
 tile:
@@ -42,7 +46,7 @@ early: place-ci
 	$(SIGNOFF) run signoff/pna_top.toml --early build/pna_top/1_synth.v --out $(CI_OUT)/early_top -j $(JOBS)
 
 # Mutants run beside the flow, which takes six threads of its own
-ci: bench
+ci: bench carry-reach
 	$(MAKE) early & early_pid=$$!; \
 	$(MAKE) mutants JOBS=8; mutants_status=$$?; \
 	wait $$early_pid; early_status=$$?; \

@@ -877,10 +877,14 @@ with each block of 64 samples, and a block whose sums end at s1 and s2 leaves
 the carry 64 s1 - s2 for the next output of its line (``total_i``, ``total_q``
 and ``block_i``, ``block_q`` hold s1 and s2). The output drops the low 19 bits,
 so an error in the carry shows only when that output lies near a rounding
-step. The limits run therefore moves a few ADC samples in epochs 2 and 3,
-where the words come from the host and the sums are linear in the samples,
-until eight outputs lie on a step. Each path and side has two points, in
-different tiles.
+step. The limits run therefore moves a few ADC samples until ten outputs lie
+on a step. The points sit in blocks where the words come from the host, so
+that the mixer gains do not depend on the samples and the sums are linear in
+them. Eight points lie in epochs 2 and 3, before the loop closes, and give
+each tile one upper and one lower point, with every path and side in two
+tiles. The tile's mutant runs change tile 0 alone, so two more points in
+epochs 36 and 37, after the loop has opened again, give tile 0 the lower point
+on I and the upper point on Q as well.
 
 =====  ==========================  ==============  ================================
 side   next output and s2          s1              a carry bit that shows
@@ -893,11 +897,11 @@ Bits 0 to 18 of s2 and 0 to 12 of s1 move the carry by less than one output
 step, and at these points each of them, stuck at the value that the table
 gives for the side, moves the next output by exactly one. A copy of the RTL
 with any one of these bits stuck at 0 or 1 in the carry, on either path, fails
-the limits run. The tile's draws place a mutant in tile 0 alone, which has
-only an upper point on I and a lower point on Q. The other runs then catch most of the remaining cases by chance,
-but not ``block_i`` bits 0 to 7 and 11 stuck at 0, ``total_i`` bit 0 stuck at
-1 or ``total_q`` bits 0 to 2 stuck at 0. A tile draw that picks one of these
-needs a lower point on I or an upper point on Q in tile 0.
+the limits run, also when only tile 0 has the fault. An error at the two late
+points reaches the stream about six epochs later, through the FIR's central
+taps (frames 42 and 43), so the limits run must go on past epoch 44.
+``make carry-reach`` builds that copy with each of the 128 stuck bits in
+tile 0 in turn and fails if the limits run misses any of them.
 
 Mutants that no port can see
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

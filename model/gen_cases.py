@@ -994,14 +994,17 @@ EDGE_FINE = 63
 EDGE_REACH = 40000
 
 # CIC carry points as (tile, first block, line, path, side), the path 0 for I and 1 for Q, in blocks
-# 4 to 7, where the words come from the host and the sums are linear in the samples
+# where the words come from the host and the sums are linear in the samples: 4 to 7 before the loop
+# closes and 72 to 75 after it opens again. The last two give tile 0 the lower point on I and the
+# upper point on Q, since the tile's mutant runs change tile 0 alone. Their errors reach the stream
+# about six epochs later, through the FIR's central taps, before the run ends at epoch 47.
 CARRY_UNIT = 1 << 19
-CARRY_EPOCH = 2
 CARRY_POINTS = (
     (0, 4, 0, 0, "above"), (0, 6, 2, 1, "below"),
     (1, 4, 1, 1, "above"), (1, 6, 3, 0, "below"),
     (2, 4, 4, 0, "below"), (2, 6, 5, 1, "above"),
     (3, 4, 3, 1, "below"), (3, 6, 0, 0, "above"),
+    (0, 72, 5, 0, "below"), (0, 74, 3, 1, "above"),
 )
 # Moved samples lie past the word change in the middle of block 4
 CARRY_PLACES = range(40, 56)
@@ -1058,34 +1061,34 @@ def first_block_edge(adc):
     return adc
 
 
-def limits_start(adc):
-    sc = Scenario("limits", adc)
-    sc.setup(*LIMITS_START)
-    return sc
+def mixer_gains(adc, block):
+    """Gains of the mixers in a block and the next, [I or Q, sample, line], and zero elsewhere.
 
-
-def mixer_gains(adc):
-    """Gains of the mixers in epochs CARRY_EPOCH and the next, [I or Q, sample, line].
-
-    The words of these epochs come from the host, so the gains follow from the NCO state alone.
+    The words of these blocks come from the host, so the gains follow from the NCO state alone. Once
+    the loop has run, that state also holds the words that it sent, so we replay the limits run's
+    accesses up to the block's epoch on the samples as they stand.
     """
-    start = limits_start(adc)
-    gains = []
-    for epoch in (CARRY_EPOCH, CARRY_EPOCH + 1):
-        tiles = start.probe(epoch).tiles
+    sc = limits_scenario(adc)
+    chip = pm.Chip(LINES, sc.adc, sc.freq_groups[0], sc.faults, sc.blocks)
+    first = block // 2
+    replay(chip, [entry for entry in sc.history if entry[1] <= first])
+    gains = np.zeros((2, len(sc.adc), chip.tiles.count), dtype=np.int64)
+    for epoch in range(first, (block + 1) // 2 + 1):
+        chip.advance(epoch)
+        tiles = chip.tiles
         steps = np.empty((pm.SAMPLES_PER_EPOCH, tiles.count), dtype=np.int64)
         steps[: tiles.freq_group] = tiles.freq_old
         steps[tiles.freq_group:] = tiles.freq_new
         acc = tiles.acc + np.cumsum(np.vstack([np.zeros((1, tiles.count), dtype=np.int64), steps[:-1]]), axis=0)
         angle = (acc & pm.MASK32) >> 22
-        gains.append(np.stack([pm.COSINE_TURN[angle], -pm.SINE_TURN[angle]]))
-    return np.concatenate(gains, axis=1)
+        samples = slice(epoch * pm.SAMPLES_PER_EPOCH, (epoch + 1) * pm.SAMPLES_PER_EPOCH)
+        gains[:, samples] = np.stack([pm.COSINE_TURN[angle], -pm.SINE_TURN[angle]])
+    return gains
 
 
 def block_sums(adc, gains, tile, line, path, block):
     """s1 and s2 of one line's CIC block, each integrator started from zero."""
-    first = (block - 2 * CARRY_EPOCH) * 64
-    terms = gains[path, first:first + 64, tile * LINES + line] * adc[64 * block:64 * block + 64, tile]
+    terms = gains[path, 64 * block:64 * block + 64, tile * LINES + line] * adc[64 * block:64 * block + 64, tile]
     return int(terms.sum()), int((BLOCK_WEIGHTS * terms).sum())
 
 
@@ -1152,17 +1155,18 @@ def carry_points(adc):
     the next output are both 0 modulo 2^19 and s1 is -1 modulo 2^13, so the output sits on a step,
     and a bit of s2 stuck at 1 or a bit of s1 stuck at 0 lowers it by one. Below, s2 and the output
     are -1 modulo 2^19 and s1 is 0 modulo 2^13, and a bit of s2 stuck at 0 or a bit of s1 stuck at 1
-    raises it by one. Every path and side has two points, in different tiles, lines and blocks.
+    raises it by one. Every path and side has at least two points, in different tiles, lines and
+    blocks, and tile 0 has all four.
     Each point first moves samples of its block for s1 and s2, then samples of the next block for
-    the output, which leaves both sums alone.
+    the output, which leaves both sums alone. The points are placed in the order of their blocks,
+    because the gains of the later ones depend on the samples before them.
     """
     adc = adc.copy()
-    gains = mixer_gains(adc)
-    for tile, block, line, path, side in CARRY_POINTS:
+    for tile, block, line, path, side in sorted(CARRY_POINTS, key=lambda point: point[1]):
+        gains = mixer_gains(adc, block)
         target = 0 if side == "above" else CARRY_UNIT - 1
         total_target = TOTAL_UNIT - 1 if side == "above" else 0
-        first = (block - 2 * CARRY_EPOCH) * 64
-        line_gains = gains[path, first:first + 128, tile * LINES + line].reshape(2, 64)
+        line_gains = gains[path, 64 * block:64 * block + 128, tile * LINES + line].reshape(2, 64)
         s1, s2 = block_sums(adc, gains, tile, line, path, block)
         nudge_sums(adc, tile, block, line_gains[0], total_target - s1, target - s2)
         s1, s2 = block_sums(adc, gains, tile, line, path, block)
@@ -1172,20 +1176,19 @@ def carry_points(adc):
         raise RuntimeError("limits: carry points move samples out of range")
 
     # The model's outputs confirm the gains
-    sums = limits_start(adc).probe(CARRY_EPOCH + 2).tiles.comb_sums
+    last = max(block for _, block, _, _, _ in CARRY_POINTS)
+    sums = limits_scenario(adc).probe(last // 2 + 1).tiles.comb_sums
     for tile, block, line, path, side in CARRY_POINTS:
         target = 0 if side == "above" else CARRY_UNIT - 1
         total_target = TOTAL_UNIT - 1 if side == "above" else 0
-        s1, s2 = block_sums(adc, gains, tile, line, path, block)
+        s1, s2 = block_sums(adc, mixer_gains(adc, block), tile, line, path, block)
         output = int(sums[block + 1][path, tile * LINES + line])
         if s2 % CARRY_UNIT != target or output % CARRY_UNIT != target or s1 % TOTAL_UNIT != total_target:
             raise RuntimeError(f"limits: carry point of tile {tile}, block {block} missed its step")
     return adc
 
 
-def run_limits(adc):
-    adc = carry_points(first_block_edge(adc))
-    write_adc(adc, "limits_adc")
+def limits_scenario(adc):
     sc = Scenario("limits", adc)
 
     def gains(offset, spacing):
@@ -1262,6 +1265,13 @@ def run_limits(adc):
     sc.at(40, 200)
     sc.write(pm.ADDRESS["SPACING_WORD"], LIMITS_SPACING[1])
     words_now(range(41, 43))
+    return sc
+
+
+def run_limits(adc):
+    adc = carry_points(first_block_edge(adc))
+    write_adc(adc, "limits_adc")
+    sc = limits_scenario(adc)
     sc.finish(47)
 
     chip = sc.probe(47)

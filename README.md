@@ -152,9 +152,7 @@ Open:
   in a chip-level route, and the top's TopMetal2 straps over the SRAM column
   stop about 100 um short of the east edge (integration notes).
 - Mutants: survivors that the specification argues equivalent stay
-  survivors. With a mutant in tile 0 alone, the limits run does not reach
-  `block_i` bits 0 to 7 and 11 stuck at 0, `total_i` bit 0 stuck at 1 or
-  `total_q` bits 0 to 2 stuck at 0 (section Verification).
+  survivors.
 
 ## Tools
 
@@ -172,6 +170,7 @@ under `$PDK_ROOT`, with the OpenROAD platform files under
 | `make test` | the test command of continuous integration (`.ci/run` calls it) |
 | `make bench` | lock, design, bench and coverage checks of both levels |
 | `make mutants` | mutant runs of both levels |
+| `make carry-reach` | each of the 128 stuck carry bits of tile 0's CIC against the limits run, which must catch every one |
 | `make tile`, `make top` | the flow of a level to GDS, in `build/` |
 | `make signoff` | both levels from an empty build folder to GDS, recorded sign-off of both, hand-off views and the project checks; stage times go to `build/signoff_times.txt` |
 | `make handoff` | every hand-off view of both levels, in `build/handoff/` |
