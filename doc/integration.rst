@@ -12,16 +12,18 @@ in the interface document, and the arithmetic, schedule and physical plan are
 in the specification.
 
 Figures name the run that made them, as in the runs table. They describe
-the block of release 1.0 (tag ``v1.0``): T31 is its top and R22 its tile,
-both built by one ``make signoff`` from an empty build folder at commit
-9381bc5. The hand-off views that go to chip integration come from that run,
-and their ``MANIFEST`` names the commit. The runs after the release changed
-the top's clock tree, and their hand-off is not described here yet.
+the block of release 1.1 (tag ``v1.1``), whose top is T39 and whose tile is
+R25, both built by one ``make signoff`` from an empty build folder at commit
+419a41f. The hand-off views that go to chip integration come from that run,
+and their ``MANIFEST`` names the commit. It also lists ``runs/signoff.csv``
+as modified, because sign-off's ``--record`` writes that file before the
+hand-off is built. The recorded file was committed unchanged right after
+419a41f.
 
 Placement on the chip
 ---------------------
 
-The block is a rectangle of 2,562.24 x 2,732.94 um (die, T31), with its core
+The block is a rectangle of 2,562.24 x 2,732.94 um (die, T39), with its core
 14.88 um inside the west and east edges and 15.12 um inside the south and
 north edges. It is placed R0 with the ADCs on its west side, the capture
 engine on its east side, the AHB-Lite fabric on its north side and the
@@ -57,7 +59,7 @@ keeping chip cells 10 um clear of the outline, as the block keeps round its
 own macros, so that the pin clusters on the north, east and south edges can
 be reached. The 32 stream pins, for example, lie within 29 um of one another.
 
-Each input pin that is used drives one cell, a buffer or, on 86 of them, a
+Each input pin that is used drives one cell, a buffer or, on 49 of them, a
 hold delay cell (sg13g2_dlygate4sd3_1). clk_smp and clk_fab drive their clock
 muxes directly, with antenna diodes on the same nets (two on clk_smp, one on
 clk_fab). The nine AHB inputs that the slave does not read are not
@@ -89,24 +91,24 @@ arrival moves with the corner, and the ADC interface is closed on it.
 =========  ===============  ===============  ========================
 corner     clk_smp (ns)     clk_fab (ns)     clk_scan, shift (ns)
 =========  ===============  ===============  ========================
-slow       5.186            4.851            5.580
-typical    3.263            3.021            3.505
-fast       2.206            2.033            2.387
+slow       5.051            4.855            5.485
+typical    3.189            3.022            3.458
+fast       2.163            2.034            2.363
 =========  ===============  ===============  ========================
 
 These are the mean arrivals at the top's own registers after the edge at the
-block's pin (T31). The clk_smp and clk_fab figures are those that
+block's pin (T39). The clk_smp and clk_fab figures are those that
 ``make handoff`` measures, and the clk_scan figures come from the sign-off
-run's shift timing. At the slow corner the tiles' registers sit at 5.082 to
-5.094 ns on average and spread over 0.374 ns within each tile, and the top's
-own registers spread over 0.721 ns. All clk_smp sinks together, the SRAM
-clock pins included, spread over 0.841 ns, from 4.827 ns at an SRAM clock
-pin to 5.669 ns, against a budget of 0.8 ns (T31, clock tree and flat timing
-checks), so that target is not met. The block allows for 0.22 ns of setup
-uncertainty on clk_smp, 0.30 ns on clk_fab and 1.0 ns on clk_scan, and
-0.05 ns for hold, so the jitter of each clock at the pin must fit within
-that. The clk_smp pin crosses the channel towards the mux at the spine's
-centre and loads its driver with 0.121 pF in the slow view.
+run's shift timing. At the slow corner the tiles' registers sit at 5.091 to
+5.103 ns on average and spread over 0.374 ns within each tile, and the top's
+own registers spread over 0.467 ns, from 4.847 ns at an SRAM's read-data
+register to 5.314 ns. The SRAM clock pins lie inside that range (4.851 to
+5.138 ns), and all clk_smp sinks together spread over the same 0.467 ns,
+within the budget of 0.8 ns (T39, clock tree and flat timing checks). The
+block allows for 0.22 ns of setup uncertainty on clk_smp, 0.30 ns on clk_fab
+and 1.0 ns on clk_scan, and 0.05 ns for hold, so the jitter of each clock at
+the pin must fit within that. The clk_smp pin crosses the channel towards the
+mux at the spine's centre and loads its driver with 0.122 pF in the slow view.
 
 Resets
 ------
@@ -149,9 +151,9 @@ and with 20 fF on each output (40 fF on the AHB outputs).
 interface     ports                       clock      block's budget        what the chip must give
 ============  ==========================  =========  ====================  ==============================================
 ADC           adcN_data, adcN_strobe      clk_smp    input 3.3 ns          each bit changes only between 0 and 3.3 ns
-                                                                           after the mean arrival, that is 5.186 to
-                                                                           8.486 ns after the pin's edge at slow, 3.263
-                                                                           to 6.563 ns at typical, 2.206 to 5.506 ns at
+                                                                           after the mean arrival, that is 5.051 to
+                                                                           8.351 ns after the pin's edge at slow, 3.189
+                                                                           to 6.489 ns at typical, 2.163 to 5.463 ns at
                                                                            fast
 stream out    res_data, res_valid,        clk_smp    output 3.0 ns         the capture engine's registers are clocked at
               res_last                                                     the mean arrival, the wire and their setup
@@ -175,8 +177,8 @@ ports carry no data but are timed against clk_smp (input 3.3 ns, output
 
 The block's own margin at each interface, from its timing views and from
 flat timing, is in the table under What the views leave out. The project's
-flat timing check passes with every port inside its budget (T31). The
-block's sign-off on T31 passes as well (SIGNOFF PASS, with every port
+flat timing check passes with every port inside its budget (T39). The
+block's sign-off on T39 passes as well (SIGNOFF PASS, with every port
 budget met at all three corners).
 
 Power
@@ -201,15 +203,15 @@ The feed pins lie inside the outline, so the chip's TopMetal2 stubs must run
 from its ring into the block to meet them. No other TopMetal2 lies west of
 the west pins or east of the east pins on those straps.
 
-On the testbench's workload at 136 MHz the block draws 166.6 mW at
-the typical corner (T31 sign-off run), about 139 mA at 1.2 V. Of
-this, each tile takes 33.1 mW (R22) and the top logic and SRAMs
-34.1 mW.
+On the testbench's workload at 136 MHz the block draws 169.3 mW at
+the typical corner (T39 sign-off run), about 141 mA at 1.2 V. Of
+this, each tile takes 33.14 mW (R25) and the top logic and SRAMs
+36.8 mW.
 
 Static IR drop is 3% of the supply per rail for the whole hierarchy, shared
 as 1.8% in a tile and 1.2% at the top, because the drops of the levels add.
 Measured with ideal supplies at the feed pins, the tile drops 0.124% on VDD
-and 0.085% on VSS (R22), and the top 0.679% on VDD and 0.852% on VSS (T31
+and 0.085% on VSS (R25), and the top 0.684% on VDD and 0.8475% on VSS (T39
 sign-off run). The block's 3% is counted from its feed pins, so whatever the
 chip's ring and grid drop before them must fit in the chip's own part of its
 budget.
@@ -233,16 +235,15 @@ chains      tile flops   top flops    latches      length (cycles)
 ==========  ===========  ===========  ===========  ================
 
 The project's shift simulation of the routed top with the tiles returned
-every chain's pattern after exactly these lengths on T27, whose chains have
-the same lengths (scan shift check). It has not been repeated on T31. Shift
-is the only signed-off test mode, and capture was not timed.
+every chain's pattern after exactly these lengths on T39 (scan shift check).
+Shift is the only signed-off test mode, and capture was not timed.
 
 For shift the tester holds test_mode, scan_en, rst_smp_n and rst_fab_n high,
 keeps clk_smp and clk_fab low and runs clk_scan at 25 MHz. The shift
 constraints give each side 10 ns of the 40 ns cycle, counted from the
-clk_scan mean arrival in the table above. scan_in may then change 5.6 to
+clk_scan mean arrival in the table above. scan_in may then change 5.5 to
 12.3 ns after a rising clk_scan edge at the pin over all three corners, and
-scan_out is valid 35.6 to 42.3 ns after it. We suggest driving scan_in 8 ns
+scan_out is valid 35.5 to 42.3 ns after it. We suggest driving scan_in 8 ns
 after the edge and strobing scan_out at 38 ns.
 
 Hand-off views
@@ -355,47 +356,83 @@ check links them. At chip level
 each budget counts from the arrival of the register that the constraints
 take as the reference, late for setup and early for hold, as sign-off and
 flat timing count it. Slack is against the functional budgets, worst over
-the group, in ns (T31):
+the group, in ns (T39):
 
 ============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 port group    slow setup  slow setup  slow hold   slow hold   fast setup  fast setup  fast hold   fast hold
               view        flat        view        flat        view        flat        view        flat
 ============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-ADC           1.244       1.323       0.781       0.673       2.782       2.830       0.257       0.204
-stream in     0.317       0.416       0.534       0.439       2.630       2.684       0.142       0.094
-stream out    2.863       2.722       0.293       0.418       3.609       3.543       0.112       0.170
-AHB-Lite in   1.072       1.043       0.657       0.680       3.245       3.236       0.224       0.232
-AHB-Lite out  4.113       4.078       0.461       0.489       4.763       4.752       0.162       0.167
-scan_in       1.433       1.447       0.613       0.531       2.843       2.877       0.227       0.181
-scan_out      3.289       3.148       0.392       0.517       3.815       3.750       0.112       0.170
+ADC           1.392       1.370       0.284       0.266       2.834       2.845       0.069       0.048
+stream in     0.316       0.315       0.702       0.698       2.594       2.612       0.218       0.203
+stream out    3.501       3.461       0.305       0.338       3.871       3.842       0.114       0.139
+AHB-Lite in   0.603       0.576       0.687       0.711       3.022       3.014       0.240       0.248
+AHB-Lite out  4.140       4.105       0.462       0.490       4.778       4.767       0.162       0.168
+scan_in       1.637       1.541       0.498       0.517       2.915       2.910       0.186       0.175
+scan_out      3.139       3.099       0.565       0.598       3.747       3.718       0.197       0.222
 ============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 Before the views carried OCV and the report counted from the reference
 register, the view read 0.45 to 0.63 ns more slack than flat timing at the
-inputs at the slow corner and 0.20 to 0.26 ns more at the fast one (T27).
-On T31 the two agree within 0.141 ns at slow and 0.066 ns at fast. The view
-is optimistic at the setup of the stream and scan outputs, by 0.141 ns at slow
-and 0.066 ns at fast, and at the hold of the clk_smp inputs, by up to 0.108 ns
-at slow and 0.053 ns at fast (ADC). At the setup of those inputs and the hold
-of those outputs it is pessimistic, by up to 0.125 ns at slow and 0.058 ns at
-fast. The AHB-Lite groups, on clk_fab, agree within 0.035 ns. Two things
-remain:
+inputs at the slow corner and 0.20 to 0.26 ns more at the fast one (T27). On
+T39 the two agree within 0.096 ns at slow and 0.029 ns at fast, against 0.141
+ns and 0.066 ns on T31 of release 1.0. The view is optimistic at the setup of
+every output group, by up to 0.040 ns at slow and 0.029 ns at fast, and
+pessimistic at their hold, by up to 0.033 ns and 0.025 ns. At the slow corner
+it is also optimistic at both checks of the ADC inputs and res_ready, by up to
+0.022 ns, and at the setup of scan_in by 0.096 ns, the largest difference in
+the table, while it is pessimistic at the hold of scan_in by 0.019 ns. At the
+fast corner it is optimistic at the hold of the clk_smp inputs, by up to 0.021
+ns (ADC), and pessimistic at the setup of the ADC inputs and res_ready, by up
+to 0.018 ns. The AHB-Lite groups, on clk_fab, agree within 0.035 ns. Two
+things cause the differences:
 
 - Flat timing picks its clk_smp reference register over the tiles' registers
-  as well. Their mean arrival (5.082 to 5.094 ns at slow) lies below the top's
-  own (5.186 ns), so flat timing counts the clk_smp budgets from an earlier
-  edge than the view does. That gives flat timing more slack at the inputs'
-  setup and the outputs' hold and less at the other two checks, which is the
-  direction of every clk_smp difference in the table.
+  as well. At the slow corner their mean arrival (5.091 to 5.103 ns) lies
+  above the top's own (5.051 ns), and flat timing takes
+  u_gather/frame_word[71]_reg, whose edge comes 0.028 to 0.031 ns after that
+  of the view's reference (u_octave/result[103]_reg). At the fast corner it
+  takes a register 0.017 to 0.019 ns earlier than the view's. A later
+  reference gives flat timing less slack at the inputs' setup and the
+  outputs' hold and more at the other two checks, and an earlier one does
+  the opposite.
 - The view's values are measured with an ideal slew at its pins, while
-  sign-off and flat timing drive every pin with an sg13g2_buf_4. At the
-  clk_smp pin that slows the clock mux behind it, and the tile's scalar
-  checks do not follow the slew at the tile pins either.
+  sign-off and flat timing drive every pin with an sg13g2_buf_4. At a clock
+  pin the slower edge delays the clock mux behind it, which the view's arcs
+  do not see, so against the reference the view clocks its registers early.
+  It then reads more slack at the outputs' setup and the inputs' hold and
+  less at the other two checks. At a data input the slower edge delays the
+  first cell, and the view reads more slack at setup and less at hold. The
+  tile's scalar checks do not follow the slew at the tile pins either.
 
-We have not measured the two causes apart. At chip level we suggest 0.15 ns
-of margin at slow and 0.07 ns at fast on top of what the view shows. The
-worst input hold is res_ready at the fast corner, where flat timing leaves
-0.094 ns.
+We measured the two causes apart on T39 in sta, with copies of the sessions of
+``flow/handoff_ports.tcl`` and ``flow/handoff_flat.tcl``. For the first, flat
+timing was run with the view's reference registers named in the constraints
+instead of those that ``at_mean_arrival`` picks. For the second, both the view
+and flat timing were then run with an ideal transition at every input instead
+of the driving cell, and the view counted from the arrivals of its reference
+registers in that flat session. Each cause moves the differences by these
+amounts, in opposite directions at setup and hold:
+
+=======================  ==========  ================  ================
+cause                    groups      slow (ns)         fast (ns)
+=======================  ==========  ================  ================
+reference register       clk_smp     0.028 to 0.031    0.017 to 0.019
+slew at the clock pin    clk_smp     0.061 to 0.071    0.007 to 0.010
+slew at the clock pin    clk_fab     0.030 to 0.033    0.008 to 0.009
+slew at the data inputs  inputs      0.028 to 0.088    0.008 to 0.023
+=======================  ==========  ================  ================
+
+At the slow corner the reference register and the slew at the clock pin work
+against each other at every clk_smp group, and at the fast corner they add.
+With both causes removed the view agrees with flat timing within 0.002 ns,
+except at the inputs that end in a tile. There scan_in keeps 0.039 ns at setup
+and 0.025 ns at hold at slow (0.009 ns and 0.007 ns at fast), and the ADC
+inputs up to 0.008 ns. We put that remainder down to the tile's own scalar
+checks, which these runs did not separate.
+
+At chip level we suggest 0.10 ns of margin at slow and 0.03 ns at fast on top
+of what the view shows. The worst input hold is adc2_data[5] at the fast
+corner, where flat timing leaves 0.048 ns.
 
 The Liberty of the tile was not compared in the same way. The LEF was not
 tried in a chip-level route or antenna check, and its openings were not

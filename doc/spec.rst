@@ -833,10 +833,10 @@ fast one, against a clock-to-output of about 0.35 ns, so the slow corner
 binds. Each SRAM's clock pins have a buffer of their own, aimed at the mean
 arrival of the SRAM's interface registers. A register beside a data pin can
 stand 360 um from the macro's clock pin, and at the tree stage the interface
-registers arrived -0.028 to +0.102 ns from their SRAM's clock pin (run T34),
+registers arrived -0.028 to +0.102 ns from their SRAM's clock pin (run T39),
 at the edge of the 0.1 ns that would keep one delay cell per input enough.
 Two delay cells per hold-checked SRAM input (860 inputs, about 27,000 um2)
-therefore stay budgeted; the routed top used 65 (run T34). Hold buffers, those delay cells
+therefore stay budgeted; the routed top used 64 (run T39). Hold buffers, those delay cells
 included, stay under 10% of standard-cell area per level and in total.
 
 The implementation times the functional mode. Shift-mode hold between the

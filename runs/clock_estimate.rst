@@ -163,10 +163,75 @@ step's 0.45 ns. The step now judges every pin on the extraction before it
 inserts any buffer. T38 is the hold round so changed, again on T35's
 second-round database. Its final stage reads 0.076 ns at that pin and 0.446 ns at
 the worst SRAM input (0 pins over 0.5952 ns), with a worst setup slack of
-0.000 ns, in an OpenROAD session that gave T37's 0.6039 ns exactly. Sign-off was
-not run on T38, and the fixes of T35 to T38 have not yet run in one clean
-``make signoff``.
+0.000 ns, in an OpenROAD session that gave T37's 0.6039 ns exactly. T38's
+sign-off then passed every check but ``record``, whose cell area and wire
+length were still those of release 1.0 (1.0778e+06 against 1.0507e+06 um2,
+4.1663e+06 against 4.0645e+06 um), which a run with ``--record`` replaces.
 
 (The tile's sign-off folder was not linked into T35's build at first, so its
 LVS reported the tile as unsigned; that item is not a finding of the
 design.)
+
+The second clean run
+--------------------
+
+``make signoff`` at commit 419a41f, from an empty build folder and started at
+the beginning of a session: R25 (the tile) and T39 (the top). Both levels
+gave ``SIGNOFF PASS``, and ``runs/signoff.csv`` was recorded from this run.
+The tile's databases are again byte-equal to R22's, and the top's equal
+T35's through detailed routing. The ECO rounds differ from T35's from the
+first one on, since every round's macro-pin step now judges all SRAM inputs
+on the extraction first, and the result is within a few parts in 10,000 of
+T38's figures:
+
+::
+
+  SIGNOFF PASS pna_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS pna_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  CLOCK TREE PASS: insertion and skew within the targets, tile alone and flat top [78 s]
+  FLAT TIMING PASS: setup and hold slack at least zero in func and shift at slow and fast, top and 4 tiles flat [150 s]
+  HOLD BUFFERS PASS: hold buffers 2.97% of standard-cell area in total, under 10% at each level [3 s]
+
+``lower_carry_reg`` ends with +0.108 ns at the slow corner, the worst slack
+at the top outside the lockup latches. The worst SRAM input slew is
+0.4637 ns against 0.5952 ns (``A_DIN[30]`` of bank 1, slice 0). Every project
+check passed, and each check's fault run exited 1.
+
+==========================================  ================  ================  ================
+figure (slow corner unless named)           T31 (release)     T34 (clean)       T39 (clean)
+==========================================  ================  ================  ================
+all clk_smp sinks, spread (ns)              0.841             0.450             0.467
+top register mean (ns)                      5.186             5.064             5.051
+tile register means (ns)                    5.082 to 5.094    5.092 to 5.120    5.091 to 5.103
+each tile's spread (ns)                     0.374             0.374             0.374
+setup WNS, both modes (ns)                  0.000             0.000             0.000
+hold, slow / fast, sign-off (ns)            +0.294 / +0.100   +0.205 / +0.099   +0.262 / +0.096
+flat fast hold, func / shift (ns)           +0.060 / +0.060   +0.047 / +0.026   +0.048 / +0.029
+hold cells, top / total                     4.18% / 2.49%     5.17% / 2.84%     5.53% / 2.97%
+hold cells on SRAM inputs                   51                65                64
+nets round the SRAM column (octave)         407 (286)         453 (306)         457 (308)
+sign-off verdict of the top                 PASS              FAIL (slew)       PASS
+==========================================  ================  ================  ================
+
+The run's stage times (``build/signoff_times.txt``), on 15 cores shared with
+bench and mutant runs of 3 and 4 threads:
+
+=========================================================  ==========
+stage                                                      wall time
+=========================================================  ==========
+tile flow, beside the top's synthesis                      22 min
+top flow, beside the tile's sign-off                       92 min
+top sign-off                                               28 min
+hand-off views and the project checks with their faults    26 min
+in all                                                     2 h 49 min
+=========================================================  ==========
+
+
+Both levels passed ``--release`` on this build as well, at commit a1d7d1d,
+whose design and flow files equal 419a41f's. The commits between them give
+the limits run two more CIC carry points in tile 0 (section Verification of
+the specification), so sign-off's lock, design, bench, coverage and mutant
+checks were run again on the new cases at both levels, with the same
+figures (tile 29 of 30 and 18 of 20 mutants caught, top 27 of 30 and 20 of
+20). The hand-off's ``MANIFEST`` lists ``runs/signoff.csv`` as modified,
+since ``--record`` writes it before the hand-off is built.

@@ -893,11 +893,29 @@ propagated clocks. Area is standard-cell area without macros.
      - 1,077,754; hold cells 2.97% of both levels, 5.53% of the top; all clk_smp sinks spread 0.470 ns, top mean 5.046 ns (every project check passes)
      - Clock wires at the tree stage
    * - T38
-     - pna_top, T35's second ECO round, then the hold round with every SRAM input judged on the extraction before any buffer (the commit after e9c4444)
-     - 6_final; no sign-off run
-     - worst 0.000 (final stage, slow)
-     - -
+     - pna_top, T35's second ECO round, then the hold round with every SRAM input judged on the extraction before any buffer (commit 419a41f)
+     - 6_final and GDS; sign-off FAIL on ``record`` alone (cell area and wire length outside 2% of release 1.0's recorded figures), 30 checks pass
+     - clk_smp 0.000 / 0 (sign-off, every corner and mode, the lockup latches' borrowing)
+     - +0.262 (slow), +0.096 (fast) in sign-off
      - 0
-     - -
-     - ``B_DIN[29]`` of bank 1, slice 2 at 0.076 ns; worst SRAM input 0.446 ns, 0 over 0.5952 ns
+     - DRC, LVS and antennas pass
+     - 1,077,801; ``B_DIN[29]`` of bank 1, slice 2 at 0.076 ns in the final stage; hold cells 2.97% of both levels, 5.53% of the top; all clk_smp sinks spread 0.465 ns (every project check passes)
+     - Clock wires at the tree stage
+   * - R25
+     - pna_tile in ``make signoff`` from an empty build folder, commit 419a41f
+     - 6_final, views and GDS; SIGNOFF PASS (29 checks, and 30 with ``--release``)
+     - +0.099 / 0 (sign-off, func, slow)
+     - +0.060 (sign-off, fast, both modes)
+     - 0
+     - DRC, LVS and antennas pass
+     - 524,621 (databases byte-equal to R22's)
+     - Clock wires at the tree stage
+   * - T39
+     - pna_top in the same ``make signoff``, commit 419a41f; release 1.1
+     - 6_final, views and GDS; SIGNOFF PASS (30 checks, and 31 with ``--release``)
+     - clk_smp 0.000 / 0 (sign-off, every corner and mode, the lockup latches' borrowing); ``lower_carry_reg`` +0.108 (func, slow)
+     - +0.262 (slow), +0.096 (fast) in sign-off; +0.048 (func) and +0.029 (shift) at the fast corner in ``checks/flat_timing``
+     - 0
+     - DRC, LVS and antennas pass
+     - 1,077,815; hold cells 2.97% of both levels, 5.53% of the top; all clk_smp sinks spread 0.467 ns, top mean 5.051 ns; 457 nets round the SRAM column (every project check passes)
      - Clock wires at the tree stage
