@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 6
 CI_OUT := build/ci
 
-.PHONY: test ci cases bench mutants carry-reach tile top early place-ci plan-fault clean checks check-faults four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers handoff signoff
+.PHONY: test ci cases bench mutants carry-reach tile top early place-ci plan-fault clean checks check-faults four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers handoff signoff eco-src eco-status eco-bench eco-mutants eco-old-rtl
 
 # The test command of continuous integration
 test: ci
@@ -46,9 +46,9 @@ early: place-ci
 	$(SIGNOFF) run signoff/pna_top.toml --early build/pna_top/1_synth.v --out $(CI_OUT)/early_top -j $(JOBS)
 
 # Mutants run beside the flow, which takes six threads of its own
-ci: bench carry-reach
+ci: bench carry-reach eco-bench eco-old-rtl
 	$(MAKE) early & early_pid=$$!; \
-	$(MAKE) mutants JOBS=8; mutants_status=$$?; \
+	$(MAKE) mutants eco-mutants JOBS=8; mutants_status=$$?; \
 	wait $$early_pid; early_status=$$?; \
 	echo "CI: mutants exit $$mutants_status, flow and early sign-off exit $$early_status"; \
 	test $$mutants_status -eq 0 && test $$early_status -eq 0
@@ -86,13 +86,31 @@ check-faults:
 handoff:
 	$(MAKE) -C flow handoff
 
-# Every level from a clean build to GDS, then sign-off and the project checks.
-# The top's synthesis runs beside the tile's flow, and the tile's sign-off
-# beside the top's flow, each at six threads. Both sign-off runs write
-# runs/signoff.csv.
+# Release 1.2, the ECO on release 1.1's routed top: the patched copy of the
+# sources, then the ECO stage from the database that make top builds
+eco-src:
+	$(MAKE) -C flow -f eco.mk eco-src
+eco-status:
+	$(MAKE) -C flow -f eco.mk eco-status
+
+# The ECO's bench, coverage and mutants on the patched RTL, and the patched
+# bench on release 1.1's RTL, where its bit 20 and ID checks must fail
+eco-bench: eco-src
+	$(SIGNOFF) run signoff/pna_top_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/bench_top_eco -j $(JOBS)
+eco-mutants: eco-src
+	$(SIGNOFF) run signoff/pna_top_eco.toml --only mutants --out $(CI_OUT)/mutants_top_eco -j $(JOBS)
+eco-old-rtl: eco-src
+	eco/check_old_rtl
+
+# Every level from a clean build to GDS, then release 1.1's sign-off, the
+# ECO of release 1.2 beside the top's sign-off, the ECO's sign-off, its
+# hand-off views and the project checks on its netlist. The top's synthesis
+# runs beside the tile's flow, and the tile's sign-off beside the top's
+# flow, each at six threads. Each sign-off run writes runs/signoff.csv.
 SIGNOFF_LOG := build/signoff_times.txt
+ECO_NETLIST := build/pna_top_eco/6_final.v
 signoff:
-	rm -rf build/pna_tile build/pna_top build/handoff build/signoff
+	rm -rf build/pna_tile build/pna_top build/pna_top_eco build/handoff build/signoff
 	mkdir -p build && date -u +"start %FT%TZ" > $(SIGNOFF_LOG)
 	$(MAKE) -C flow -j 2 tile $(CURDIR)/build/pna_top/1_synth.v
 	date -u +"tile and top synthesis %FT%TZ" >> $(SIGNOFF_LOG)
@@ -103,10 +121,17 @@ signoff:
 	date -u +"tile sign-off %FT%TZ" >> $(SIGNOFF_LOG); \
 	tail -n 1 build/signoff_tile.log; \
 	test $$top_status -eq 0 && test $$tile_status -eq 0
-	$(SIGNOFF) run signoff/pna_top.toml --record --out build/signoff/pna_top -j $(JOBS)
-	date -u +"top sign-off %FT%TZ" >> $(SIGNOFF_LOG)
-	$(MAKE) -C flow handoff
-	$(MAKE) checks check-faults
+	$(SIGNOFF) run signoff/pna_top.toml --record --out build/signoff/pna_top -j $(JOBS) > build/signoff_top.log 2>&1 & top_pid=$$!; \
+	$(MAKE) eco-status; eco_status=$$?; \
+	date -u +"ECO stage %FT%TZ" >> $(SIGNOFF_LOG); \
+	wait $$top_pid; top_status=$$?; \
+	date -u +"top sign-off %FT%TZ" >> $(SIGNOFF_LOG); \
+	tail -n 1 build/signoff_top.log; \
+	test $$eco_status -eq 0 && test $$top_status -eq 0
+	$(SIGNOFF) run signoff/pna_top_eco.toml --record --out build/signoff/pna_top_eco -j $(JOBS)
+	date -u +"ECO sign-off %FT%TZ" >> $(SIGNOFF_LOG)
+	$(MAKE) -C flow handoff HANDOFF_TOP=$(CURDIR)/build/pna_top_eco
+	$(MAKE) checks check-faults NETLIST_TOP=$(ECO_NETLIST)
 	date -u +"handoff and checks %FT%TZ" >> $(SIGNOFF_LOG)
 
 clean:

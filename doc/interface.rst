@@ -121,8 +121,8 @@ All registers reset with rst_smp_n. Reset values are zero unless stated.
    * - 0x0000
      - ID
      - RO
-     - 0x504E_4101
-     - design identifier
+     - see below
+     - design identifier, one value for each release
    * - 0x0004
      - CTRL
      - RW
@@ -234,6 +234,15 @@ All registers reset with rst_smp_n. Reset values are zero unless stated.
      - 
      - accumulator entries, see below
 
+ID:
+
+=======  ============
+release  ID
+=======  ============
+1.1      0x504E_4101
+1.2      0x504E_4102
+=======  ============
+
 STATUS:
 
 ======  ====================================================================
@@ -247,11 +256,21 @@ bit     meaning
 11:8    sticky: strobe missing, tile 3..0 (bit 8 is tile 0)
 15:12   sticky: strobe extra, tile 3..0
 19:16   sticky: phase step over a quarter turn, tile 3..0
+20      sticky: a marker was sent on the stream; write 1 to clear (release
+        1.2, zero in release 1.1)
+31:21   zero
 ======  ====================================================================
 
 A write of STATUS with any of bits 8 to 19 set sends the clear command to all
 four tiles at the next boundary (t = 1 + LINES); their sticky bits fall by
 t = 4 + LINES.
+
+Bit 20 is set in the clk_smp cycle in which a marker transfers, that is by
+every event that increments CUT_FRAMES. A STATUS write with bit 20 set clears
+it in the cycle in which the write reaches clk_smp, and a write with bit 20
+low leaves it as it is. rst_smp_n clears it. A marker that is owed or
+presented when rst_smp_n falls is dropped with the frame, so it neither goes
+out nor sets the bit after the reset.
 
 Accumulator entries
 ~~~~~~~~~~~~~~~~~~~
@@ -319,6 +338,11 @@ Stream overrun                             The specification's stream rules: the
                                            word goes out, the frame is closed by a marker, and
                                            one marker is sent for every frame lost in the
                                            stall. CUT_FRAMES counts the markers.
+STATUS write of bit 20 against a marker    A marker that transfers in the clk_smp cycle in
+transfer                                   which the write lands wins: bit 20 stays set, so
+                                           no event is lost. A marker one cycle earlier is
+                                           cleared by the write, and one a cycle later sets
+                                           the bit again.
 Access while clk_smp is in reset           ERROR; a request in flight is withdrawn, and no
                                            register changes. From two clk_fab cycles after
                                            rst_smp_n rises, register accesses are served and

@@ -861,6 +861,105 @@ the square into them, so that all clk_smp pins spread over 1.658 ns against
 0.8. Each SRAM's read data now has a register beside its pins, and the
 square and the sum addition take two more cycles (section Octave engine).
 
+ECO of release 1.2
+------------------
+
+Release 1.2 adds one flag and a new identifier. Software that watches the
+stream's health could only poll CUT_FRAMES and compare it with the last value
+it read. STATUS bit 20 is now a sticky flag that every marker sets, the same
+event that increments CUT_FRAMES, and a STATUS write with bit 20 set clears
+it. A marker in the cycle of the clear wins, so no event is lost. ID reads
+0x504E_4102. Ports, latencies (137 and 160 cycles), the schedule and every
+other register are as in release 1.1 (the interface document gives both
+releases).
+
+The change is made as a functional ECO on release 1.1's routed top and not by
+a rebuild. A rebuild would place, clock and route all of the top again for a
+change of a few dozen gates, and every figure that release 1.1 signed off
+(clock spread, hold, IR drop, the port windows that chip integration already
+has) would have to be closed again. The ECO keeps the tiles, the clock tree,
+the power grid, the place of every cell that it does not remove and the wires
+of every net whose pins do not change, and sign-off's frozen check shows it.
+
+Patch
+~~~~~
+
+Release 1.1's RTL, model, testbench, cases and flow scripts stay as they are,
+so that ``make top`` still builds release 1.1's database. The patches in
+``eco/`` are applied by make to a copy of the sources under ``build/``:
+
+- ``pna_stream`` gives the counter's clock-gate enable, a marker taken on
+  the stream, as the output ``marker_sent``, and ``pna_top`` takes it to
+  ``pna_regs``.
+- ``pna_regs`` holds the flag in ``cut_sticky``, returns it in STATUS bit 20
+  and has the new ID value.
+- The model predicts bit 20 and the new ID, and the stall run checks bit 20
+  after cut frames, its clear, a write with bit 20 low, a clear one cycle
+  before, in and after the cycle of a marker, a marker held over a reset, and
+  the reset value. The runs that read ID check the new value.
+
+The patched bench fails on release 1.1's RTL in the six runs that read ID or
+bit 20 (``make eco-old-rtl``).
+
+How the patch is found
+~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``flow/eco_patch.py`` finds it. The
+patched RTL is synthesized with release 1.1's script and settings, and both
+netlists, the routed one and the new one, are simulated on the same 16,384
+random patterns at every register output, macro output and input port, with
+scan_en and test_mode low. An input of a register, macro or clock gate whose
+value differs between the two is a changed endpoint, and a register of the
+new netlist that the routed one lacks is new. Each changed cone is copied gate
+by gate from the new netlist until every input meets a routed net that has
+the same value on every pattern, and routed gates left without loads are
+removed. A net that differs from a constant on fewer than 64 patterns is not
+matched by value. Equivalence in sign-off then proves the ECO's netlist
+against the new RTL's, register by register.
+
+The new register becomes a scan flop. It is stitched ahead of the nearest
+flop of a clk_smp run in the register unit whose own scan source is a clk_smp
+flop of that unit too, so no lockup latch is needed, and it is clocked from
+the nearest leaf that clocks only registers of the unit's own clock, with
+fewer than eight sinks and within the tree's 200 um leaf span.
+
+``flow/eco_status.tcl`` applies the edits to release 1.1's final database,
+legalizes the new cells with every other cell locked, first onto the sites
+that the removed gates leave, and repairs only the patch's own nets: a buffer
+for the new loads of a routed net whose estimated slew breaks the flow's
+1.0 ns bound, and delay cells ahead of an endpoint of the patch that misses
+0.1 ns of hold at the fast corner. The nets whose pins changed lose their
+wires and are routed again incrementally, fill cells go back into the gaps,
+and the final stage and stream-out of release 1.1 write the ECO's database,
+netlist, extraction and GDS in ``build/pna_top_eco``.
+
+Targets
+~~~~~~~
+
+The ECO's own targets bound sign-off's frozen figures. They were set from the
+patch before the first ECO run and are not loosened after one. On release
+1.1's routed netlist at the route stage the patch has a cone of 74 cells (73
+gates and the new register), changes the inputs of three registers
+(``response_value[0]``, ``response_value[1]`` and ``response_word[20]``, the
+read data of ID bits 0 and 1 and of STATUS bit 20), leaves 72 routed gates
+without loads, and changes the pins of 74 new and 277 routed nets.
+
+==============  =====  ==================================================================
+figure          bound  derivation
+==============  =====  ==================================================================
+cells_added     98     the cone's 74 cells, two delay cells at each of the patch's eight
+                       endpoints (16), and eight for slew buffers and antenna diodes
+cells_removed   74     the old cones hold the same functions as the new one, so no more
+                       gates than the cone's
+cells_resized   0      no routed cell is sized
+cells_moved     0      every routed cell is locked while the new ones are legalized
+nets_rerouted   750    about twice the nets whose pins change (74 + 277 + 24 of repair),
+                       for the neighbours that the detailed router moves
+==============  =====  ==================================================================
+
+Fill cells are not counted in these figures, and they are placed again in
+every gap that the ECO leaves.
+
 Verification
 ------------
 
