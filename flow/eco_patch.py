@@ -18,7 +18,12 @@ import sys
 
 import numpy
 
-WORDS = 256
+WORDS = 1024
+# A quarter of the patterns is uniform; the others set each source with a
+# probability of 1/8, 1/64 or 7/8. Uniform patterns alone matched a net of
+# the old read multiplexer that differs from the new one only where all but
+# one of its terms are low, which sign-off's equivalence then failed.
+DENSITIES = (None, 1 / 8, 1 / 64, 7 / 8)
 # A net that differs from a constant on fewer patterns than this is not
 # matched by value, since random patterns say little about it
 MIN_MINORITY = 64
@@ -145,15 +150,19 @@ class Netlist:
         return [(pin, bits[0]) for pin, bits in sorted(self.cells[name]["connections"].items())
                 if self.direction(name, pin) == "output"]
 
-    def simulate(self, random_source):
-        """Values of every net, from the random words of the named sources"""
+    def simulate(self, random_source, source_index):
+        """Values of every net, from the random words of the named sources,
+        and its support, the set of sources that it depends on structurally"""
         zeros = numpy.zeros(WORDS, dtype=numpy.uint64)
         ones = ~zeros
         self.constants = {"0": zeros, "1": ones, "x": zeros, "z": zeros}
         values = {}
+        support = {}
         for label, (direction, bit) in self.port_bits.items():
             if direction == "input" and isinstance(bit, int):
-                values[bit] = zeros if re.sub(r"\[\d+\]$", "", label) in HELD_LOW else random_source(f"port:{label}")
+                held = re.sub(r"\[\d+\]$", "", label) in HELD_LOW
+                values[bit] = zeros if held else random_source(f"port:{label}")
+                support[bit] = 0 if held else 1 << source_index(f"port:{label}")
         gates = []
         for name in self.cells:
             kind = self.kind(name)
@@ -161,6 +170,7 @@ class Netlist:
                 for pin, bit in self.outputs(name):
                     if isinstance(bit, int):
                         values[bit] = random_source(f"{name}/{pin}")
+                        support[bit] = 1 << source_index(f"{name}/{pin}")
             elif kind == "comb":
                 gates.append(name)
         pending = {}
@@ -178,6 +188,10 @@ class Netlist:
             name = ready.pop()
             scope = {pin: values[bit] if isinstance(bit, int) else self.constants[bit] for pin, bit in self.inputs(name)}
             functions = self.liberty[self.cells[name]["type"]][0]
+            reach = 0
+            for pin, bit in self.inputs(name):
+                if isinstance(bit, int):
+                    reach |= support[bit]
             for pin, bit in self.outputs(name):
                 if not isinstance(bit, int):
                     continue
@@ -188,6 +202,7 @@ class Netlist:
                     values[bit] = ones
                 else:
                     values[bit] = eval(code, {}, dict(scope))
+                support[bit] = reach
                 for load in waiting.get(bit, []):
                     pending[load] -= 1
                     if pending[load] == 0:
@@ -197,6 +212,7 @@ class Netlist:
             stuck = sorted(name for name, count in pending.items() if count > 0)[:5]
             raise PatchError(f"{self.path}: {len(gates) - evaluated} gates not evaluated (a loop or an undriven net), for example {stuck}")
         self.values = values
+        self.support = support
 
     def value(self, bit):
         return self.values[bit] if isinstance(bit, int) else self.constants[bit]
@@ -263,11 +279,24 @@ def main():
 
     def random_source(label):
         if label not in sources:
-            sources[label] = generator.integers(0, 2 ** 64, size=WORDS, dtype=numpy.uint64)
+            parts = []
+            for density in DENSITIES:
+                count = WORDS // len(DENSITIES)
+                if density is None:
+                    parts.append(generator.integers(0, 2 ** 64, size=count, dtype=numpy.uint64))
+                else:
+                    bits = generator.random((count, 64)) < density
+                    parts.append(numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(count))
+            sources[label] = numpy.concatenate(parts)
         return sources[label]
 
-    routed.simulate(random_source)
-    new.simulate(random_source)
+    indices = {}
+
+    def source_index(label):
+        return indices.setdefault(label, len(indices))
+
+    routed.simulate(random_source, source_index)
+    new.simulate(random_source, source_index)
 
     def place(name):
         if name not in places:
@@ -339,7 +368,12 @@ def main():
             raise PatchError("a constant input in the new cone")
         if bit in made:
             return made[bit]
-        candidates = by_value.get(new.values[bit].tobytes())
+        # Equal values on every pattern, and the same sources in the cone: in
+        # the uniform patterns alone a routed net that also read the lower
+        # bits of CUT_FRAMES, through their carry, matched one that reads bit
+        # 20 alone
+        candidates = [candidate for candidate in by_value.get(new.values[bit].tobytes(), [])
+                      if routed.support[candidate] == new.support[bit]]
         if candidates:
             made[bit] = ("routed", routed.bit_name[choose(candidates, near)])
             return made[bit]

@@ -239,9 +239,12 @@ proc report_eco_endpoints {report} {
 
 report_eco_endpoints $build/reports/3_edit_endpoints.txt
 
-# Slew: a routed net that the patch gave new loads gets a buffer for those
-# loads alone where its estimate breaks the flow's slew bound, since the
-# resizer's repair would also rebuffer the routed loads
+# Slew. A net of the patch whose estimate breaks settings(eco_net_slew) gets
+# a buffer at its driver, since the patch's gates are the smallest that
+# synthesis mapped and their nets now run between the routed cells they
+# meet. A routed net that the patch gave new loads gets a buffer for those
+# loads alone where it breaks the flow's slew bound, since the resizer's
+# repair would also rebuffer the routed loads.
 set slow_nets 0
 dict for {name net} [touched_nets] {
   set driver {}
@@ -255,12 +258,24 @@ dict for {name net} [touched_nets] {
     }
     if {[$iterm getIoType] eq "OUTPUT"} {
       set driver $iterm
+      set driver_pin $pin
     } elseif {[lsearch -exact $added [$iterm getInst]] >= 0} {
       lappend new_loads $pin
     }
   }
-  if {$worst <= $settings(repair_max_transition) || ![llength $new_loads] || $driver eq {}
-      || [lsearch -exact $added [$driver getInst]] >= 0} continue
+  if {$driver eq {}} continue
+  if {[lsearch -exact $added [$driver getInst]] >= 0} {
+    if {$worst <= $settings(eco_net_slew)} continue
+    lassign [$driver getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $settings(eco_macro_pin_buffer) -net [get_nets -of_objects $driver_pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_status_slew_ -net_name eco_status_slew_net_]
+    lappend added [sta::sta_to_db_inst $buffer]
+    puts "eco: $name read [format %.3f $worst] ns of slew; its driver gets a buffer"
+    incr slow_nets
+    continue
+  }
+  if {$worst <= $settings(repair_max_transition) || ![llength $new_loads]} continue
   set sum_x 0
   set sum_y 0
   foreach pin $new_loads {
@@ -277,6 +292,28 @@ dict for {name net} [touched_nets] {
   incr slow_nets
 }
 puts "eco: $slow_nets nets buffered for slew"
+
+# Setup: where an endpoint of the patch still misses the margin at the slow
+# corner, the patch's own gates are sized, with every routed cell held
+set late 0
+dict for {name pin} [eco_endpoints] {
+  set path [find_timing_paths -corner slow -to $pin -path_delay max]
+  if {[llength $path] && [get_property [lindex $path 0] slack] < $settings(eco_setup_margin)} {
+    incr late
+  }
+}
+if {$late} {
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0} {
+      $inst setDoNotTouch 1
+    }
+  }
+  repair_timing -setup -setup_margin $settings(eco_setup_margin) -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+}
+puts "eco: $late endpoints short of setup before sizing"
 
 # Hold: a delay cell ahead of each endpoint of the patch that misses the margin at the fast corner
 set delays 0
@@ -298,9 +335,10 @@ puts "eco: $delays delay cells for hold"
 # Cells that repair and antenna repair add take the patch's name
 proc adopt_new_cells {kind} {
   upvar added added
-  global before block
+  global before block settings
   set index 0
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $settings(fill_cells)} continue
     if {![info exists before([$inst getName])] && [lsearch -exact $added $inst] < 0} {
       $inst rename "eco_status_${kind}_$index"
       lappend added $inst
@@ -331,6 +369,7 @@ lassign [route_until_clean 5_route] violations antennas
 puts "eco: $violations routing and $antennas antenna violations"
 
 adopt_new_cells antenna
+remove_fillers
 filler_placement $settings(fill_cells)
 global_connect
 check_placement -verbose
