@@ -435,13 +435,25 @@ def main():
         for pin, source in cell["inputs"] + [(cell["output"][0], ("patch", cell["output"][1]))]:
             net_users.setdefault(source, []).append(cell["name"])
     routed_bit = {name: bit for bit, name in routed.bit_name.items()}
+
+    # A routed net counts at its pin nearest the changed registers, driver or
+    # load. At its driver, the last gate of a cone was pulled towards the
+    # octave engine by entry_done and entry_read_data, and its a22oi_1 drove
+    # 400 um of wire into response_value[1] (run X3).
+    def net_place(bit):
+        cells_on_net = [routed.driver[bit][0]] if bit in routed.driver and routed.driver[bit][0] != "port" else []
+        cells_on_net += [name for name, pin in routed.loads.get(bit, [])]
+        points = [place(name) for name in cells_on_net if place(name)]
+        return min(points, key=lambda point: distance(point, centre)) if points else None
     fixed = {}
     for cell in cells + flops:
-        points = [driver_place(routed_bit[source[1]]) for pin, source in cell["inputs"] if source[0] == "routed"]
+        points = [net_place(routed_bit[source[1]]) for pin, source in cell["inputs"] if source[0] == "routed"]
         fixed[cell["name"]] = [point for point in points if point]
+    # The gate that drives a changed register stands beside it: it counts
+    # there as often as all its other neighbours together
     for name, pin, source in moves:
         for user in net_users.get(source, []):
-            fixed[user].append(place(name))
+            fixed[user] += [place(name)] * (len(fixed[user]) + 2)
     position = {cell["name"]: centre for cell in cells + flops}
     for round_index in range(50):
         for cell in cells + flops:
