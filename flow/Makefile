@@ -186,44 +186,56 @@ $(TILE)/views/pna_tile.lef: $(TILE)/6_final.odb $(FLOW_DIR)/abstract.tcl
 # OpenROAD session of its own, because with several corners loaded the fast
 # timing view would get the slow corner's clock-to-output. The tile keeps the
 # timing views and abstract that the top was built with, but its Liberty gets
-# the tile's own OCV in its checks, and the top's session reads that Liberty
-# for its own view. Both abstracts then get their supply pins opened and
-# antenna figures, and the top's view is timed at chip level against its
-# port budgets.
+# the tile's own OCV in its checks, as tables over the slews at its pins, and
+# the top's session reads that Liberty for its own view. The top's view is
+# measured with sign-off's driver on its inputs, less the driver's delay that
+# a chip-level timer adds again (handoff_drive.tcl). Both abstracts then get
+# their supply pins opened and antenna figures, and the top's view is timed
+# at chip level against its port budgets and compared with flat timing,
+# which may show at most 0.03 ns less slack than the view (handoff_flat.py).
+# HANDOFF_TOP names the top's database folder, from the repository's root
+# unless absolute, for example build/pna_top_eco for an ECO of the routed top.
 HANDOFF := $(ROOT)/build/handoff
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_TOP_DIR := $(if $(filter /%,$(HANDOFF_TOP)),$(HANDOFF_TOP),$(ROOT)/$(HANDOFF_TOP))
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_SETTINGS := $(TOP)/handoff_settings.tcl
+HANDOFF_SETTINGS := $(HANDOFF_TOP_DIR)/handoff_settings.tcl
 HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 HANDOFF_TILE_CELLS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TILE_GDS_LEFS)
 HANDOFF_TOP_CELLS := $(HANDOFF_TILE_CELLS) $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF)/pna_tile/pna_tile.lef
 STA ?= sta
-run_handoff = cd $(ROOT) && DESIGN=$(1) BUILD_DIR=$(ROOT)/build/$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF)/$(1) $(3) \
+run_handoff = cd $(ROOT) && DESIGN=$(1) BUILD_DIR=$(2) CORNER=$(3) HANDOFF_DIR=$(HANDOFF)/$(1) $(5) \
   timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
-  -log $(ROOT)/build/$(1)/logs/handoff_$(2).log flow/handoff.tcl
-handoff: $(TILE)/6_final.gds $(TILE)/views/pna_tile.lef $(TOP)/6_final.gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pna_tile $(HANDOFF)/pna_top $(TILE)/logs $(TOP)/logs
+  -log $(2)/logs/$(4)_$(3).log flow/$(4).tcl
+handoff: $(TILE)/6_final.gds $(TILE)/views/pna_tile.lef $(HANDOFF_TOP_DIR)/6_final.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pna_tile $(HANDOFF)/pna_top $(TILE)/logs $(HANDOFF_TOP_DIR)/logs
 	printf 'source $(FLOW_DIR)/settings/pna_top.tcl\nset settings(block_libs) $(HANDOFF)/pna_tile/pna_tile_@CORNER@.lib\n' > $(HANDOFF_SETTINGS)
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(call run_handoff,pna_tile,$$corner) && $(call run_handoff,pna_top,$$corner,SETTINGS=$(HANDOFF_SETTINGS)) || exit 1; \
+	  $(call run_handoff,pna_tile,$(TILE),$$corner,handoff) && \
+	  $(call run_handoff,pna_top,$(HANDOFF_TOP_DIR),$$corner,handoff,SETTINGS=$(HANDOFF_SETTINGS)) && \
+	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/pna_top SDC_FUNC=$(ROOT)/constraints/pna_top/func.sdc \
+	    timeout $(TIMEOUT) $(STA) -no_splash -exit $(FLOW_DIR)/handoff_drive.tcl > $(HANDOFF_TOP_DIR)/logs/handoff_drive_$$corner.log 2>&1 || exit 1; \
 	done
 	$(PYTHON) $(FLOW_DIR)/handoff_lef.py write --tech $(HANDOFF_TECH_LEF) --cells $(HANDOFF_TILE_CELLS) \
 	  --pins $(TILE)/handoff_port_pins.txt $(TILE)/views/pna_tile.lef $(HANDOFF)/pna_tile/pna_tile.lef
 	$(PYTHON) $(FLOW_DIR)/handoff_lef.py write --tech $(HANDOFF_TECH_LEF) --cells $(HANDOFF_TOP_CELLS) \
-	  --pins $(TOP)/handoff_port_pins.txt $(TOP)/handoff_abstract.lef $(HANDOFF)/pna_top/pna_top.lef
+	  --pins $(HANDOFF_TOP_DIR)/handoff_port_pins.txt $(HANDOFF_TOP_DIR)/handoff_abstract.lef $(HANDOFF)/pna_top/pna_top.lef
 	$(PYTHON) $(FLOW_DIR)/handoff_lef.py check --tech $(HANDOFF_TECH_LEF) --reference $(TILE)/views/pna_tile.lef $(HANDOFF)/pna_tile/pna_tile.lef
-	$(PYTHON) $(FLOW_DIR)/handoff_lef.py check --tech $(HANDOFF_TECH_LEF) --reference $(TOP)/handoff_abstract.lef $(HANDOFF)/pna_top/pna_top.lef
+	$(PYTHON) $(FLOW_DIR)/handoff_lef.py check --tech $(HANDOFF_TECH_LEF) --reference $(HANDOFF_TOP_DIR)/handoff_abstract.lef $(HANDOFF)/pna_top/pna_top.lef
+	cp $(TILE)/6_final.gds $(HANDOFF)/pna_tile/pna_tile.gds
+	cp $(HANDOFF_TOP_DIR)/6_final.gds $(HANDOFF)/pna_top/pna_top.gds
 	for level in pna_tile pna_top; do \
-	  cp $(ROOT)/build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
 	  cp $(ROOT)/constraints/$$level/*.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/pna_top SDC_FUNC=$(ROOT)/constraints/pna_top/func.sdc \
-	    timeout $(TIMEOUT) $(STA) -no_splash -exit $(FLOW_DIR)/handoff_ports.tcl > $(TOP)/logs/handoff_ports_$$corner.log 2>&1 || exit 1; \
+	    timeout $(TIMEOUT) $(STA) -no_splash -exit $(FLOW_DIR)/handoff_ports.tcl > $(HANDOFF_TOP_DIR)/logs/handoff_ports_$$corner.log 2>&1 || exit 1; \
 	done
-	$(PYTHON) $(FLOW_DIR)/handoff_flat.py $(TILE) $(TOP) $(HANDOFF)/pna_top > $(TOP)/logs/handoff_flat.log 2>&1 || { tail -n 3 $(TOP)/logs/handoff_flat.log; exit 1; }
+	$(PYTHON) $(FLOW_DIR)/handoff_flat.py $(TILE) $(HANDOFF_TOP_DIR) $(HANDOFF)/pna_top > $(HANDOFF_TOP_DIR)/logs/handoff_flat.log 2>&1 || { tail -n 3 $(HANDOFF_TOP_DIR)/logs/handoff_flat.log; exit 1; }
 	cd $(ROOT) && { \
 	  echo "commit $$(git rev-parse HEAD)"; \
 	  if test -z "$$(git status --porcelain)"; then echo "tree clean"; else echo "tree modified:"; git status --porcelain; fi; \
+	  echo "top database $(patsubst $(ROOT)/%,%,$(HANDOFF_TOP_DIR))"; \
 	  echo; \
 	  cd $(HANDOFF) && find pna_tile pna_top -type f | sort | xargs sha256sum; \
 	} > $(HANDOFF)/MANIFEST

@@ -27,6 +27,7 @@ DENSITIES = (None, 1 / 8, 1 / 64, 7 / 8)
 # A net that differs from a constant on fewer patterns than this is not
 # matched by value, since random patterns say little about it
 MIN_MINORITY = 64
+MAX_FANOUT = 8
 SEED = 20261226
 HELD_LOW = ("scan_en", "test_mode")
 
@@ -352,11 +353,21 @@ def main():
         driver = routed.driver.get(bit)
         return place(driver[0]) if driver and driver[0] != "port" else None
 
+    # Among routed nets of equal value, one with room under the kit's fanout
+    # limit of eight, then the nearest. Each load of the patch chooses
+    # afresh: taking the nearest for all of them put 12 loads on one buffer of
+    # the register select in run X3.
+    loads_added = {}
+
     def choose(candidates, near):
         def cost(bit):
+            fanout = len([load for load in routed.loads.get(bit, []) if routed.kind(load[0]) != "none"])
             point = driver_place(bit)
-            return (distance(point, near) if point else 1e9, routed.bit_name.get(bit, ""))
-        return min(candidates, key=cost)
+            return (fanout + loads_added.get(bit, 0) >= MAX_FANOUT, distance(point, near) if point else 1e9,
+                    routed.bit_name.get(bit, ""))
+        pick = min(candidates, key=cost)
+        loads_added[pick] = loads_added.get(pick, 0) + 1
+        return pick
 
     # The new cone, copied down to routed nets of equal value
     made = {}
@@ -375,8 +386,7 @@ def main():
         candidates = [candidate for candidate in by_value.get(new.values[bit].tobytes(), [])
                       if routed.support[candidate] == new.support[bit]]
         if candidates:
-            made[bit] = ("routed", routed.bit_name[choose(candidates, near)])
-            return made[bit]
+            return ("routed", routed.bit_name[choose(candidates, near)])
         driver = new.driver.get(bit)
         if driver is None or driver[0] == "port":
             raise PatchError(f"new net {new.bit_name.get(bit, bit)} has no routed net of its value and no gate")
@@ -406,7 +416,7 @@ def main():
                       "inputs": [(pin, build(bit, centre)) for pin, bit in new.inputs(name) if pin != "CLK"]})
 
     # Dead routed gates once the changed pins leave their nets
-    used = {source[1] for source in made.values() if source[0] == "routed"}
+    used = {routed.bit_name[bit] for bit in loads_added}
     loads = {bit: {pin for pin in pins if routed.kind(pin[0]) != "none"} for bit, pins in routed.loads.items()}
     port_bits = {bit for direction, bit in routed.port_bits.values()}
     for name, pin, bit in changed:

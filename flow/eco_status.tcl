@@ -239,18 +239,23 @@ proc report_eco_endpoints {report} {
 
 report_eco_endpoints $build/reports/3_edit_endpoints.txt
 
-# Slew. A net of the patch whose estimate breaks settings(eco_net_slew) gets
-# a buffer at its driver, since the patch's gates are the smallest that
-# synthesis mapped and their nets now run between the routed cells they
-# meet. A routed net that the patch gave new loads gets a buffer for those
-# loads alone where it breaks the flow's slew bound, since the resizer's
-# repair would also rebuffer the routed loads.
+# Slew and fanout. A net of the patch whose estimate breaks
+# settings(eco_net_slew) gets a buffer at its driver, since the patch's gates
+# are the smallest that synthesis mapped and their nets now run between the
+# routed cells they meet. A routed net that the patch gave new loads gets a
+# buffer beside its driver for those loads alone where it breaks the flow's
+# slew bound or the kit's fanout limit, since the resizer's repair would also
+# rebuffer the routed loads.
 set slow_nets 0
 dict for {name net} [touched_nets] {
   set driver {}
   set new_loads {}
   set worst 0.0
+  set fanout 0
   foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ne $settings(antenna_cell)} {
+      incr fanout
+    }
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $worst} {
@@ -275,20 +280,13 @@ dict for {name net} [touched_nets] {
     incr slow_nets
     continue
   }
-  if {$worst <= $settings(repair_max_transition) || ![llength $new_loads]} continue
-  set sum_x 0
-  set sum_y 0
-  foreach pin $new_loads {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $new_loads]
+  if {($worst <= $settings(repair_max_transition) && $fanout <= $settings(eco_max_fanout)) || ![llength $new_loads]} continue
+  lassign [$driver getAvgXY] found x y
   set buffer [insert_buffer -buffer_cell $settings(eco_macro_pin_buffer) -load_pins $new_loads \
-    -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_status_slew_ -net_name eco_status_slew_net_]
   lappend added [sta::sta_to_db_inst $buffer]
-  puts "eco: $name read [format %.3f $worst] ns of slew; its $count new loads get a buffer"
+  puts "eco: $name read [format %.3f $worst] ns of slew at a fanout of $fanout; its [llength $new_loads] new loads get a buffer"
   incr slow_nets
 }
 puts "eco: $slow_nets nets buffered for slew"

@@ -27,11 +27,12 @@ proc input_check_values {} {
     if {[dict exists $clock_ports $name]} continue
     dict for {clock_port clock} $clock_ports {
       set_input_delay 0.0 -clock $clock $port
+      # One search for both checks; the paths come worst first
       foreach edge {rise fall} {
-        foreach {check side} {setup max hold min} {
-          set path [lindex [find_timing_paths -${edge}_from $port -to $clock -path_delay $side \
-                              -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
-          if {$path eq ""} continue
+        foreach path [find_timing_paths -${edge}_from $port -to $clock -path_delay min_max \
+                        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+          set check [expr {[$path min_max] eq "max" ? "setup" : "hold"}]
+          if {[dict exists $values $name $clock_port $check $edge]} continue
           set latency [$path target_clk_delay]
           set data [$path data_arrival_time]
           set value [expr {$check eq "setup" ? $data - $latency : $latency - $data}]
@@ -44,14 +45,25 @@ proc input_check_values {} {
   return $values
 }
 
-# A copy of a Liberty view with each input's setup and hold value replaced.
+# A copy of a Liberty view with each input's setup and hold value replaced,
+# by a scalar or, given the table's axes, by rows over the data pin's slew.
 # Every check in the view must get a value, and every value must find its check.
-proc replace_check_values {source target values} {
+proc replace_check_values {source target values {table ""}} {
   set reading [open $source]
   set writing [open $target w]
   set replaced 0
   set check ""
+  set template_written 0
   while {[gets $reading line] >= 0} {
+    if {$table ne "" && !$template_written && [regexp {^(\s*)(lu_table_template|type|cell)\s*\(} $line -> indent]} {
+      puts $writing "${indent}lu_table_template(check_slews) \{"
+      puts $writing "${indent}  variable_1 : constrained_pin_transition;"
+      puts $writing "${indent}  variable_2 : related_pin_transition;"
+      puts $writing "${indent}  index_1(\"[join [dict get $table data] {, }]\");"
+      puts $writing "${indent}  index_2(\"[join [dict get $table clock] {, }]\");"
+      puts $writing "${indent}\}"
+      set template_written 1
+    }
     if {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} {
       set check ""
     } elseif {[regexp {^\s*related_pin : "(.+)";} $line -> related]} {
@@ -60,12 +72,19 @@ proc replace_check_values {source target values} {
         stop_flow "$source: $pin has a $type check, which the view's values do not cover"
       }
       set check [expr {$type in {setup_rising hold_rising} ? [lindex [split $type _] 0] : ""}]
-    } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
-    } elseif {$check ne "" && [regexp {^(\s*values\(")[-0-9.]+("\);)$} $line -> head tail]} {
+    } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent edge rest]} {
+      if {$check ne "" && $table ne ""} {
+        set line "$indent${edge}_constraint(check_slews)$rest"
+      }
+    } elseif {$check ne "" && [regexp {^(\s*values\()"[-0-9.]+"(\);)$} $line -> head tail]} {
       if {![dict exists $values $pin $related $check $edge]} {
         stop_flow "$source: no measured $check value for $pin ($edge) against $related"
       }
-      set line [format "%s%.5f%s" $head [dict get $values $pin $related $check $edge] $tail]
+      set rows {}
+      foreach row [dict get $values $pin $related $check $edge] {
+        lappend rows "\"[join [lmap value $row {format %.5f $value}] {, }]\""
+      }
+      set line "$head[join $rows {, }]$tail"
       dict unset values $pin $related $check $edge
       incr replaced
     }
@@ -87,9 +106,7 @@ proc replace_check_values {source target values} {
   puts "replace_check_values: $replaced check values in $target"
 }
 
-# Clocks and mode only, as for the tile's views: port delays would be folded
-# into the arcs, and a driving cell on a clock port would be counted into
-# every arc of the view
+# Clocks and mode, and no port delays, which would be folded into the arcs
 create_clock -name clk_smp -period 7.352 [get_ports clk_smp]
 if {$level eq "pna_top"} {
   create_clock -name clk_fab -period 10.0 [get_ports clk_fab]
@@ -97,9 +114,23 @@ if {$level eq "pna_top"} {
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# The top's view is measured in sign-off's environment, with its driver on
+# every input, so that each pin sees the driver's slew and its delay into the
+# pin's routed net rather than an ideal edge. The chip-level timer adds the
+# driver's delay into the pin's capacitance again, and
+# flow/handoff_drive.tcl takes that back out of the view.
 if {$level eq "pna_top"} {
   set_case_analysis 0 [get_ports clk_scan]
+  read_sdc [file join [file dirname $settings(sdc_func)] environment.sdc]
   write_timing_model -library_name ${level}_$corner -cell_name $level $build/handoff_$corner.lib
+
+  # The model writer sets the port loads aside, and the delays computed
+  # after it still lacked them: an AHB input's drive delay came out 0.013 ns
+  # short (placed top, slow). Reading the parasitics again brings them back.
+  # The model must come first for the same reason, since written after the
+  # checks it kept the output loads and put 0.054 ns into its arcs.
+  read_spef $out/${level}_$corner.spef
 }
 
 # The level's own OCV goes into the checks of the view. The delay arcs stay
@@ -109,11 +140,41 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-set checks [input_check_values]
 if {$level eq "pna_top"} {
-  replace_check_values $build/handoff_$corner.lib $out/${level}_$corner.lib $checks
+  replace_check_values $build/handoff_$corner.lib $out/${level}_$corner.lib [input_check_values]
 } else {
-  replace_check_values $build/views/${level}_$corner.lib $out/${level}_$corner.lib $checks
+  # The top drives the tile's pins through its own wires and tree, so each of
+  # the tile's checks is a table over the slew at the data pin and at the
+  # clock pin. The two slews act on separate paths, the data pin's cone and
+  # the clock tree, so each check is its value at the grid's second point
+  # plus its change along each axis, and only that row and column are timed.
+  # The broadcast nets give the tile's data pins up to 1.0 ns at slow.
+  set slews {data {0.02 0.1 0.25 0.5 1.0} clock {0.02 0.1 0.25 0.5}}
+  proc checks_at_slews {data_slew clock_slew} {
+    set_input_transition $data_slew [get_ports -filter "direction == input"]
+    set_input_transition $clock_slew [get_ports clk_smp]
+    return [input_check_values]
+  }
+  lassign [lmap axis {data clock} {lindex [dict get $slews $axis] 1}] data_middle clock_middle
+  set along_data [lmap slew [dict get $slews data] {checks_at_slews $slew $clock_middle}]
+  set along_clock [lmap slew [dict get $slews clock] {
+    if {$slew == $clock_middle} {lindex $along_data 1} else {checks_at_slews $data_middle $slew}
+  }]
+  set middle [lindex $along_data 1]
+  set checks [dict map {pin clocks} $middle {
+    dict map {clock sides} $clocks {
+      dict map {check edges} $sides {
+        dict map {edge value} $edges {
+          set key [list $pin $clock $check $edge]
+          lmap by_data $along_data {
+            set data_value [dict get $by_data {*}$key]
+            lmap by_clock $along_clock {expr {$data_value + [dict get $by_clock {*}$key] - $value}}
+          }
+        }
+      }
+    }
+  }]
+  replace_check_values $build/views/${level}_$corner.lib $out/${level}_$corner.lib $checks $slews
 }
 
 # Register arrival of each clock, from which the port budgets count: the mean,

@@ -16,4 +16,5 @@ set settings(eco_inserted_ports) {scan_in* scan_out*}
 # 1's cone drove 0.1 pF at 1.15 ns of extracted slew, and response_value[1]
 # missed setup by 0.350 ns (run X3).
 set settings(eco_net_slew) 0.75
+set settings(eco_max_fanout) 8
 set settings(eco_hold_cell) sg13g2_dlygate4sd1_1
