@@ -30,6 +30,14 @@ def placed(count, expected, what):
         raise FaultNotPlaced(f"the fault could not be placed: {what} ({count} found, {expected} expected)")
 
 
+def header(log, inputs):
+    """Names every input on the first line of the log, and on the terminal."""
+    line = "inputs: " + ", ".join(f"{label} {path}" for label, path in inputs)
+    log.write(line + "\n")
+    log.flush()
+    print(line, flush=True)
+
+
 def run_step(name, command, log, timeout, cwd=None, check=True):
     """Runs one tool with its output in the log and returns that output and the seconds taken."""
     log.write(f"\n== {name}: {' '.join(command)}\n")

@@ -60,3 +60,14 @@ $(ECO)/6_final.odb: $(ECO)/stamps/6_final.sum
 	$(call run_openroad,$(ECO),pna_top,final,FINAL_IN=5_route)
 $(ECO)/6_final.gds: $(ECO)/6_final.odb $(TILE)/6_final.gds
 	$(call stream_out,$(ECO),pna_top,$(TOP_GDS_LEFS),$(TOP_GDS_INPUTS))
+
+# The ECO's region of the routed top, its new cells in red and the removed gates in blue
+.PHONY: picture-eco
+picture-eco: $(ECO)/6_final.odb
+	rm -f $(ECO)/eco_picture.tsv
+	cd $(ROOT) && PICTURE_ODB=$(ECO)/6_final.odb PICTURE_TSV=$(ECO)/eco_picture.tsv PICTURE_REGISTER=u_regs/cut_sticky_reg \
+	  timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit flow/eco_picture.tcl > /dev/null
+	cd $(ROOT) && PICTURE_ODB=$(TOP)/6_final.odb PICTURE_TSV=$(ECO)/eco_picture.tsv PICTURE_REMOVED=$(ECO)/2_patch.tsv \
+	  timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit flow/eco_picture.tcl > /dev/null
+	cd $(ROOT) && PICTURE_TSV=$(ECO)/eco_picture.tsv PICTURE_PNG=runs/pna_top_eco_region.png PICTURE_WIDTH=800 \
+	  timeout $(TIMEOUT) klayout -zz -r flow/eco_picture.py

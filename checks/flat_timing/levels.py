@@ -100,6 +100,19 @@ def flat_design(tile_folder, top_folder, top_spef=True, skip_tile_spef=()):
     }
 
 
+def level_files(label, folder, spef=True):
+    """A level's netlist and parasitics as a session reads them, for the log's header."""
+    folder = os.path.abspath(folder)
+    files = [(f"{label} folder", folder), (f"{label} netlist", os.path.join(folder, "6_final.v"))]
+    if spef:
+        files.append((f"{label} SPEF", os.path.join(folder, "6_final.spef")))
+    return files
+
+
+def constraint_files(level, modes):
+    return [(f"{level} {mode} SDC", os.path.join(ROOT, f"constraints/{level}/{mode}.sdc")) for mode in modes]
+
+
 def tcl_list(items):
     return "{" + " ".join("{" + item + "}" for item in items) + "}"
 

@@ -145,7 +145,8 @@ module pna_top_unknown_tb;
     `KNOWN(tile.status) \
     `KNOWN(tile.scan_out)
 
-  // Stream and tile ports on clk_smp
+  // Stream, STATUS and tile ports on clk_smp. STATUS is taken as the register
+  // file forms it, because its sticky flags reach the ports only when read.
   always @(negedge clk_smp) begin
     if (checking) begin
       smp_samples++;
@@ -153,6 +154,7 @@ module pna_top_unknown_tb;
       `KNOWN(res_last)
       `KNOWN_WHEN(res_valid, res_data)
       `KNOWN(scan_out)
+      `KNOWN(dut.u_regs.status_value)
       `TILE_PORTS(dut.u_tile0)
       `TILE_PORTS(dut.u_tile1)
       `TILE_PORTS(dut.u_tile2)
