@@ -353,91 +353,109 @@ def main():
         driver = routed.driver.get(bit)
         return place(driver[0]) if driver and driver[0] != "port" else None
 
-    # Among routed nets of equal value, one with room under the kit's fanout
-    # limit of eight, then the nearest. Each load of the patch chooses
-    # afresh: taking the nearest for all of them put 12 loads on one buffer of
-    # the register select in run X3.
-    loads_added = {}
+    # The patch is found twice: the second time the loads of the gates that
+    # the first one removed count as free, so that each load of the patch
+    # can take the routed net that the removed gate had used
+    def find_patch(freed):
+        # Among routed nets of equal value, one with room under the kit's fanout
+        # limit of eight, then one that a buffer drives, then the nearest. Each
+        # load of the patch chooses afresh: taking the nearest for all of them put
+        # 12 loads on one buffer of the register select in run X3, and in X5 a
+        # nor2_1 of that select took a load 0.18 pF away, for 2.3 ns of slew.
+        loads_added = {}
 
-    def choose(candidates, near):
-        def cost(bit):
-            fanout = len([load for load in routed.loads.get(bit, []) if routed.kind(load[0]) != "none"])
-            point = driver_place(bit)
-            return (fanout + loads_added.get(bit, 0) >= MAX_FANOUT, distance(point, near) if point else 1e9,
-                    routed.bit_name.get(bit, ""))
-        pick = min(candidates, key=cost)
-        loads_added[pick] = loads_added.get(pick, 0) + 1
-        return pick
+        def choose(candidates, near):
+            def cost(bit):
+                fanout = len([load for load in routed.loads.get(bit, []) if routed.kind(load[0]) != "none"])
+                fanout += loads_added.get(bit, 0) - freed.get(bit, 0)
+                driver = routed.driver.get(bit)
+                buffered = driver is not None and driver[0] != "port" and routed.cells[driver[0]]["type"].startswith("sg13g2_buf_")
+                point = driver_place(bit)
+                return (fanout >= MAX_FANOUT, not buffered, distance(point, near) if point else 1e9,
+                        routed.bit_name.get(bit, ""))
+            pick = min(candidates, key=cost)
+            loads_added[pick] = loads_added.get(pick, 0) + 1
+            return pick
 
-    # The new cone, copied down to routed nets of equal value
-    made = {}
-    cells = []
-    added_names = set(added)
+        # The new cone, copied down to routed nets of equal value
+        made = {}
+        cells = []
+        added_names = set(added)
 
-    def build(bit, near):
-        if not isinstance(bit, int):
-            raise PatchError("a constant input in the new cone")
-        if bit in made:
+        def build(bit, near):
+            if not isinstance(bit, int):
+                raise PatchError("a constant input in the new cone")
+            if bit in made:
+                return made[bit]
+            # Equal values on every pattern, and the same sources in the cone: in
+            # the uniform patterns alone a routed net that also read the lower
+            # bits of CUT_FRAMES, through their carry, matched one that reads bit
+            # 20 alone
+            candidates = [candidate for candidate in by_value.get(new.values[bit].tobytes(), [])
+                          if routed.support[candidate] == new.support[bit]]
+            if candidates:
+                return ("routed", routed.bit_name[choose(candidates, near)])
+            driver = new.driver.get(bit)
+            if driver is None or driver[0] == "port":
+                raise PatchError(f"new net {new.bit_name.get(bit, bit)} has no routed net of its value and no gate")
+            name, pin = driver
+            if name in added_names:
+                made[bit] = ("patch", new.bit_name[bit])
+                return made[bit]
+            if new.kind(name) != "comb":
+                raise PatchError(f"{name}/{pin} has no routed net of its value")
+            index = len(cells)
+            made[bit] = ("patch", f"eco_status_net_{index}")
+            cell = {"name": f"eco_status_{index}", "type": new.cells[name]["type"], "origin": name,
+                    "output": (pin, made[bit][1]), "inputs": []}
+            cells.append(cell)
+            cell["inputs"] = [(input_pin, build(input_bit, near)) for input_pin, input_bit in new.inputs(name)]
             return made[bit]
-        # Equal values on every pattern, and the same sources in the cone: in
-        # the uniform patterns alone a routed net that also read the lower
-        # bits of CUT_FRAMES, through their carry, matched one that reads bit
-        # 20 alone
-        candidates = [candidate for candidate in by_value.get(new.values[bit].tobytes(), [])
-                      if routed.support[candidate] == new.support[bit]]
-        if candidates:
-            return ("routed", routed.bit_name[choose(candidates, near)])
-        driver = new.driver.get(bit)
-        if driver is None or driver[0] == "port":
-            raise PatchError(f"new net {new.bit_name.get(bit, bit)} has no routed net of its value and no gate")
-        name, pin = driver
-        if name in added_names:
-            made[bit] = ("patch", new.bit_name[bit])
-            return made[bit]
-        if new.kind(name) != "comb":
-            raise PatchError(f"{name}/{pin} has no routed net of its value")
-        index = len(cells)
-        made[bit] = ("patch", f"eco_status_net_{index}")
-        cell = {"name": f"eco_status_{index}", "type": new.cells[name]["type"], "origin": name,
-                "output": (pin, made[bit][1]), "inputs": []}
-        cells.append(cell)
-        cell["inputs"] = [(input_pin, build(input_bit, near)) for input_pin, input_bit in new.inputs(name)]
-        return made[bit]
 
-    moves = [(name, pin, build(bit, place(name))) for name, pin, bit in changed]
-    flops = []
-    for name in added:
-        if new.kind(name) != "state" or new.cells[name]["type"] != settings["flop_cell"]:
-            raise PatchError(f"added {name} ({new.cells[name]['type']}) is not a plain register")
-        (output_pin, output_bit), = new.outputs(name)
-        made.setdefault(output_bit, ("patch", new.bit_name[output_bit]))
-        flops.append({"name": name, "type": settings["scan_flop"], "output": (output_pin, new.bit_name[output_bit]),
-                      "clock": new.bit(name, "CLK"),
-                      "inputs": [(pin, build(bit, centre)) for pin, bit in new.inputs(name) if pin != "CLK"]})
+        moves = [(name, pin, build(bit, place(name))) for name, pin, bit in changed]
+        flops = []
+        for name in added:
+            if new.kind(name) != "state" or new.cells[name]["type"] != settings["flop_cell"]:
+                raise PatchError(f"added {name} ({new.cells[name]['type']}) is not a plain register")
+            (output_pin, output_bit), = new.outputs(name)
+            made.setdefault(output_bit, ("patch", new.bit_name[output_bit]))
+            flops.append({"name": name, "type": settings["scan_flop"], "output": (output_pin, new.bit_name[output_bit]),
+                          "clock": new.bit(name, "CLK"),
+                          "inputs": [(pin, build(bit, centre)) for pin, bit in new.inputs(name) if pin != "CLK"]})
 
-    # Dead routed gates once the changed pins leave their nets
-    used = {routed.bit_name[bit] for bit in loads_added}
-    loads = {bit: {pin for pin in pins if routed.kind(pin[0]) != "none"} for bit, pins in routed.loads.items()}
-    port_bits = {bit for direction, bit in routed.port_bits.values()}
-    for name, pin, bit in changed:
-        loads[routed.bit(name, pin)].discard((name, pin))
-    removed = []
-    work = [routed.bit(name, pin) for name, pin, bit in changed]
-    while work:
-        bit = work.pop()
-        driver = routed.driver.get(bit)
-        if driver is None or driver[0] == "port" or routed.kind(driver[0]) != "comb" or driver[0] in removed:
-            continue
-        outputs = [out for pin, out in routed.outputs(driver[0]) if isinstance(out, int)]
-        if any(loads.get(out) or out in port_bits or routed.bit_name.get(out) in used for out in outputs):
-            continue
-        removed.append(driver[0])
-        for out in outputs:
-            removed += [name for name, pin in routed.loads.get(out, []) if routed.kind(name) == "none"]
-        for pin, input_bit in routed.inputs(driver[0]):
-            if isinstance(input_bit, int):
-                loads[input_bit].discard((driver[0], pin))
-                work.append(input_bit)
+        # Dead routed gates once the changed pins leave their nets
+        used = {routed.bit_name[bit] for bit in loads_added}
+        loads = {bit: {pin for pin in pins if routed.kind(pin[0]) != "none"} for bit, pins in routed.loads.items()}
+        port_bits = {bit for direction, bit in routed.port_bits.values()}
+        for name, pin, bit in changed:
+            loads[routed.bit(name, pin)].discard((name, pin))
+        removed = []
+        work = [routed.bit(name, pin) for name, pin, bit in changed]
+        while work:
+            bit = work.pop()
+            driver = routed.driver.get(bit)
+            if driver is None or driver[0] == "port" or routed.kind(driver[0]) != "comb" or driver[0] in removed:
+                continue
+            outputs = [out for pin, out in routed.outputs(driver[0]) if isinstance(out, int)]
+            if any(loads.get(out) or out in port_bits or routed.bit_name.get(out) in used for out in outputs):
+                continue
+            removed.append(driver[0])
+            for out in outputs:
+                removed += [name for name, pin in routed.loads.get(out, []) if routed.kind(name) == "none"]
+            for pin, input_bit in routed.inputs(driver[0]):
+                if isinstance(input_bit, int):
+                    loads[input_bit].discard((driver[0], pin))
+                    work.append(input_bit)
+
+        return loads_added, made, cells, moves, flops, removed
+
+    loads_added, made, cells, moves, flops, removed = find_patch({})
+    freed = {}
+    for name in removed:
+        for pin, bit in routed.inputs(name):
+            if isinstance(bit, int):
+                freed[bit] = freed.get(bit, 0) + 1
+    loads_added, made, cells, moves, flops, removed = find_patch(freed)
 
     # Places: each new cell at the mean of its routed neighbours and of the new cells beside it
     net_users = {}
