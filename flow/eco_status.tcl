@@ -250,6 +250,7 @@ set slow_nets 0
 dict for {name net} [touched_nets] {
   set driver {}
   set new_loads {}
+  set old_loads {}
   set worst 0.0
   set fanout 0
   foreach iterm [$net getITerms] {
@@ -266,6 +267,8 @@ dict for {name net} [touched_nets] {
       set driver_pin $pin
     } elseif {[lsearch -exact $added [$iterm getInst]] >= 0} {
       lappend new_loads $pin
+    } elseif {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ne $settings(antenna_cell)} {
+      lappend old_loads [list $pin {*}[lrange [$iterm getAvgXY] 1 2]]
     }
   }
   if {$driver eq {}} continue
@@ -281,6 +284,28 @@ dict for {name net} [touched_nets] {
     continue
   }
   if {($worst <= $settings(repair_max_transition) && $fanout <= $settings(eco_max_fanout)) || ![llength $new_loads]} continue
+  # Over the fanout limit, the routed loads nearest the new ones join them
+  # behind the buffer, since the buffer is a load of the driver too: with the
+  # new load alone, a buffer of the register unit stayed at nine (run X5)
+  set moved [expr {max(0, $fanout + 1 - [llength $new_loads] - $settings(eco_max_fanout))}]
+  if {$moved} {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $new_loads {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $new_loads]}]
+    set centre_y [expr {$sum_y / [llength $new_loads]}]
+    set nearest [lsort -integer -index 1 [lmap load $old_loads {
+      lassign $load pin x y
+      list $pin [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    }]]
+    foreach load [lrange $nearest 0 [expr {$moved - 1}]] {
+      lappend new_loads [lindex $load 0]
+    }
+  }
   lassign [$driver getAvgXY] found x y
   set buffer [insert_buffer -buffer_cell $settings(eco_macro_pin_buffer) -load_pins $new_loads \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
