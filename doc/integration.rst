@@ -11,14 +11,25 @@ what the block expects at each of these. What the ports and registers do is
 in the interface document, and the arithmetic, schedule and physical plan are
 in the specification.
 
-Figures name the run that made them, as in the runs table. They describe
+Figures name the run that made them, as in the runs table. Most describe
 the block of release 1.1 (tag ``v1.1``), whose top is T39 and whose tile is
 R25, both built by one ``make signoff`` from an empty build folder at commit
-419a41f. The hand-off views that go to chip integration come from that run,
-and their ``MANIFEST`` names the commit. It also lists ``runs/signoff.csv``
-as modified, because sign-off's ``--record`` writes that file before the
-hand-off is built. The recorded file was committed unchanged right after
-419a41f.
+419a41f, and rebuilt with the same recorded figures as T40 and R26. Release
+1.2 changes that block by a functional ECO (section Release 1.2). The
+hand-off ``MANIFEST`` names the commit and the top's database. It also
+lists ``runs/signoff.csv`` as modified, because sign-off's ``--record``
+writes that file before the hand-off is built.
+
+Release 1.2
+-----------
+
+Release 1.2 reads 0x504E_4102 from ID and sets STATUS bit 20 at every marker
+sent on the stream (interface document). Ports, pins, outline, power grid,
+clock trees, latencies and port budgets are release 1.1's. The ECO adds 73
+gates and one register inside the register unit, removes 72 gates there,
+puts the register on scan chain 3 (one flop longer, 1,053 flops) and routes about 300
+nets again, and sign-off's frozen check holds ports, pins, pin order,
+outline, placement and the clock tree to T40. The partial sign-off of the ECO (run X7) gives hold +0.091 ns at the fast corner, against +0.096 ns on T39. Release 1.2 is not signed off in full yet (README).
 
 Placement on the chip
 ---------------------
@@ -251,7 +262,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels to ``build/handoff/pna_top``
 and ``build/handoff/pna_tile`` (LEVEL below stands for either). Once both
-levels are built it takes about five minutes. The top's GDS already holds the
+levels are built it takes about eleven minutes (T40). The top's GDS already holds the
 tiles' and the SRAMs' layouts, so chip integration needs only the top's
 files. The tile's are there for work on the top in its hierarchy, such as
 flat timing or LVS of the top with the tile as a black box.
@@ -305,17 +316,22 @@ What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The timing views describe the functional mode only. clk_scan has no arcs and
-shift timing is not in them. The values are scalars measured with an ideal
-slew at every pin, the supply pins appear as plain inputs of zero
-capacitance, and there is no power data.
+shift timing is not in them. The top's values are scalars measured with
+sign-off's driver at every input, the tile's checks are tables over the slew
+at its pins, the supply pins appear as plain inputs of zero capacitance, and
+there is no power data.
 
 The setup and hold values carry the block's own OCV. ``write_timing_model``
 sets the session's derates aside (we wrote the top's view with and without
 5% derates and got the same file but for its library name), so ``flow/handoff.tcl`` measures every
 input's setup and hold value again the way the model writer does, with
 cell and net delays derated 0.95 early and 1.05 late, and writes those
-values into the view. Without derates the same measurement gives the model
-writer's 472 values of the top and the 440 of the tile within 0.00001 ns.
+values into the view. Without derates the same measurement gave the model
+writer's 472 values of the top and the 440 of the tile within 0.00001 ns
+(T39). Measured in sign-off's environment, the top's values now differ from
+the model writer's by up to 0.042 ns at the ADC and stream inputs and
+0.085 ns at the AHB-Lite inputs, since the model writer sets the
+environment's 20 and 40 fF loads aside.
 The tile's view in the hand-off gets its checks the same way, and the
 top's view is written against it, so an ADC or scan input that ends inside
 a tile carries the tile's OCV too. That view differs from the one the top
@@ -352,87 +368,89 @@ To see what the timing views miss, ``make handoff`` times the top's view at
 chip level (``flow/handoff_ports.tcl``) and compares each port group with flat
 timing of the same database (``flow/handoff_flat.py``), in which the tiles'
 netlists and parasitics are linked under the top as the project's flat timing
-check links them. At chip level
-each budget counts from the arrival of the register that the constraints
-take as the reference, late for setup and early for hold, as sign-off and
-flat timing count it. Slack is against the functional budgets, worst over
-the group, in ns (T39):
+check links them. Both sides drive every input with sign-off's sg13g2_buf_4,
+and both count every budget from the register that the top's own session
+takes as the reference, late for setup and early for hold, as sign-off counts
+it. These registers are named at the end of ``pna_top_view_against_flat.txt``
+(``u_octave/result[103]_reg`` at slow, ``u_loop/operand_window_reg`` at fast).
+Slack is against the functional budgets, worst over the group, in ns, on T40,
+the routed top that the ECO of release 1.2 starts from:
 
 ============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 port group    slow setup  slow setup  slow hold   slow hold   fast setup  fast setup  fast hold   fast hold
               view        flat        view        flat        view        flat        view        flat
 ============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-ADC           1.392       1.370       0.284       0.266       2.834       2.845       0.069       0.048
-stream in     0.316       0.315       0.702       0.698       2.594       2.612       0.218       0.203
-stream out    3.501       3.461       0.305       0.338       3.871       3.842       0.114       0.139
-AHB-Lite in   0.603       0.576       0.687       0.711       3.022       3.014       0.240       0.248
-AHB-Lite out  4.140       4.105       0.462       0.490       4.778       4.767       0.162       0.168
-scan_in       1.637       1.541       0.498       0.517       2.915       2.910       0.186       0.175
-scan_out      3.139       3.099       0.565       0.598       3.747       3.718       0.197       0.222
+ADC           1.402       1.401       0.238       0.237       2.827       2.826       0.065       0.065
+stream in     0.346       0.346       0.670       0.670       2.594       2.593       0.220       0.220
+stream out    3.431       3.430       0.369       0.366       3.862       3.861       0.123       0.122
+AHB-Lite in   0.575       0.576       0.711       0.711       3.014       3.014       0.248       0.248
+AHB-Lite out  4.107       4.105       0.492       0.490       4.769       4.767       0.170       0.168
+scan_in       1.574       1.572       0.489       0.489       2.892       2.891       0.192       0.192
+scan_out      3.069       3.068       0.629       0.627       3.737       3.737       0.206       0.205
 ============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-Before the views carried OCV and the report counted from the reference
-register, the view read 0.45 to 0.63 ns more slack than flat timing at the
-inputs at the slow corner and 0.20 to 0.26 ns more at the fast one (T27). On
-T39 the two agree within 0.096 ns at slow and 0.029 ns at fast, against 0.141
-ns and 0.066 ns on T31 of release 1.0. The view is optimistic at the setup of
-every output group, by up to 0.040 ns at slow and 0.029 ns at fast, and
-pessimistic at their hold, by up to 0.033 ns and 0.025 ns. At the slow corner
-it is also optimistic at both checks of the ADC inputs and res_ready, by up to
-0.022 ns, and at the setup of scan_in by 0.096 ns, the largest difference in
-the table, while it is pessimistic at the hold of scan_in by 0.019 ns. At the
-fast corner it is optimistic at the hold of the clk_smp inputs, by up to 0.021
-ns (ADC), and pessimistic at the setup of the ADC inputs and res_ready, by up
-to 0.018 ns. The AHB-Lite groups, on clk_fab, agree within 0.035 ns. Two
-things cause the differences:
+The view reads at most 0.003 ns more slack than flat timing at slow and
+0.002 ns at fast. ``make handoff`` fails where it reads more than 0.03 ns
+more, and release 1.1's views fail it: on T39 they read up to 0.096 ns more
+at slow and 0.029 ns more at fast. There were three causes, and each is now
+removed:
 
-- Flat timing picks its clk_smp reference register over the tiles' registers
-  as well. At the slow corner their mean arrival (5.091 to 5.103 ns) lies
-  above the top's own (5.051 ns), and flat timing takes
-  u_gather/frame_word[71]_reg, whose edge comes 0.028 to 0.031 ns after that
-  of the view's reference (u_octave/result[103]_reg). At the fast corner it
-  takes a register 0.017 to 0.019 ns earlier than the view's. A later
-  reference gives flat timing less slack at the inputs' setup and the
-  outputs' hold and more at the other two checks, and an earlier one does
-  the opposite.
-- The view's values are measured with an ideal slew at its pins, while
-  sign-off and flat timing drive every pin with an sg13g2_buf_4. At a clock
-  pin the slower edge delays the clock mux behind it, which the view's arcs
-  do not see, so against the reference the view clocks its registers early.
-  It then reads more slack at the outputs' setup and the inputs' hold and
-  less at the other two checks. At a data input the slower edge delays the
-  first cell, and the view reads more slack at setup and less at hold. The
-  tile's scalar checks do not follow the slew at the tile pins either.
+- Flat timing picked its clk_smp reference among the tiles' registers too,
+  0.028 to 0.031 ns later than the view's at slow and 0.017 to 0.019 ns
+  earlier at fast. The comparison now names the view's registers in a copy of
+  the constraints. The project's flat timing check keeps ``at_mean_arrival``.
+- The tile's setup and hold values were scalars measured with an ideal edge,
+  so an ADC or scan input that ends in a tile did not see the slew of the
+  top's wires (up to 0.14 ns at the tiles' scan_in pins at slow). This was
+  the remainder of up to 0.039 ns at scan_in and the ADC inputs that release
+  1.1's notes left untraced. Each check of the tile's hand-off view is now a
+  table over the slew at the data pin (0.02 to 1.0 ns) and at the clock pin
+  (0.02 to 0.5 ns). The two slews act on separate paths, so only the row and
+  the column through 0.1 ns are timed and their changes are added. A full
+  grid on T40's tile gave the same values within 1e-15 ns.
+- The top's view was measured with an ideal edge at every pin. It is now
+  measured in sign-off's environment, so each pin sees the driver's slew and
+  its delay into the routed net. A chip-level timer sees only the pin's
+  capacitance and adds the driver's delay once more, so
+  ``flow/handoff_drive.tcl`` measures that delay at chip level and takes it
+  back out: each setup value loses the late delay at its data pin less the
+  early one at its clock pin, each hold value the reverse, and each arc from
+  a clock pin that pin's nominal delay. At clk_smp, whose pin crosses the
+  channel to the clock mux with 0.122 pF, this is 0.150 ns at slow and
+  0.052 ns at fast.
 
-We measured the two causes apart on T39 in sta, with copies of the sessions of
-``flow/handoff_ports.tcl`` and ``flow/handoff_flat.tcl``. For the first, flat
-timing was run with the view's reference registers named in the constraints
-instead of those that ``at_mean_arrival`` picks. For the second, both the view
-and flat timing were then run with an ideal transition at every input instead
-of the driving cell, and the view counted from the arrivals of its reference
-registers in that flat session. Each cause moves the differences by these
-amounts, in opposite directions at setup and hold:
+Applied one after the other on T40, the fixes moved the difference (view
+less flat, ns, over all groups) as follows:
 
-=======================  ==========  ================  ================
-cause                    groups      slow (ns)         fast (ns)
-=======================  ==========  ================  ================
-reference register       clk_smp     0.028 to 0.031    0.017 to 0.019
-slew at the clock pin    clk_smp     0.061 to 0.071    0.007 to 0.010
-slew at the clock pin    clk_fab     0.030 to 0.033    0.008 to 0.009
-slew at the data inputs  inputs      0.028 to 0.088    0.008 to 0.023
-=======================  ==========  ================  ================
+==========================  ================  ================  ================  ================
+after                       slow setup        slow hold         fast setup        fast hold
+==========================  ================  ================  ================  ================
+release 1.1's scripts       +0.001 to +0.096  -0.033 to +0.018  -0.018 to +0.029  -0.025 to +0.021
+same reference register     -0.030 to +0.071  -0.062 to +0.047  +0.001 to +0.024  -0.008 to +0.004
+tile checks follow slew     -0.030 to +0.071  -0.062 to +0.044  +0.001 to +0.011  -0.008 to +0.002
+driver at the top's pins    -0.001 to +0.002  0.000 to +0.003   0.000 to +0.002   0.000 to +0.002
+==========================  ================  ================  ================  ================
 
-At the slow corner the reference register and the slew at the clock pin work
-against each other at every clk_smp group, and at the fast corner they add.
-With both causes removed the view agrees with flat timing within 0.002 ns,
-except at the inputs that end in a tile. There scan_in keeps 0.039 ns at setup
-and 0.025 ns at hold at slow (0.009 ns and 0.007 ns at fast), and the ADC
-inputs up to 0.008 ns. We put that remainder down to the tile's own scalar
-checks, which these runs did not separate.
+``write_timing_model`` sets the port loads aside, and in the same session the
+delays computed afterwards did not get all of them back. The top's session
+therefore reads its parasitics again after writing the model and before it
+measures the checks.
 
-At chip level we suggest 0.10 ns of margin at slow and 0.03 ns at fast on top
-of what the view shows. The worst input hold is adc2_data[5] at the fast
-corner, where flat timing leaves 0.048 ns.
+The view is exact only for the driver that it was measured with, because its
+values do not follow the slew at a pin, and clk_smp's long net moves every
+clk_smp group. With every input driven by an sg13g2_buf_1, at chip level and
+flat alike, the view reads up to 0.562 ns more than flat timing at slow and
+0.177 ns at fast, and with an sg13g2_buf_16 up to 0.120 ns and 0.042 ns
+(T40). The chip must drive each input as an sg13g2_buf_4 would, into the pin
+and the environment's load (20 fF at the ADC and stream pins, 40 fF at the
+AHB-Lite pins), or time the block from its netlists and SPEF. With such
+drivers we suggest 0.01 ns of margin at chip level on top of what the view
+shows, at both corners. The typical corner was not compared. The worst input
+hold is adc2_data[5] at the fast corner, where flat timing leaves 0.065 ns.
+
+The ECO of release 1.2 changes only the register unit's read multiplexer and
+adds one register, away from every port path, and its hand-off views are
+built the same way from the ECO's database (``make handoff``). The table above is T40's; the views of the ECO'd top were not compared in full when this was written.
 
 The Liberty of the tile was not compared in the same way. The LEF was not
 tried in a chip-level route or antenna check, and its openings were not

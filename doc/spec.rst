@@ -906,16 +906,21 @@ How the patch is found
 
 No tool computes a functional patch, so ``flow/eco_patch.py`` finds it. The
 patched RTL is synthesized with release 1.1's script and settings, and both
-netlists, the routed one and the new one, are simulated on the same 16,384
-random patterns at every register output, macro output and input port, with
-scan_en and test_mode low. An input of a register, macro or clock gate whose
-value differs between the two is a changed endpoint, and a register of the
-new netlist that the routed one lacks is new. Each changed cone is copied gate
-by gate from the new netlist until every input meets a routed net that has
-the same value on every pattern, and routed gates left without loads are
-removed. A net that differs from a constant on fewer than 64 patterns is not
-matched by value. Equivalence in sign-off then proves the ECO's netlist
-against the new RTL's, register by register.
+netlists, the routed one and the new one, are simulated on the same 65,536
+patterns at every register output, macro output and input port, with
+scan_en and test_mode low. A quarter of the patterns is uniform, and in the
+others each source is high with a probability of 1/8, 1/64 or 7/8. An input
+of a register, macro or clock gate whose value differs between the two is a
+changed endpoint, and a register of the new netlist that the routed one
+lacks is new. Each changed cone is copied gate by gate from the new netlist
+until every input meets a routed net that has the same value on every
+pattern and whose cone reads the same sources. A net that differs from a
+constant on fewer than 64 patterns is not matched. Routed gates left without
+loads are removed, and the patch is then found once more with their loads
+counted as free. Among routed nets of equal value, each load of the patch
+takes one with room under the kit's fanout limit of eight, then one that a
+buffer drives, then the nearest. Equivalence in sign-off then proves the
+ECO's netlist against the new RTL's, register by register.
 
 The new register becomes a scan flop. It is stitched ahead of the nearest
 flop of a clk_smp run in the register unit whose own scan source is a clk_smp
@@ -923,12 +928,17 @@ flop of that unit too, so no lockup latch is needed, and it is clocked from
 the nearest leaf that clocks only registers of the unit's own clock, with
 fewer than eight sinks and within the tree's 200 um leaf span.
 
-``flow/eco_status.tcl`` applies the edits to release 1.1's final database,
-legalizes the new cells with every other cell locked, first onto the sites
-that the removed gates leave, and repairs only the patch's own nets: a buffer
-for the new loads of a routed net whose estimated slew breaks the flow's
-1.0 ns bound, and delay cells ahead of an endpoint of the patch that misses
-0.1 ns of hold at the fast corner. The nets whose pins changed lose their
+Each new cell is placed at the mean of its neighbours, a routed net counting
+at its pin nearest the changed registers, and the gate that drives a changed
+register beside it. ``flow/eco_status.tcl`` applies the edits to release
+1.1's final database, legalizes the new cells with every other cell locked,
+and repairs only the patch's own nets: a buffer at the driver of a patch net
+whose estimated slew exceeds 0.75 ns, a buffer beside the driver of a routed
+net for its new loads (and for as many of its routed loads as the fanout
+limit needs) where the net breaks the flow's 1.0 ns slew bound or the limit,
+sizing of the patch's gates where an endpoint misses setup by 0.1 ns, and
+delay cells ahead of an endpoint of the patch that misses 0.1 ns of hold at
+the fast corner. The nets whose pins changed lose their
 wires and are routed again incrementally, fill cells go back into the gaps,
 and the final stage and stream-out of release 1.1 write the ECO's database,
 netlist, extraction and GDS in ``build/pna_top_eco``.

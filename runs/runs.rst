@@ -919,3 +919,84 @@ propagated clocks. Area is standard-cell area without macros.
      - DRC, LVS and antennas pass
      - 1,077,815; hold cells 2.97% of both levels, 5.53% of the top; all clk_smp sinks spread 0.467 ns, top mean 5.051 ns; 457 nets round the SRAM column (every project check passes)
      - Clock wires at the tree stage
+   * - R26
+     - pna_tile in ``make signoff`` from an empty build folder, commit b588cde
+     - 6_final, views and GDS; SIGNOFF PASS (29 checks)
+     - as R25 (the recorded figures equal R25's)
+     - as R25
+     - 0
+     - DRC, LVS and antennas pass
+     - as R25
+     - The ECO of release 1.2
+   * - T40
+     - pna_top in the same ``make signoff``, commit b588cde; the start of the ECO
+     - 6_final, views and GDS; SIGNOFF PASS (30 checks)
+     - as T39 (the recorded figures equal T39's)
+     - as T39
+     - 0
+     - DRC, LVS and antennas pass
+     - as T39
+     - The ECO of release 1.2
+   * - X1
+     - ECO of release 1.2 on T40's route-stage database (a trial of the routing part)
+     - 6_final; equivalence fails on ``response_word[20]``
+     - not judged (the start had not been through the closure rounds)
+     - -
+     - 0
+     - 0 after routing 305 nets
+     - cells_added 100 (target 98)
+     - The ECO of release 1.2
+   * - X2
+     - ECO on T40's final database
+     - stopped at routing after X1's equivalence failure
+     - -
+     - -
+     - -
+     - -
+     - -
+     - The ECO of release 1.2
+   * - X3
+     - ECO on T40, values and sources matched
+     - 6_final; sign-off fails slack and electrical (fanout), equivalence and frozen pass
+     - -0.350 / -0.434 (``response_value[1]``)
+     - pass
+     - 0
+     - 0
+     - 16 pins over the fanout limit
+     - The ECO of release 1.2
+   * - X4
+     - ECO on T40, new cells beside their registers
+     - stopped at routing after X3's sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - The ECO of release 1.2
+   * - X5
+     - ECO on T40, loads by fanout room
+     - 6_final; sign-off fails slack and one fanout pin, stopped before DRC
+     - -0.422 / -0.572 (``response_value[0]``)
+     - pass
+     - 0
+     - 0
+     - ``place11870`` at a fanout of 9
+     - The ECO of release 1.2
+   * - X6
+     - ECO on T40, patch found twice
+     - failed after routing (0 violations): the script file was edited while the run read it
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - The ECO of release 1.2
+   * - X7
+     - ECO on T40, commit 7214bc9; release 1.2's candidate
+     - 6_final and GDS; a partial sign-off passes frozen, equivalence, structure, crossings, placement, antennas, grid, macros, size, parasitics, electrical, slack, corners and clocks (14 checks); the rest not run
+     - clk_smp 0.000 / 0 (sign-off, every corner and mode, the lockup latches' borrowing)
+     - +0.258 (slow), +0.155 (typical), +0.091 (fast)
+     - 0
+     - 0
+     - 1,078,100; cells_added 87, cells_removed 72, nets_rerouted 568 (every ECO target met)
+     - The ECO of release 1.2

@@ -23,42 +23,43 @@ runs table that lists every run.
 
 ## Status
 
-Release 1.1 is tagged `v1.1`. Its build is one clean `make signoff` at
-commit 419a41f, from an empty build folder: runs R25 (the tile) and T39 (the
-top). Both levels gave `SIGNOFF PASS`, and so did `--release` on both, and
-every project check passed with each check's fault run failing as it must.
-All clk_smp sinks spread over 0.467 ns against the 0.8 ns budget (record
-Clock wires at the tree stage). `runs/signoff.csv` was recorded from this
-run.
+Release 1.2 adds STATUS bit 20, a sticky flag of sent markers, and the ID
+0x504E_4102, as a functional ECO on release 1.1's routed top (section
+Release 1.2). It is not signed off yet. The ECO's last run, X7 at commit
+7214bc9, passed every check of sign-off that it ran on the layout and netlist (frozen, equivalence, structure, crossings, placement, antennas, grid, macros, size, parasitics, electrical, slack, corners and clocks), with every ECO target met: 87 cells added, 72 removed, none resized or moved, and 568 nets routed again. Setup is 0.000 ns at every corner (the lockup latches' borrowing, as in T39) and hold +0.258, +0.155 and +0.091 ns at the slow, typical and fast corners. The rest of the sign-off (bench, coverage, mutants, gate simulation, RTL comparison, routing, DRC, LVS, power and IR drop), `--release`, and the recorded run were not run on X7 in this session; bench, coverage and mutants pass on the patched RTL in CI.
 
-The commits after 419a41f change no design or flow file. They give the
-bench's limits run two more CIC carry points in tile 0 and add `make
-carry-reach`, which shows on a copy of the RTL that the limits run catches
-each of the 128 stuck carry bits of tile 0's CIC (section Verification of
-the specification). Sign-off's lock, design, bench, coverage and mutant
-checks were run again on those cases at both levels and pass, and
-`--release` of both levels passed on the release build at commit a1d7d1d.
+Release 1.1 (tag `v1.1`, runs R25 and T39) is signed off and is the
+database that the ECO starts from. The build of release 1.2 began with one
+clean `make signoff` of release 1.1 at commit b588cde from an empty build
+folder, runs R26 (the tile) and T40 (the top): both levels gave `SIGNOFF
+PASS`, every project check passed and each check's fault run failed as it
+must, and `runs/signoff.csv` recorded the same figures as T39's. Release
+1.1's RTL, model, testbench, cases and flow scripts are unchanged, so `make
+top` still builds that database. Release 1.0 (tag `v1.0`, runs R22 and T31)
+also signed off, but its clk_smp sinks spread over 0.841 ns.
 
-Release 1.0 (tag `v1.0`, runs R22 and T31) also signed off, but its clk_smp
-sinks spread over 0.841 ns.
-
-`make signoff` at 419a41f took these stages (`build/signoff_times.txt`), on
-15 cores shared with bench and mutant runs:
+That `make signoff` took these stages (`build/signoff_times.txt`), on 15
+cores shared with the ECO's trial runs, CI and other work:
 
 | stage | wall time |
 |---|---|
-| tile flow, beside the top's synthesis | 22 min |
-| top flow, beside the tile's sign-off | 92 min |
-| top sign-off | 28 min |
-| hand-off views, the project checks and check-faults | 26 min |
-| in all | 2 h 49 min |
+| tile flow, beside the top's synthesis | 33 min |
+| top flow, beside the tile's sign-off | 128 min |
+| top sign-off | 44 min |
+| hand-off views, the project checks and check-faults | 42 min |
+| in all | 4 h 07 min |
+
+The ECO stage itself took 36 min from the patch to the GDS (X7). `make signoff` now goes on
+after release 1.1's levels to the ECO, its recorded sign-off, the hand-off
+views of the ECO'd top and the project checks on its netlist. That whole
+sequence has not been run in one `make signoff` yet.
 
 ## Targets and results
 
-The figures come from R25 and T39, the build of release 1.1. The bench,
-coverage and mutant figures come from the same sign-off runs, and were the
-same again on the cases of the later commits. The runs table has every
-earlier run.
+The figures of this table come from R25 and T39, the build of release 1.1,
+which R26 and T40 repeated with the same recorded figures. The bench,
+coverage and mutant figures come from the same sign-off runs. Release 1.2's
+own figures are in the section Release 1.2. The runs table has every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -89,6 +90,43 @@ earlier run.
 | CIC carry bits of tile 0 stuck, limits run | every one caught | 128 of 128 | `make carry-reach` |
 | coverage | 90% lines and branches | pass at both levels (tile 100% and 100%, top 99.8% and 99.5%) | R25, T39 |
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with STATUS bit 20, set by every marker sent on
+the stream and cleared by writing 1, and ID 0x504E_4102 (interface
+document). It is made as a functional ECO on T40's routed top, not by a
+rebuild (specification, section ECO of release 1.2):
+
+- `eco/` holds the patches of the RTL, the model and the testbench, which
+  make applies to a copy under `build/pna_top_eco/src`; release 1.1's files
+  stay as they are.
+- `make eco-status` (after `make top`) synthesizes the patched RTL with
+  release 1.1's settings, finds the patch by simulating both netlists
+  (`flow/eco_patch.py`), and applies it to T40's final database
+  (`flow/eco_status.tcl`): 73 gates and the new register in, 72 gates of the
+  old read multiplexer out, the register stitched into scan chain 3 and
+  clocked from a leaf of the register unit's tree, repair only on the
+  patch's nets, and incremental routing of about 300 nets.
+- `signoff/pna_top_eco.toml` signs it off with the locked limits of
+  pna_top, the patched RTL's synthesis for equivalence, a frozen table
+  against T40 and the ECO's own targets.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| bench on the patched RTL | every run passes | 12 of 12, bit 20 in the stall run | `make eco-bench` |
+| patched bench on release 1.1's RTL | fails on bit 20 and ID | 6 of 12 runs fail, only on bit 20 and ID | `make eco-old-rtl` |
+| coverage | 90% lines and branches | 99.84% and 99.50% | `make eco-bench` |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | CI, `make eco-mutants` |
+| cells_added | at most 98 | 87 | X7 |
+| cells_removed | at most 74 | 72 | X7 |
+| cells_resized, cells_moved | 0 | 0 | X7 |
+| nets_rerouted | at most 750 | 568 | X7 |
+| equivalence with the patched RTL | proved | proved, 8,411 registers and 68 outputs | X7 |
+| sign-off of pna_top_eco | `SIGNOFF PASS` | not run in full on X7; 14 checks pass in a partial run | X7 |
+| hand-off views against flat timing | within 0.03 ns, or pessimistic | within 0.003 ns in every group at both corners on T40 | `make handoff` on T40 |
+
+Hold on the ECO'd top is +0.091 ns at the fast corner (T39: +0.096 ns), the worst port skew is 0.427 ns (T39: 0.435 ns, clk_scan) and the clock slew 121.3 ps (T39: 121.4 ps), all from the partial sign-off of X7. The ECO's record is `runs/eco_status.rst`, and its region is pictured in `runs/pna_top_eco_region.png`, the new cells in red and the removed gates in blue.
+
 ## Closed and open
 
 Closed:
@@ -115,9 +153,39 @@ Closed:
   no verdict, and `make check-faults` accepts only exit 1 from a fault run
   (`checks/README.rst`).
 - Hand-off views of both levels (`make handoff`) and the integration notes.
+- Release 1.2's patches, bench and model: the patched bench passes on the
+  patched RTL with coverage and mutants above the bars, and fails on
+  release 1.1's RTL only on bit 20 and ID (`make eco-bench`,
+  `make eco-mutants`, `make eco-old-rtl`, all in CI).
+- The ECO stage as one scripted stage with its own make target and
+  checkpoints (`make eco-status`), and its sign-off configuration with the
+  frozen table and targets set from the patch's cone before the first run.
+- The hand-off views agree with flat timing within 0.003 ns in every port
+  group at both corners (T40), against up to 0.096 ns in release 1.1, and
+  `make handoff` fails where a view reads over 0.03 ns more slack.
+- Every project check names its inputs in its log and runs on the ECO's
+  netlist (`make checks-eco`, `make check-faults-eco`).
 
 Open:
 
+- Release 1.2 is not signed off: X7 passed the partial sign-off of its layout and netlist and met every ECO target, but its full sign-off, `--release`, the hand-off views of the ECO'd top, the project checks on its netlist and one uninterrupted `make signoff` of release 1.1 and the ECO were not run to the end in this session. The hand-off figures in this README come from T40, the start database.
+- The patch copies nearly whole cones: synthesis maps the new register
+  unit's read multiplexer differently, so 73 gates replace 72, where the
+  change itself needs a few. A patch that rewires the old cones was not
+  tried.
+- The ECO stage estimates the patch's nets on placement, and the extracted
+  routes came out slower: in X3 an a22oi_1 estimated at 0.73 ns of slew
+  read 1.15 ns extracted. The stage repairs once, before routing, with no
+  round on its own extraction.
+- `flow/eco_status.tcl` repeats a dozen lines of `flow/eco.tcl` (the nets
+  whose pins changed), since release 1.1's scripts stay as they are.
+- The tile's abstract views are remade by date: a new checkout beside an
+  existing build folder remakes them, and with them, if their content
+  changed, the top.
+- The hand-off views are exact for sg13g2_buf_4 drivers only. With an
+  sg13g2_buf_1 on every input the view reads up to 0.562 ns more slack than
+  flat timing at slow, and the typical corner is not compared
+  (integration notes).
 - Each SRAM's interface registers arrive -0.028 to +0.102 ns from the
   SRAM's clock pin at the tree stage (T39), not all within 0.1 ns, so two
   delay cells per SRAM input stay budgeted. The routed top has 64 hold
@@ -137,15 +205,9 @@ Open:
 - The resizer's buffer removal stopped with signal 11 on the routed top
   (T22), so the ECO's setup repair sizes and swaps pins only; it was not
   tried again.
-- Hand-off: the integration notes describe release 1.1's block (T39). Its
-  timing views carry the block's OCV in their checks, but against flat
-  timing they are still optimistic by up to 0.096 ns at the slow corner and
-  0.029 ns at the fast one, mostly from the ideal slew at the views' pins
-  and the choice of reference register, so the integration notes ask for
-  0.10 ns and 0.03 ns of margin at chip level. A remainder at scan_in and
-  the ADC inputs, up to 0.039 ns, was not traced. The LEF was not tried in
-  a chip-level route, and the top's TopMetal2 straps over the SRAM column
-  stop about 100 um short of the east edge (integration notes).
+- Hand-off: the LEF was not tried in a chip-level route, and the top's
+  TopMetal2 straps over the SRAM column stop about 100 um short of the east
+  edge (integration notes).
 - Mutants: survivors that the specification argues equivalent stay
   survivors.
 
@@ -167,9 +229,13 @@ under `$PDK_ROOT`, with the OpenROAD platform files under
 | `make mutants` | mutant runs of both levels |
 | `make carry-reach` | each of the 128 stuck carry bits of tile 0's CIC against the limits run, which must catch every one |
 | `make tile`, `make top` | the flow of a level to GDS, in `build/` |
-| `make signoff` | both levels from an empty build folder to GDS, recorded sign-off of both, hand-off views and the project checks; stage times go to `build/signoff_times.txt` |
-| `make handoff` | every hand-off view of both levels, in `build/handoff/` |
-| `make checks`, `make check-faults` | the project's own checks on the final netlists, and each on its bad input |
+| `make eco-status` | release 1.2's ECO on the routed top that `make top` builds, in `build/pna_top_eco/` |
+| `make eco-bench`, `make eco-mutants`, `make eco-old-rtl` | the ECO's bench and coverage, its mutants, and its bench on release 1.1's RTL, which must fail |
+| `make signoff` | both levels from an empty build folder to GDS, recorded sign-off of both, the ECO and its recorded sign-off, hand-off views and the project checks on the ECO's netlist; stage times go to `build/signoff_times.txt` |
+| `make handoff` | every hand-off view of the tile and of the ECO'd top, in `build/handoff/` |
+| `make checks`, `make check-faults` | the project's own checks on release 1.1's final netlists, and each on its bad input |
+| `make checks-eco`, `make check-faults-eco` | the same on the ECO's netlist and patched sources |
 | `make early` | the tile to global placement, the top's synthesis, and early sign-off of both |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make -C flow pictures` | the layout pictures in `runs/` |
+| `make -C flow -f eco.mk picture-eco` | the ECO's region with its new cells and the removed gates, in `runs/` |
