@@ -998,5 +998,5 @@ propagated clocks. Area is standard-cell area without macros.
      - +0.258 (slow), +0.155 (typical), +0.091 (fast)
      - 0
      - 0
-     - 1,078,100; cells_added 87, cells_removed 72, nets_rerouted 568 (every ECO target met)
+     - about 1,078,100; cells_added 87, cells_removed 72, nets_rerouted 568 (every ECO target met)
      - The ECO of release 1.2
