@@ -450,7 +450,7 @@ hold is adc2_data[5] at the fast corner, where flat timing leaves 0.065 ns.
 
 The ECO of release 1.2 changes only the register unit's read multiplexer and
 adds one register, away from every port path, and its hand-off views are
-built the same way from the ECO's database (``make handoff``). The table above is T40's; the views of the ECO'd top were not compared in full when this was written.
+built the same way from the ECO's database (``make handoff``). On the ECO'd top (X7) the view again reads at most 0.003 ns more slack than flat timing in every group at both corners, the worst being the stream and scan outputs' hold at slow (+0.003 ns). Its reference registers are ``u_regs/g_line[13].index[12]_reg`` at slow and ``u_gather/frame_word[111]_reg`` at fast for clk_smp, and ``u_ahb/hrdata[13]_reg`` for clk_fab, and its worst input hold is again adc2_data at the fast corner, 0.065 ns.
 
 The Liberty of the tile was not compared in the same way. The LEF was not
 tried in a chip-level route or antenna check, and its openings were not

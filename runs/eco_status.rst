@@ -145,7 +145,9 @@ The full sign-off of X7 (bench and coverage on its netlist, mutants, gate
 simulation, RTL comparison, routing, DRC, LVS, power and IR drop), its
 recorded run and ``--release`` were not run in this session, and neither
 was one uninterrupted ``make signoff`` of release 1.1 and the ECO. The
-hand-off views of the ECO'd top and the project checks on its netlist were
-started on X7 and had not finished when these records were written. The
+project checks on X7's netlist were started and had not finished when these
+records were written. X7's hand-off views were built: against flat timing
+the view reads at most 0.003 ns more slack in every port group at both
+corners (``pna_top_view_against_flat.txt``), as on T40. The
 hold-buffer share, the power and the worst paths of the ECO'd top are
 therefore not given here.

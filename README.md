@@ -123,7 +123,7 @@ rebuild (specification, section ECO of release 1.2):
 | nets_rerouted | at most 750 | 568 | X7 |
 | equivalence with the patched RTL | proved | proved, 8,411 registers and 68 outputs | X7 |
 | sign-off of pna_top_eco | `SIGNOFF PASS` | not run in full on X7; 14 checks pass in a partial run | X7 |
-| hand-off views against flat timing | within 0.03 ns, or pessimistic | within 0.003 ns in every group at both corners on T40 | `make handoff` on T40 |
+| hand-off views against flat timing | within 0.03 ns, or pessimistic | within 0.003 ns in every group at both corners | `make handoff`, T40 and X7 |
 
 Hold on the ECO'd top is +0.091 ns at the fast corner (T39: +0.096 ns), the worst port skew is 0.427 ns (T39: 0.435 ns, clk_scan) and the clock slew 121.3 ps (T39: 121.4 ps), all from the partial sign-off of X7. The ECO's record is `runs/eco_status.rst`, and its region is pictured in `runs/pna_top_eco_region.png`, the new cells in red and the removed gates in blue.
 
@@ -168,7 +168,7 @@ Closed:
 
 Open:
 
-- Release 1.2 is not signed off: X7 passed the partial sign-off of its layout and netlist and met every ECO target, but its full sign-off, `--release`, the hand-off views of the ECO'd top, the project checks on its netlist and one uninterrupted `make signoff` of release 1.1 and the ECO were not run to the end in this session. The hand-off figures in this README come from T40, the start database.
+- Release 1.2 is not signed off: X7 passed the partial sign-off of its layout and netlist and met every ECO target, but its full sign-off, `--release`, the project checks on its netlist and one uninterrupted `make signoff` of release 1.1 and the ECO were not run to the end in this session. Its hand-off views were built (`make handoff`, within 0.003 ns of flat timing).
 - The patch copies nearly whole cones: synthesis maps the new register
   unit's read multiplexer differently, so 73 gates replace 72, where the
   change itself needs a few. A patch that rewires the old cones was not
