@@ -12,6 +12,7 @@ MASK36 = (1 << 36) - 1
 MASK44 = (1 << 44) - 1
 SUM_MAX = (1 << 62) - 1
 MARKER = 0x8000_0000
+CUT_FLAG = 1 << 20
 
 EPOCH_CYCLES = 512
 SAMPLES_PER_EPOCH = 128
@@ -251,7 +252,7 @@ class Octaves:
 
 
 # Register map
-ID_VALUE = 0x504E_4101
+ID_VALUE = 0x504E_4102
 REGISTERS = {
     0x00: ("ID", "ro", ID_VALUE),
     0x04: ("CTRL", "rw", 0),
@@ -355,6 +356,9 @@ class Chip:
         # Tile sticky events as (cycle, tile, bit); bits 1 missing, 2 extra, 3 phase step
         self.events = [e for e in self.strobe_events]
         self.tile_clears = []
+        # Cycles of the stream's marker transfers and of STATUS writes that clear bit 20
+        self.marker_cycles = []
+        self.cut_clears = []
         self.load_epochs = []
         self.phase_log = []
         self.step_events = []
@@ -428,8 +432,8 @@ class Chip:
             return "entry"
         return None
 
-    def write(self, address, value):
-        """Returns 'ok' or 'error'."""
+    def write(self, address, value, cycle=None):
+        """Returns 'ok' or 'error'. A write that clears STATUS bit 20 needs the cycle in which it lands."""
         kind = self.kind(address)
         if kind is None or kind == "ro" or address & 3:
             return "error"
@@ -449,6 +453,10 @@ class Chip:
                 self.octaves.overflow = False
             if value & 0xFFF00:
                 self.tile_clear_pending = True
+            if value & CUT_FLAG:
+                if cycle is None:
+                    raise RuntimeError("STATUS write of bit 20 without its cycle")
+                self.cut_clears.append(cycle)
             return "ok"
         if name == "EPOCH":
             self.pending_load = value
@@ -477,6 +485,11 @@ class Chip:
                 bits |= 1 << (4 + 4 * bit + tile)
         return bits
 
+    def cut_flag(self, cycle):
+        """STATUS bit 20. A marker in the cycle of a clear keeps it set."""
+        last_clear = max([c for c in self.cut_clears if c <= cycle], default=-1)
+        return any(last_clear <= m <= cycle for m in self.marker_cycles)
+
     def read(self, address, cycle=None):
         """Returns (value, 'ok' or 'error')."""
         kind = self.kind(address)
@@ -498,9 +511,15 @@ class Chip:
                 value |= 8
             if self.pending_load is not None:
                 value |= 2
+            if self.cut_flag(cycle):
+                value |= CUT_FLAG
             return value, "ok"
         if name == "CTRL":
             return self.regs[name] & 1, "ok"
+        if name == "CUT_FRAMES":
+            if cycle is None and self.marker_cycles:
+                raise RuntimeError("CUT_FRAMES read without its cycle")
+            return sum(1 for m in self.marker_cycles if m <= cycle) & MASK32, "ok"
         return self.regs[name], "ok"
 
 
@@ -550,3 +569,10 @@ class Stream:
             self.owed = min(self.owed + 1, 255)
         self.buffer = list(frame)
         self.next_word = 0
+
+
+def marker_cycles(words_per_frame, frames, ready, cycles):
+    """Cycles of the marker transfers. The stream's timing does not depend on the words, so zeros stand in."""
+    stream = Stream(words_per_frame)
+    stream.run([[0] * words_per_frame] * frames, ready, cycles)
+    return [cycle for cycle, data, last in stream.transfers if data == MARKER and last]

@@ -42,6 +42,7 @@ module pna_regs
   input  logic [TILES-1:0][3:0]          tile_status,
   input  logic                           loop_closed,
   input  logic [31:0]                    cut_frames,
+  input  logic                           marker_sent,
   input  logic [31:0]                    offset_now,
   input  logic [31:0]                    spacing_now,
   input  logic [43:0]                    fit_a,
@@ -67,7 +68,7 @@ module pna_regs
   output logic [TILES-1:0][31:0]         cfg_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h504E_4101;
+  localparam logic [31:0] ID_VALUE = 32'h504E_4102;
   localparam logic [15:0] ENTRY_BASE = 16'h4000;
   localparam logic [15:0] ENTRY_END = 16'(32'h4000 + 512 * CHANNELS - 1);
   localparam int SETTINGS = 12;
@@ -101,6 +102,7 @@ module pna_regs
   logic [SETTINGS-1:0][31:0]       setting;
   logic [ALL_LINES-1:0][15:0]      host_index;
   logic                            overflow_sticky;
+  logic                            cut_sticky;
 
   // The groups and the one-hot word index come decoded with the address from the AHB slave
   assign word_select = host_address[6:2];
@@ -114,7 +116,8 @@ module pna_regs
   assign line_write = host_request && host_write && line_hit;
 
   assign status_value = {
-    12'd0,
+    11'd0,
+    cut_sticky,
     tile_status[3][3], tile_status[2][3], tile_status[1][3], tile_status[0][3],
     tile_status[3][2], tile_status[2][2], tile_status[1][2], tile_status[0][2],
     tile_status[3][1], tile_status[2][1], tile_status[1][1], tile_status[0][1],
@@ -353,6 +356,16 @@ module pna_regs
       else if (status_write && host_write_data[2])
         overflow_sticky <= 1'b0;
     end
+  end
+
+  // A marker in the cycle of a clear keeps the flag set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cut_sticky <= 1'b0;
+    else if (marker_sent)
+      cut_sticky <= 1'b1;
+    else if (status_write && host_write_data[20])
+      cut_sticky <= 1'b0;
   end
 
   // A clear command written at the boundary itself waits for the next one

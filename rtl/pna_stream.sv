@@ -19,7 +19,8 @@ module pna_stream
   output logic                           res_valid,
   output logic                           res_last,
   input  logic                           res_ready,
-  output logic [31:0]                    cut_frames
+  output logic [31:0]                    cut_frames,
+  output logic                           marker_sent
 );
 
   localparam logic [8:0] T_LOAD = 9'd159;
@@ -162,9 +163,11 @@ module pna_stream
   // Markers sent
   logic count_clk;
 
+  assign marker_sent = take && res_marker;
+
   pna_clock_gate u_count_gate (
     .clk(clk),
-    .enable(take && res_marker),
+    .enable(marker_sent),
     .scan_en(scan_en),
     .gated_clk(count_clk)
   );

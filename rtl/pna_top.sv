@@ -370,6 +370,7 @@ module pna_top
 
   // Stream
   logic [31:0]               cut_frames;
+  logic                      marker_sent;
 
   pna_stream u_stream (
     .clk(clk_smp_tree),
@@ -382,7 +383,8 @@ module pna_top
     .res_valid(res_valid),
     .res_last(res_last),
     .res_ready(res_ready),
-    .cut_frames(cut_frames)
+    .cut_frames(cut_frames),
+    .marker_sent(marker_sent)
   );
 
   // Octave engine
@@ -472,6 +474,7 @@ module pna_top
     .tile_status(status_word),
     .loop_closed(loop_closed),
     .cut_frames(cut_frames),
+    .marker_sent(marker_sent),
     .offset_now(freq_offset),
     .spacing_now(freq_spacing),
     .fit_a(fit_a),
