@@ -92,7 +92,8 @@ reset ports act on the registers directly, bypassing the synchronizers and
 the tiles' own reset register. The design then works as in functional mode,
 except that the tiles' p reads 0 in the cycle that begins at the first rising
 edge of clk_scan at which rst_smp_n is sampled high, and the top's schedule
-runs one cycle behind the tiles. freq_valid then reaches the tiles at their
+runs one cycle behind the tiles. The top does not wait for an adc0 strobe in
+test mode. freq_valid then reaches the tiles at their
 t = 116, and the new frequency words are first used by the group that starts
 at t = 137 (a loop latency of 141 cycles). The bench's test-mode run checks
 this.
@@ -102,11 +103,19 @@ rst_smp_n and rst_fab_n are active low. Each domain has one
 rising edges of its clock. The port clears both stages, and the output is the
 second stage alone, so the port reaches only the stages' reset pins and never
 a data input. While ``test_mode`` is high the synchronizer is
-bypassed and the port drives the registers directly. Each domain also sees the
-other domain's reset through a second ``pna_reset_sync`` whose asynchronous
-input is the other reset port. This flag falls as soon as the other reset port
-falls, however short the pulse, and rises two edges of the local clock after
-the port rises.
+bypassed and the port drives the registers directly.
+
+Each domain also sees the other domain's reset as a running flag: a second
+``pna_reset_sync`` whose asynchronous input is the other reset port, followed
+by a ``pna_sync`` of two stages on the local clock, which the local domain's
+own reset clears. Only the ``pna_sync`` output reaches logic. The reset
+synchronizer's output falls the moment the other port falls, and if it fed
+several registers directly they could see that fall on different sides of a
+clock edge and disagree (a crossing that is busy and has no request, for
+example, which would hold ahb_hreadyout low for good). Through the extra
+stages the flag changes only at local clock edges. It falls at the second
+local edge after the other port falls, however short the pulse, and rises at
+the fourth local edge at which the other port is high.
 
 The tiles get the synchronized clk_smp reset through one register at the top
 and one register at the tile's east edge, so a tile sees a synchronous reset
@@ -131,10 +140,11 @@ reset                    effect
 rst_smp_n alone          Clears every clk_smp register of the top and the
                          tiles. Registers take their reset values (interface
                          document). ADC strobes are ignored, res_valid is low
-                         and res_ready is ignored. The AHB slave answers every
-                         access with ERROR from the cycle the port falls until
-                         two clk_fab edges after it rises, and withdraws a
-                         request in flight. After release the tiles clear their
+                         and res_ready is ignored. The AHB slave ends with ERROR
+                         every access that clk_smp had not answered when the
+                         port fell, and every access up to the fourth clk_fab
+                         edge at which the port is high, and withdraws a request
+                         in flight. After release the tiles clear their
                          FIR history in the first 256 cycles of epoch 0, and the
                          top clears all 255 addresses of both banks in 255 cycles.
 rst_fab_n alone          Clears the AHB slave and the clk_fab side of the
@@ -147,31 +157,54 @@ both                     Both of the above. Nothing crosses until both have
                          been released.
 =======================  =====================================================
 
-A transfer whose address phase is sampled by one of the first two rising
-edges of clk_fab at which rst_fab_n is high is ignored: it completes with
-OKAY, a read returns zero and a write has no effect. From the third edge on,
-transfers are served. After rst_smp_n rises the slave likewise answers ERROR
-until the second clk_fab edge at which rst_smp_n is high.
+While rst_fab_n is low, ahb_hreadyout is high and ahb_hresp is OKAY, as
+AHB-Lite requires of a slave in reset. The slave's own logic leaves reset
+through its synchronizer, at the second rising edge of clk_fab at which
+rst_fab_n is high, so a transfer whose address phase is sampled by the first
+or the second of these edges can't be served. It gets the two-cycle ERROR
+response, and a write has no effect. One register of the slave, which the
+rst_fab_n port clears directly, gives that response. AHB-Lite releases
+HRESETn synchronously to HCLK, so this release is timed like any input of
+clk_fab. From the third edge on, transfers are served as usual.
+
+After rst_smp_n the slave answers ERROR to every transfer whose address phase
+is sampled by one of the first four rising edges of clk_fab at which rst_smp_n
+is high, since the running flag rises only at the fourth. From the fifth edge
+on, register accesses are served, and entry accesses wait for the post-reset
+clear.
 
 Epoch timing
 ------------
 
-Every tile and the top run the same 512-cycle schedule, started by reset.
-Let R be the first rising edge of clk_smp at which rst_smp_n is sampled high
-(test_mode low). The tile's cycle counter p reads 0 in the cycle that begins
-at edge R + 3, and counts 0 to 511 and round again. The top's reset
-synchronizer releases in the cycle that begins at edge R + 1, its tile reset
-register in the cycle that begins at R + 2 and the tile's own reset register
-at R + 3; the top keeps a counter of its own that runs with p. Cycle p of an epoch is
-sample slot p mod 4 of sample p / 4.
+Every tile and the top run the same 512-cycle schedule, started by reset and
+aligned to the strobes of adc0. Let R be the first rising edge of clk_smp at
+which rst_smp_n is sampled high (test_mode low). The top's reset synchronizer
+releases in the cycle that begins at edge R + 1. The top then holds the tiles
+in reset until it has seen an adc0 strobe, so that the schedule starts at the
+same point of the ADC's sample period after every reset. A register beside the
+adc0 port registers adc0_strobe. For the first strobe that it registers, high
+at the port in the cycle that begins at edge S (S >= R + 1), the top's tile
+reset registers release in the cycle that begins at S + 4, the tiles' own reset
+registers at S + 5, and the tile's cycle counter p reads 0 in the cycle that
+begins at edge S + 5. So the strobe at S + 4, and every fourth cycle after it,
+falls in slot 3, the nominal strobe slot. If no strobe is registered in the
+cycles that begin at R + 1 to R + 4 (the ADC is stopped), the tiles are
+released as if S were R + 5. The top keeps a counter of its own that runs with
+p and reads p = 510 in the cycle that begins at S + 3. p counts 0 to 511 and
+round again. Cycle p of an epoch is sample slot p mod 4 of sample p / 4.
+
+Every ADC samples on the same clock, so adc1 to adc3 are expected to strobe
+in the same cycles as adc0. An ADC whose strobe comes in another slot still
+works with a fixed latency, one to three cycles longer (below).
 
 The tile registers adc_data and adc_strobe at its west edge. A sample whose
 strobe is high at the port in cycle c is held in the sample register from
 cycle c + 1, and the mixers take the held sample in the first slot-0 cycle at
 or after c + 1. The nominal strobe cycle is slot 3 (p mod 4 = 3), which gives
 the shortest latency; a strobe in slot 0, 1 or 2 waits one to three cycles
-longer. All latencies below count from the nominal strobe of the last sample
-of an epoch (p = 507), which is cycle t = 0.
+longer. Since the schedule is aligned to adc0, that slot is the same after
+every reset. All latencies below count from the nominal strobe of the last
+sample of an epoch (p = 507), which is cycle t = 0.
 
 A group of four cycles that registers no strobe sets the sticky
 *strobe missing* flag and reuses the held sample. A group that registers two or
@@ -209,8 +242,10 @@ t      event
 =====  =================================================================
 
 Loop latency is 137 cycles (limit 400) and output latency 160 cycles (limit
-448) for the nominal strobe slot, and 140 and 163 for a strobe in slot 0.
-Both are fixed: nothing in the path waits for a handshake.
+448). Both are fixed: nothing in the path waits for a handshake, and the
+strobes of adc0 fall in slot 3 after every reset. A tile whose ADC strobes in
+slot 0, 1 or 2 instead would see 140, 139 or 138 and 163, 162 or 161 cycles
+from its own strobe, the same after every reset.
 
 Tile
 ----
