@@ -181,8 +181,8 @@ aligned to the strobes of adc0. Let R be the first rising edge of clk_smp at
 which rst_smp_n is sampled high (test_mode low). The top's reset synchronizer
 releases in the cycle that begins at edge R + 1. The top then holds the tiles
 in reset until it has seen an adc0 strobe, so that the schedule starts at the
-same point of the ADC's sample period after every reset. A register beside the
-adc0 port registers adc0_strobe. For the first strobe that it registers, high
+same point of the ADC's sample period after every reset. A register of the top
+registers adc0_strobe. For the first strobe that it registers, high
 at the port in the cycle that begins at edge S (S >= R + 1), the top's tile
 reset registers release in the cycle that begins at S + 4, the tiles' own reset
 registers at S + 5, and the tile's cycle counter p reads 0 in the cycle that
