@@ -127,27 +127,36 @@ Resets
 rst_smp_n and rst_fab_n are active low and independent. Each is asserted
 asynchronously and released through a two-stage synchronizer of its own
 domain, and each domain also sees the other reset through a second
-synchronizer. A reset port must stay low for at least 30 ns with both clocks
+synchronizer and two more stages of its own clock. A reset port must stay low for at least 30 ns with both clocks
 running, because the tiles' registered reset and the SRAM clears need two
 clean clk_smp edges with the reset low. The constraints bound the path from
 each reset pin to its synchronizers to one clk_smp period (7.352 ns) and
-check no hold on it.
+check no hold on it. rst_fab_n must be released synchronously to clk_fab,
+as AHB-Lite releases HRESETn, since one register of the slave is cleared by
+the pin directly (specification, section What each reset does).
 
 ====================  ============================================================================
 while low             what the ports do
 ====================  ============================================================================
 rst_smp_n             ADC strobes are ignored. res_valid is low and res_ready is not read. Every
-                      AHB transfer gets ERROR, from the fall until the second clk_fab edge after
-                      the release.
+                      AHB transfer that was not answered before the fall gets ERROR, and so does
+                      every transfer sampled by one of the first four clk_fab edges at which
+                      rst_smp_n is high. From the fifth edge, register accesses are served.
 rst_fab_n             The AHB slave takes no transfer, with ahb_hreadyout high, ahb_hresp low and
-                      ahb_hrdata zero. Transfers sampled by the first two clk_fab edges after the
-                      release end with OKAY and no effect. The clk_smp side keeps running.
+                      ahb_hrdata zero. A transfer sampled by the first or second clk_fab edge at
+                      which rst_fab_n is high gets the two-cycle ERROR and has no effect. From
+                      the third edge, transfers are served. The clk_smp side keeps running.
 ====================  ============================================================================
 
 After rst_smp_n rises, the tiles clear their FIR history and the top clears
 the accumulator SRAMs, which takes about 256 cycles, and accumulator accesses
-wait with ahb_hreadyout low until the clear has ended. The specification, section
-Clocks, resets and modes, gives the cycle-exact behaviour. In test mode the
+wait with ahb_hreadyout low until the clear has ended. The measurement's
+schedule starts at the first adc0 strobe after the release, so both latencies
+are the same after every reset. adc1 to adc3 must strobe in the same clk_smp
+cycles as adc0 for the latencies of the specification (137 and 160 cycles);
+an ADC in another slot gives one to three cycles more, as fixed. The
+specification, section Clocks, resets and modes, gives the cycle-exact
+behaviour. In test mode the
 synchronizers are bypassed and the reset pins drive the registers directly.
 
 Port budgets

@@ -93,9 +93,10 @@ AHB-Lite
 
 The slave serves single 32-bit transfers. A transfer is taken in a clk_fab
 cycle with ahb_hsel, ahb_hready and ahb_htrans[1] high. BUSY and IDLE get a
-zero-wait OKAY. A transfer with ahb_hsize other than word, an address with
-bits 1:0 set, or any transfer while clk_smp is in reset gets the two-cycle
-ERROR response at once. An unmapped address or a write to a read-only
+zero-wait OKAY. A transfer with ahb_hsize other than word or an address with
+bits 1:0 set gets the two-cycle ERROR response at once. So does a transfer
+while clk_smp is in reset, except in the first two clk_fab cycles after
+rst_smp_n falls, where it can take up to two wait states before the ERROR. An unmapped address or a write to a read-only
 register is found in clk_smp and gets the ERROR response after the crossing. Every
 other transfer crosses to clk_smp and holds ahb_hreadyout low until its
 response; a transfer with no error then ends with OKAY in one cycle.
@@ -344,13 +345,16 @@ transfer                                   which the write lands wins: bit 20 st
                                            cleared by the write, and one a cycle later sets
                                            the bit again.
 Access while clk_smp is in reset           ERROR; a request in flight is withdrawn, and no
-                                           register changes. From two clk_fab cycles after
-                                           rst_smp_n rises, register accesses are served and
-                                           entry accesses wait for the post-reset clear.
-Access while clk_fab is in reset           Not taken. An access whose request had reached
-                                           clk_smp completes there once; others never happen.
-Transfer whose address phase is sampled    Ignored: OKAY, read data zero, no write.
-by one of the first two clk_fab edges      From the third edge on, transfers are
-at which rst_fab_n is high                 served.
+                                           register changes. A transfer sampled by one of the
+                                           first four clk_fab edges at which rst_smp_n is high
+                                           also gets ERROR. From the fifth edge, register
+                                           accesses are served and entry accesses wait for
+                                           the post-reset clear.
+Access while clk_fab is in reset           Not taken, with ahb_hreadyout high and OKAY. An
+                                           access whose request had reached clk_smp completes
+                                           there once; others never happen.
+Transfer whose address phase is sampled    The two-cycle ERROR, and a write has no effect.
+by the first or second clk_fab edge at     From the third edge on, transfers are served.
+which rst_fab_n is high
 ADC strobe while clk_smp is in reset       Ignored.
 =========================================  ==================================================
