@@ -59,7 +59,7 @@ the bench run or flow run that shows the fault is gone.
      - On overrun a presented word was withdrawn or sent without res_last.
      - high
      - Words hold until taken; cut frames end in a marker with res_last; data
-       words saturate; markers are counted.
+       words wrap, with -2^31 sent as -(2^31 - 1); markers are counted.
      - bench run ``test=stall``
    * - R8
      - The count of terms wrapped silently after 4.5 hours at octave 0.

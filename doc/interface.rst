@@ -13,7 +13,7 @@ port                   dir   edge   clock     function
 =====================  ====  =====  ========  ==========================================
 clk_smp                in    west   -         sample clock, 136 MHz
 rst_smp_n              in    west   -         clk_smp domain reset, active low
-adcN_data[11:0]        in    west   clk_smp   ADC N sample, two's complement, N = 0..3
+adcN_data[11:0]        in    west   clk_smp   ADC N sample, two's complement, N = 0..3; adcN feeds u_tileN, global lines LINES x N to LINES x N + LINES - 1
 adcN_strobe            in    west   clk_smp   high for one cycle per new sample
 clk_fab                in    north  -         AHB-Lite clock, 100 MHz
 rst_fab_n              in    north  -         clk_fab domain reset, active low
@@ -100,10 +100,11 @@ rst_smp_n falls, where it can take up to two wait states before the ERROR. An un
 register is found in clk_smp and gets the ERROR response after the crossing. Every
 other transfer crosses to clk_smp and holds ahb_hreadyout low until its
 response; a transfer with no error then ends with OKAY in one cycle.
-ahb_hrdata is zero after rst_fab_n and changes only when a transfer that
-crossed to clk_smp ends, in the cycle in which ahb_hreadyout rises or, for an
-ERROR response, in its first cycle. Between transfers it holds its value.
-ahb_hwdata is not read in the data phase of a read.
+A register access is answered in the cycle after its request reaches clk_smp.
+ahb_hrdata is zero after rst_fab_n, and after a read that ends with OKAY it
+holds the read data until the next transfer that crosses to clk_smp ends.
+After a write or an ERROR response its value is undefined. ahb_hwdata is not
+read in the data phase of a read.
 
 Register map
 ------------
@@ -128,7 +129,7 @@ All registers reset with rst_smp_n. Reset values are zero unless stated.
      - CTRL
      - RW
      - 
-     - bit 0: loop closed
+     - bit 0: loop closed; bits 31:1 read as zero
    * - 0x0008
      - STATUS
      - RO/W1C
@@ -138,7 +139,7 @@ All registers reset with rst_smp_n. Reset values are zero unless stated.
      - EPOCH
      - RW
      - 
-     - read: EC, the count of the next pass; write: load at the next boundary
+     - read: EC, the count of the next pass; while a load waits, the count that the load will replace; write: load at the next boundary
    * - 0x0010
      - CUT_FRAMES
      - RO
@@ -218,12 +219,12 @@ All registers reset with rst_smp_n. Reset values are zero unless stated.
      - A_WORD
      - RO
      - 
-     - word A of the last epoch
+     - word A of the last epoch, as sent on the stream
    * - 0x0050
      - B_WORD
      - RO
      - 
-     - word B of the last epoch
+     - word B of the last epoch, as sent on the stream
    * - 0x0100+4j
      - LINE_INDEX j
      - RW
@@ -251,7 +252,7 @@ bit     meaning
 ======  ====================================================================
 0       accumulator clear running (after reset or an EPOCH load)
 1       EPOCH load waiting for its boundary
-2       sticky: an accumulator entry froze on overflow; write 1 to clear
+2       sticky: an accumulator entry froze on overflow; write 1 to clear; an overflow in the cycle of the clear wins, as for bit 20
 3       loop closed (as used by the last loop step)
 7:4     tile 3..0 history clear running (bit 4 is tile 0)
 11:8    sticky: strobe missing, tile 3..0 (bit 8 is tile 0)
@@ -263,8 +264,9 @@ bit     meaning
 ======  ====================================================================
 
 A write of STATUS with any of bits 8 to 19 set sends the clear command to all
-four tiles at the next boundary (t = 1 + LINES); their sticky bits fall by
-t = 4 + LINES.
+four tiles. A write served before t = 0 sends it at t = 1 + LINES of that
+epoch, one served at t = 0 or later at the next epoch's. The tiles' sticky
+bits fall by t = 4 + LINES.
 
 Bit 20 is set in the clk_smp cycle in which a marker transfers, that is by
 every event that increments CUT_FRAMES. A STATUS write with bit 20 set clears
@@ -290,7 +292,8 @@ of the entry and leaves the others unchanged.
 
 Entry accesses wait, with ahb_hreadyout low, while a clear runs, while an
 EPOCH load waits for its boundary and while the engine's pass of an epoch
-runs. They are then served in the first cycle in which none of these holds.
+runs. They are served two cycles after the request reaches clk_smp, or in the
+first later cycle in which none of these holds.
 The wait for a pass ends in the cycle after the pass's last write, whose time
 the specification's schedule gives, so an access that waits for a pass is
 served at t = 309 at the earliest. Every entry access that uses the SRAM does
@@ -300,10 +303,10 @@ served, the clk_smp side answers an entry access after:
 ========================  ======  ===============================================
 access                    cycles  steps
 ========================  ======  ===============================================
-read of slice 0           5       SRAM read, read data registered at the macro,
+read of slice 0           6       SRAM read, read data registered at the macro,
                                   snapshot of all five slices, reply
-read of slices 1 to 4     1       reply from the snapshot
-write                     2       SRAM write, reply
+read of slices 1 to 4     2       reply from the snapshot
+write                     3       SRAM write, reply
 ========================  ======  ===============================================
 
 The response then crosses to clk_fab as for a register access.
@@ -317,7 +320,7 @@ case                                       outcome
 AHB snapshot against an engine update of   The snapshot waits until the pass has ended, so it
 the same entry                             sees the entry wholly before or wholly after the
                                            update: before when the access reaches clk_smp
-                                           ahead of t = 144, otherwise after. The order seen
+                                           ahead of t = 142, otherwise after. The order seen
                                            from the bus is free.
 AHB entry write against an update          The write waits for the pass. The update either
                                            builds on the written value (write served before
@@ -333,8 +336,10 @@ Configuration write against a frequency    The loop reads CTRL, OFFSET_WORD, SPA
 update                                     gains and limits at t = 101. A write served at or
                                            before t = 100 counts for this epoch, later ones for
                                            the next. Fit coefficients are read at t = 61.
-LINE_INDEX write                           Takes effect at the next boundary for the fit,
-                                           residuals and the tiles together.
+LINE_INDEX write                           Takes effect at a boundary for the fit, residuals
+                                           and the tiles together. A write served before t = 0
+                                           takes effect at that boundary, one served at t = 0
+                                           or later at the next.
 Stream overrun                             The specification's stream rules: the presented
                                            word goes out, the frame is closed by a marker, and
                                            one marker is sent for every frame lost in the

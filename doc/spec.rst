@@ -63,7 +63,7 @@ phase unit               -           2^-16 turn
 tile phase               32          unwrapped, phase units, wraps
 fit coefficient C_ij     32 signed   value C / 2^30 (Q2.30)
 a, b                     44          phase units x 2^12, wraps (12 fractional bits)
-stream word              32 signed   phase units, saturated to +-(2^31 - 1)
+stream word              32 signed   phase units, wraps; -2^31 is sent as -(2^31 - 1)
 loop gain K              32 signed   see the loop section
 =======================  ==========  =========================================
 
@@ -126,7 +126,7 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 Each reset port must stay low for at least 30 ns, that is three clk_fab
-periods and five clk_smp periods. The synchronizers catch any shorter pulse,
+periods and just over four clk_smp periods. The synchronizers catch any shorter pulse,
 but the tile's registered reset and the FIR and accumulator clears need two
 clean edges of clk_smp with the reset low. The bench applies both resets at
 exactly 30 ns, alone and together.
@@ -211,11 +211,16 @@ A group of four cycles that registers no strobe sets the sticky
 more sets the sticky *strobe extra* flag and keeps the last. The held sample
 register has no reset and loads on every strobe, also in the last cycles
 before the tile leaves reset, so a strobe there gives sample 0 of epoch 0.
-The first group after reset is not checked. When a flag event and a clear
+The first group after reset, port cycles p = -4 to -1, which give sample 0,
+is not checked; a missing or extra strobe in p = 0 to 3 sets its flag. When a
+flag event and a clear
 command fall in one cycle, the event wins.
 
 Schedule from the epoch-closing strobe
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's schedule begins at epoch 0's closing strobe, and no event of the
+table runs before it.
 
 =====  =================================================================
 t      event
@@ -450,7 +455,7 @@ residuals are
 
 ``r_k = (((phase_k << 12) - a - b n_k) mod 2^44 + 2^11) >> 12 mod 2^32``
 
-each saturated so that -2^31 becomes -(2^31 - 1). Each residual is formed at
+with -2^31 sent as -(2^31 - 1). Each residual is formed at
 full precision and rounded once, and written back in place into the phase
 buffer.
 
@@ -514,7 +519,8 @@ stream's own frame buffer, so a stall never lets the next epoch's raw phases
 reach the stream. The buffer is a shift register that moves up by one word
 whenever a data word is presented, so the next word is always at its head and
 the output needs no wide multiplexer. At t = 160 word A is presented when the
-stream is idle.
+stream is idle. After a transfer the next word or marker, if any, is presented
+in the next cycle.
 Once res_valid is high, res_data and res_last hold until res_ready takes the
 word. A word transfers in a cycle in which res_valid and res_ready are both
 high at the port.
@@ -540,7 +546,8 @@ busy with an older one:
 
 The rule is applied after the transfer, if any, of the load cycle t = 159.
 The CUT_FRAMES counter counts every marker when it is transferred. While clk_smp is in reset
-res_valid is low. Owed markers are counted to 255 and then saturate.
+res_valid is low. Markers not yet sent, the cut frame's included, are
+counted to 255 and then saturate.
 
 Octave engine
 ~~~~~~~~~~~~~
@@ -700,8 +707,11 @@ straight from registers.
 Held words have no reset. A reset on either side can only withdraw a request:
 the clk_smp side acts on a rising req only, and the slave raises a new req
 only after ack has fallen. HREADYOUT is low from the data phase until the
-response arrives. An access takes 9 to 13 clk_fab cycles, longer when it
-waits for the engine.
+response arrives. A register access takes 9 to 13 clk_fab cycles, counted
+from the edge that samples its address phase to the edge that ends its data
+phase. An entry access that does not wait takes up to three clk_fab cycles
+more, six for a slice-0 read (interface document, accumulator entries), and
+longer when it waits for the engine.
 
 Clock gating and scan
 ---------------------
