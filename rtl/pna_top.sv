@@ -63,6 +63,10 @@ module pna_top
   // Resets, each domain's own and the other domain's as a running flag
   logic smp_reset_n;
   logic fab_reset_n;
+  logic smp_released;
+  logic fab_released;
+  logic smp_release_seen;
+  logic fab_release_seen;
   logic smp_running;
   logic fab_running;
 
@@ -80,19 +84,42 @@ module pna_top
     .rst_sync_n(fab_reset_n)
   );
 
-  pna_reset_sync u_smp_running (
+  pna_reset_sync u_smp_release (
     .clk(clk_fab_tree),
     .rst_n(rst_smp_n),
     .test_mode(test_mode),
-    .rst_sync_n(smp_running)
+    .rst_sync_n(smp_released)
   );
 
-  pna_reset_sync u_fab_running (
+  pna_reset_sync u_fab_release (
     .clk(clk_smp_tree),
     .rst_n(rst_fab_n),
     .test_mode(test_mode),
-    .rst_sync_n(fab_running)
+    .rst_sync_n(fab_released)
   );
+
+  // A released flag falls the moment the other port falls, so it passes two
+  // more stages before any logic sees it. Otherwise registers that take it at
+  // one edge could see the fall on different sides of that edge and disagree.
+  // The local port clears the stages, so that the flag has refilled when the
+  // local synchronizer releases.
+  pna_sync u_smp_running (
+    .clk(clk_fab_tree),
+    .rst_n(rst_fab_n),
+    .d(smp_released),
+    .q(smp_release_seen)
+  );
+
+  pna_sync u_fab_running (
+    .clk(clk_smp_tree),
+    .rst_n(rst_smp_n),
+    .d(fab_released),
+    .q(fab_release_seen)
+  );
+
+  // Test mode bypasses these stages too, as it does the synchronizers
+  assign smp_running = test_mode ? smp_released : smp_release_seen;
+  assign fab_running = test_mode ? fab_released : fab_release_seen;
 
   // Tile resets, one register per tile so that each can sit beside its tile
   logic [TILES-1:0] tile_reset_n;
