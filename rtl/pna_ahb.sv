@@ -2,11 +2,13 @@
 //
 // Every word transfer that passes the format checks crosses to clk_smp as one held word, and the
 // slave keeps hreadyout low from the data phase until the response comes back. A bad size or
-// alignment, and any transfer while clk_smp is in reset, ends at once with the two-cycle ERROR.
+// alignment, and any transfer while clk_smp is in reset, ends at once with the two-cycle ERROR, as
+// does a transfer in the two cycles after rst_fab_n rises, before the state machine leaves reset.
 // The held word also carries the register file's address decode, formed here on clk_fab, which has
 // time to spare, so that the read multiplexer in clk_smp is steered from registers.
 module pna_ahb (
   input  logic        clk_fab,
+  input  logic        rst_fab_port_n,
   input  logic        rst_fab_n,
   input  logic        smp_running,
 
@@ -49,6 +51,9 @@ module pna_ahb (
   localparam int RESPONSE_BITS = 33;
 
   state_t                   state;
+  logic                     slave_ready;
+  logic                     slave_error;
+  logic [1:0]               reset_error;
   logic                     accept;
   logic                     bad_format;
   logic                     start;
@@ -86,29 +91,29 @@ module pna_ahb (
   always_ff @(posedge clk_fab or negedge rst_fab_n) begin
     if (!rst_fab_n) begin
       state <= IDLE;
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
+      slave_ready <= 1'b1;
+      slave_error <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (accept && (bad_format || !smp_running)) begin
             state <= ERROR;
-            hreadyout <= 1'b0;
-            hresp <= 1'b1;
+            slave_ready <= 1'b0;
+            slave_error <= 1'b1;
           end else if (accept) begin
             state <= DATA;
-            hreadyout <= 1'b0;
-            hresp <= 1'b0;
+            slave_ready <= 1'b0;
+            slave_error <= 1'b0;
           end else begin
-            hreadyout <= 1'b1;
-            hresp <= 1'b0;
+            slave_ready <= 1'b1;
+            slave_error <= 1'b0;
           end
         end
 
         DATA: begin
           if (!smp_running) begin
             state <= ERROR;
-            hresp <= 1'b1;
+            slave_error <= 1'b1;
           end else begin
             state <= WAIT;
           end
@@ -117,20 +122,35 @@ module pna_ahb (
         WAIT: begin
           if (!smp_running || (done && response[32])) begin
             state <= ERROR;
-            hresp <= 1'b1;
+            slave_error <= 1'b1;
           end else if (done) begin
             state <= IDLE;
-            hreadyout <= 1'b1;
+            slave_ready <= 1'b1;
           end
         end
 
         ERROR: begin
           state <= IDLE;
-          hreadyout <= 1'b1;
+          slave_ready <= 1'b1;
         end
       endcase
     end
   end
+
+  // Transfers before the state machine leaves reset
+  // The port clears this register directly, so it answers at the first two edges after the port
+  // rises, while the state machine still waits for its synchronizer. Bit 0 is the first cycle of
+  // the ERROR and bit 1 the second. Only bit 0 can change at the edge that releases it, so the
+  // two outputs never disagree.
+  always_ff @(posedge clk_fab or negedge rst_fab_port_n) begin
+    if (!rst_fab_port_n)
+      reset_error <= 2'b00;
+    else
+      reset_error <= {reset_error[0], accept && !rst_fab_n};
+  end
+
+  assign hreadyout = slave_ready && !reset_error[0];
+  assign hresp = slave_error || reset_error != 2'b00;
 
   // Read data
   pna_clock_gate u_read_data_gate (

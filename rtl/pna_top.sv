@@ -527,6 +527,7 @@ module pna_top
 
   pna_ahb u_ahb (
     .clk_fab(clk_fab_tree),
+    .rst_fab_port_n(rst_fab_n),
     .rst_fab_n(fab_reset_n),
     .smp_running(smp_running),
     .hsel(ahb_hsel),

@@ -57,6 +57,13 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_fab_n"]
+to = ["u_ahb.reset_error[*]_reg"]
+modes = ["func"]
+reason = "the slave's ERROR to transfers before its state machine leaves reset, cleared by the port itself. AHB-Lite releases HRESETn synchronously to HCLK, so the port's release at this register is timed by the constraints like a clk_fab input"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_smp_n", "rst_fab_n"]
 modes = ["func"]
@@ -81,7 +88,7 @@ reason = "the request word is held while request is high; the destination captur
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.u_crossing.source_response[*]_reg"]
-to = ["u_ahb.hrdata[*]_reg", "u_ahb.hreadyout_reg", "u_ahb.hresp_reg", "u_ahb.state[*]_reg"]
+to = ["u_ahb.hrdata[*]_reg", "u_ahb.slave_ready_reg", "u_ahb.slave_error_reg", "u_ahb.state[*]_reg"]
 reason = "the response word is held until acknowledge falls; the AHB slave reads it only once the synchronised acknowledge has arrived"
 
 [[allow]]
