@@ -121,6 +121,47 @@ module pna_top
   assign smp_running = test_mode ? smp_released : smp_release_seen;
   assign fab_running = test_mode ? fab_released : fab_release_seen;
 
+  // ADC alignment
+  // The tiles stay in reset until adc0 has strobed, so that its strobes fall
+  // in slot 3 after every reset. The strobe crosses the tile's width through
+  // two registers, one beside the port and one in the spine. An ADC that has
+  // not strobed within four cycles of the release is taken as stopped.
+  logic       adc0_strobe_west;
+  logic       adc0_strobe_spine;
+  logic [2:0] strobe_wait;
+  logic       strobe_overdue;
+  logic       schedule_started;
+  logic       schedule_run;
+
+  always_ff @(posedge clk_smp_tree or negedge smp_reset_n) begin
+    if (!smp_reset_n) begin
+      adc0_strobe_west <= 1'b0;
+      adc0_strobe_spine <= 1'b0;
+    end else begin
+      adc0_strobe_west <= adc0_strobe;
+      adc0_strobe_spine <= adc0_strobe_west;
+    end
+  end
+
+  assign strobe_overdue = strobe_wait == 3'd6;
+
+  always_ff @(posedge clk_smp_tree or negedge smp_reset_n) begin
+    if (!smp_reset_n)
+      strobe_wait <= '0;
+    else if (!strobe_overdue)
+      strobe_wait <= strobe_wait + 3'd1;
+  end
+
+  always_ff @(posedge clk_smp_tree or negedge smp_reset_n) begin
+    if (!smp_reset_n)
+      schedule_started <= 1'b0;
+    else if (adc0_strobe_spine || strobe_overdue)
+      schedule_started <= 1'b1;
+  end
+
+  // Test mode does not wait for a strobe
+  assign schedule_run = schedule_started || test_mode;
+
   // Tile resets, one register per tile so that each can sit beside its tile
   logic [TILES-1:0] tile_reset_n;
 
@@ -130,7 +171,7 @@ module pna_top
     if (!smp_reset_n)
       tile_reset_held_n <= '0;
     else
-      tile_reset_held_n <= '1;
+      tile_reset_held_n <= {TILES{schedule_run}};
   end
 
   // While scan shifts, the port drives the tile resets, since these registers carry chain data
@@ -144,11 +185,11 @@ module pna_top
   logic       epoch_running;
   logic       pass_start;
 
-  // Reset to p = 510
+  // Held at p = 510 until the schedule starts, then runs with the tiles' p
   always_ff @(posedge clk_smp_tree or negedge smp_reset_n) begin
     if (!smp_reset_n)
       epoch_time <= 9'(2 * EPOCH_CYCLES - 2 - BOUNDARY_P);
-    else
+    else if (schedule_run)
       epoch_time <= epoch_time + 9'd1;
   end
 
