@@ -63,6 +63,10 @@ module pna_top
   // Resets, each domain's own and the other domain's as a running flag
   logic smp_reset_n;
   logic fab_reset_n;
+  logic smp_released;
+  logic fab_released;
+  logic smp_release_seen;
+  logic fab_release_seen;
   logic smp_running;
   logic fab_running;
 
@@ -80,19 +84,83 @@ module pna_top
     .rst_sync_n(fab_reset_n)
   );
 
-  pna_reset_sync u_smp_running (
+  pna_reset_sync u_smp_release (
     .clk(clk_fab_tree),
     .rst_n(rst_smp_n),
     .test_mode(test_mode),
-    .rst_sync_n(smp_running)
+    .rst_sync_n(smp_released)
   );
 
-  pna_reset_sync u_fab_running (
+  pna_reset_sync u_fab_release (
     .clk(clk_smp_tree),
     .rst_n(rst_fab_n),
     .test_mode(test_mode),
-    .rst_sync_n(fab_running)
+    .rst_sync_n(fab_released)
   );
+
+  // A released flag falls the moment the other port falls, so it passes two
+  // more stages before any logic sees it. Otherwise registers that take it at
+  // one edge could see the fall on different sides of that edge and disagree.
+  // The local port clears the stages, so that the flag has refilled when the
+  // local synchronizer releases.
+  pna_sync u_smp_running (
+    .clk(clk_fab_tree),
+    .rst_n(rst_fab_n),
+    .d(smp_released),
+    .q(smp_release_seen)
+  );
+
+  pna_sync u_fab_running (
+    .clk(clk_smp_tree),
+    .rst_n(rst_smp_n),
+    .d(fab_released),
+    .q(fab_release_seen)
+  );
+
+  // Test mode bypasses these stages too, as it does the synchronizers
+  assign smp_running = test_mode ? smp_released : smp_release_seen;
+  assign fab_running = test_mode ? fab_released : fab_release_seen;
+
+  // ADC alignment
+  // The tiles stay in reset until adc0 has strobed, so that its strobes fall
+  // in slot 3 after every reset. The strobe crosses the tile's width through
+  // two registers, one beside the port and one in the spine. An ADC that has
+  // not strobed within four cycles of the release is taken as stopped.
+  logic       adc0_strobe_west;
+  logic       adc0_strobe_spine;
+  logic [2:0] strobe_wait;
+  logic       strobe_overdue;
+  logic       schedule_started;
+  logic       schedule_run;
+
+  always_ff @(posedge clk_smp_tree or negedge smp_reset_n) begin
+    if (!smp_reset_n) begin
+      adc0_strobe_west <= 1'b0;
+      adc0_strobe_spine <= 1'b0;
+    end else begin
+      adc0_strobe_west <= adc0_strobe;
+      adc0_strobe_spine <= adc0_strobe_west;
+    end
+  end
+
+  assign strobe_overdue = strobe_wait == 3'd6;
+
+  always_ff @(posedge clk_smp_tree or negedge smp_reset_n) begin
+    if (!smp_reset_n)
+      strobe_wait <= '0;
+    else if (!strobe_overdue)
+      strobe_wait <= strobe_wait + 3'd1;
+  end
+
+  always_ff @(posedge clk_smp_tree or negedge smp_reset_n) begin
+    if (!smp_reset_n)
+      schedule_started <= 1'b0;
+    else if (adc0_strobe_spine || strobe_overdue)
+      schedule_started <= 1'b1;
+  end
+
+  // Test mode does not wait for a strobe
+  assign schedule_run = schedule_started || test_mode;
 
   // Tile resets, one register per tile so that each can sit beside its tile
   logic [TILES-1:0] tile_reset_n;
@@ -103,7 +171,7 @@ module pna_top
     if (!smp_reset_n)
       tile_reset_held_n <= '0;
     else
-      tile_reset_held_n <= '1;
+      tile_reset_held_n <= {TILES{schedule_run}};
   end
 
   // While scan shifts, the port drives the tile resets, since these registers carry chain data
@@ -117,11 +185,11 @@ module pna_top
   logic       epoch_running;
   logic       pass_start;
 
-  // Reset to p = 510
+  // Held at p = 510 until the schedule starts, then runs with the tiles' p
   always_ff @(posedge clk_smp_tree or negedge smp_reset_n) begin
     if (!smp_reset_n)
       epoch_time <= 9'(2 * EPOCH_CYCLES - 2 - BOUNDARY_P);
-    else
+    else if (schedule_run)
       epoch_time <= epoch_time + 9'd1;
   end
 
@@ -500,6 +568,7 @@ module pna_top
 
   pna_ahb u_ahb (
     .clk_fab(clk_fab_tree),
+    .rst_fab_port_n(rst_fab_n),
     .rst_fab_n(fab_reset_n),
     .smp_running(smp_running),
     .hsel(ahb_hsel),
