@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 6
 CI_OUT := build/ci
 
-.PHONY: test ci cases bench mutants carry-reach tile top early place-ci plan-fault clean checks check-faults four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers handoff signoff
+.PHONY: test ci cases bench mutants carry-reach tile top early place-ci plan-fault clean checks check-faults reset-crossings four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers handoff signoff
 
 # The test command of continuous integration
 test: ci
@@ -46,7 +46,7 @@ early: place-ci
 	$(SIGNOFF) run signoff/pna_top.toml --early build/pna_top/1_synth.v --out $(CI_OUT)/early_top -j $(JOBS)
 
 # Mutants run beside the flow, which takes six threads of its own
-ci: bench carry-reach
+ci: bench carry-reach reset-crossings
 	$(MAKE) early & early_pid=$$!; \
 	$(MAKE) mutants JOBS=8; mutants_status=$$?; \
 	wait $$early_pid; early_status=$$?; \
@@ -56,7 +56,9 @@ ci: bench carry-reach
 # Project checks on the built levels, each also seen to fail on a bad input
 NETLIST_TILE ?= build/pna_tile/6_final.v
 NETLIST_TOP ?= build/pna_top/6_final.v
-checks: four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers
+checks: reset-crossings four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers
+reset-crossings:
+	checks/reset_crossings/run
 four-state:
 	checks/four_state/run
 netlist-latency:
@@ -75,6 +77,7 @@ hold-buffers:
 # exit 2 means the check reached no verdict, for example a fault that was not placed.
 fault_run = $(2) --fault; status=$$?; test $$status -eq 1 || { echo "$(1) exited with $$status on its fault, expected 1"; exit 1; }
 check-faults:
+	$(call fault_run,reset_crossings,checks/reset_crossings/run)
 	$(call fault_run,four_state,checks/four_state/run)
 	$(call fault_run,netlist_latency,checks/netlist_latency/run $(NETLIST_TILE) $(NETLIST_TOP))
 	$(call fault_run,scan_shift,checks/scan_shift/run $(NETLIST_TILE))
