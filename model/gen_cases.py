@@ -39,6 +39,10 @@ OP_LOCK = 0x0F
 OP_FIGURES = 0x10
 OP_END = 0x11
 OP_MEET = 0x12
+OP_EXPECT = 0x13
+OP_LATENCY_CHECK = 0x14
+OP_OUTPUT_LATENCY = 0x15
+OP_PHASED_RESET = 0x16
 
 # AHB control field
 WRITE = 1 << 0
@@ -48,7 +52,6 @@ TRANS_BUSY = 1 << 4
 TRANS_NONSEQ = 2 << 4
 HREADY_LOW = 1 << 6
 RESP_ERROR = 1 << 8
-RESP_EITHER = 2 << 8
 ALT_DATA = 1 << 10
 NO_DATA = 1 << 11
 SAME_OUTCOME = 1 << 12
@@ -58,6 +61,20 @@ SMP = 1
 FAB = 2
 BOTH = 3
 DURING_RESET = 0xFF
+
+# Transfers after a reset, by the rising clk_fab edge at which the port is high again that samples their
+# address phase: edges 1 and 2 after rst_fab_n and edges 1 to 4 after rst_smp_n get ERROR
+FAB_ERROR_EDGES = 2
+SMP_ERROR_EDGES = 4
+
+# Latencies from the closing strobe, the same after every reset, and the stream-visible loop latency of a
+# frequency word group
+OUTPUT_LATENCY = pm.EPOCH_CYCLES + pm.FIRST_WORD_P - pm.BOUNDARY_P
+LOOP_GROUP = 32
+
+
+def loop_latency(group):
+    return 4 * group + 9
 
 OP_CYCLES = 20
 ERROR_CYCLES = 20
@@ -120,8 +137,10 @@ class Scenario:
     octave pass of the epoch before.
     """
 
-    def __init__(self, name, adc, faults=None, freq_groups=(32,), ready_low=(), blocks=BLOCKS):
+    def __init__(self, name, adc, faults=None, freq_groups=(32,), ready_low=(), blocks=BLOCKS,
+                 output_latency=OUTPUT_LATENCY):
         self.name = name
+        self.output_latency = output_latency
         # The bench drives zero once the run's ADC file has ended
         missing = blocks * pm.SAMPLES_PER_EPOCH - len(adc)
         if missing > 0:
@@ -347,7 +366,9 @@ class Scenario:
             total += len(reset_words)
         self.emit(OP_CANDIDATES, len(streams), total, 0, head=True)
         for index, group in enumerate(self.freq_groups):
-            self.emit(OP_LATENCY, index, 4 * group + 9, head=True)
+            self.emit(OP_LATENCY, index, loop_latency(group), head=True)
+        if self.output_latency:
+            self.emit(OP_OUTPUT_LATENCY, self.output_latency, head=True)
         self.emit(OP_SEGMENT, 0, length, head=True)
         if reset_words is not None:
             self.emit(OP_SEGMENT, length, len(reset_words), head=True)
@@ -994,7 +1015,7 @@ def run_stall(adc):
         s.emit(OP_WAIT, 2 * e + 200)
         s.emit(OP_CHECK_STREAM, 2 * WORDS)
         s.emit(*ahb_row(REG_READ, status, 0, FLAG_FIELD, 0))
-        s.emit(OP_FIRST, SMP, 2, REG_READ, status, 0, FLAG_FIELD, 0)
+        s.emit(OP_FIRST, SMP, SMP_ERROR_EDGES + 1, REG_READ, status, 0, FLAG_FIELD, 0)
         s.emit(*ahb_row(REG_READ, pm.ADDRESS["ID"], 0, pm.MASK32, pm.ID_VALUE))
 
     sc.finish(31, extra=after_reset, reset_words=reset_stream_expectation(adc, 4))
@@ -1385,8 +1406,9 @@ def run_limits(adc):
 
 
 def run_test_mode(adc):
-    # Both domains run on clk_scan, and the tiles run one cycle ahead of the top
-    sc = Scenario("test_mode", adc, freq_groups=[33])
+    # Both domains run on clk_scan, and the tiles run one cycle ahead of the top. The specification
+    # gives no output latency for test mode, so the bench does not check it there.
+    sc = Scenario("test_mode", adc, freq_groups=[33], output_latency=0)
     sc.setup()
     sc.at(4, 200)
     sc.write(pm.ADDRESS["OFFSET_WORD"], OFFSET_IN + (1 << 21))
@@ -1405,29 +1427,51 @@ def run_test_mode(adc):
 
 
 # Reset runs
-def reset_stream_expectation(adc, blocks):
-    chip = pm.Chip(LINES, adc, 32, {}, BLOCKS)
+def reset_stream_expectation(adc, blocks, group=LOOP_GROUP, writes=()):
+    """Stream from a release of rst_smp_n, with res_ready high and host writes served in epoch 0."""
+    chip = pm.Chip(LINES, adc, group, {}, BLOCKS)
+    for address, value in writes:
+        chip.write(address, value)
     chip.advance(blocks)
     stream = pm.Stream(WORDS)
     stream.run(chip.frames, lambda c: True, blocks * pm.EPOCH_CYCLES + 400)
     return [(last << 32) | data for _, data, last in stream.transfers]
 
 
-def reset_scenario(name, adc, body):
-    words = reset_stream_expectation(adc, 40)
+class ResetStreams:
+    """Expected stream of a reset run for each loop latency candidate, laid out as pieces that the
+    segments after the resets select."""
+
+    def __init__(self, groups):
+        self.groups = list(groups)
+        self.streams = [[] for _ in self.groups]
+
+    def add(self, pieces):
+        base = len(self.streams[0])
+        for stream, piece in zip(self.streams, pieces):
+            stream.extend(piece)
+        return base, len(pieces[0])
+
+    def add_same(self, piece):
+        return self.add([piece] * len(self.groups))
+
+
+def reset_scenario(name, adc, body, groups=(LOOP_GROUP,)):
+    streams = ResetStreams(groups)
+    base, count = streams.add_same(reset_stream_expectation(adc, 40))
     rows = []
 
     def emit(op, *args):
         row = [op] + [a & pm.MASK32 for a in args]
         rows.append(row + [0] * (9 - len(row)))
 
-    head = [[OP_CANDIDATES, 1, len(words), 0, 0, 0, 0, 0, 0],
-            [OP_LATENCY, 0, 137, 0, 0, 0, 0, 0, 0],
-            [OP_SEGMENT, 0, len(words), 0, 0, 0, 0, 0, 0]]
-    body(emit)
+    body(emit, streams)
     emit(OP_END)
-    write_script(name, head + rows)
-    write_stream(name, words)
+    head = [[OP_CANDIDATES, len(groups), len(streams.streams[0])]]
+    head += [[OP_LATENCY, index, loop_latency(group)] for index, group in enumerate(groups)]
+    head += [[OP_OUTPUT_LATENCY, OUTPUT_LATENCY], [OP_SEGMENT, base, count]]
+    write_script(name, [row + [0] * (9 - len(row)) for row in head] + rows)
+    write_stream(name, [word for stream in streams.streams for word in stream])
 
 
 def ahb_row(control, address, wdata=0, mask=0, expect=0, alt=0, deadline=0):
@@ -1436,6 +1480,8 @@ def ahb_row(control, address, wdata=0, mask=0, expect=0, alt=0, deadline=0):
 
 REG_READ = SIZE_WORD | TRANS_NONSEQ
 REG_WRITE = WRITE | SIZE_WORD | TRANS_NONSEQ
+# Start of a window of the epoch in which OFFSET_WORD may change for a while without reaching the tiles
+OFFSET_WINDOW_P = 130
 
 
 def run_reset_smp(adc):
@@ -1444,7 +1490,7 @@ def run_reset_smp(adc):
     kps = pm.ADDRESS["KP_SPACING"]
     c00 = pm.ADDRESS["C00"]
 
-    def body(emit):
+    def body(emit, streams):
         emit(OP_WAIT, 2 * pm.EPOCH_CYCLES + 200)
         emit(OP_CHECK_STREAM, 2 * WORDS)
         emit(*ahb_row(REG_WRITE, kp, 0x1111_0001))
@@ -1461,17 +1507,20 @@ def run_reset_smp(adc):
             emit(*ahb_row(REG_WRITE, ki, 0x4400_0000 + delay))
             emit(*ahb_row(REG_READ, pm.ADDRESS["ID"], 0, pm.MASK32, pm.ID_VALUE))
             emit(*ahb_row(REG_READ, ki, 0, pm.MASK32, 0x4400_0000 + delay))
-        # Access in the first cycles after the reset ends
-        emit(OP_FIRST, SMP, 0, REG_WRITE | RESP_ERROR, kp, 0x5555_0000)
-        emit(OP_FIRST, SMP, 0, REG_READ | RESP_ERROR, pm.ADDRESS["ID"])
+        # Access during the reset and at each of the first clk_fab edges after it. Until the running flag
+        # has risen every transfer ends with ERROR and a write has no effect.
+        emit(OP_FIRST, SMP, DURING_RESET, REG_WRITE | RESP_ERROR, kp, 0x5050_0000)
         emit(*ahb_row(REG_READ, kp, 0, pm.MASK32, 0))
-        emit(OP_FIRST, SMP, 1, REG_READ | RESP_EITHER, pm.ADDRESS["ID"], 0, pm.MASK32, pm.ID_VALUE)
-        emit(OP_FIRST, SMP, 2, REG_READ, pm.ADDRESS["ID"], 0, pm.MASK32, pm.ID_VALUE)
-        emit(OP_FIRST, SMP, 2, REG_WRITE, kp, 0x6666_0006)
-        emit(*ahb_row(REG_READ, kp, 0, pm.MASK32, 0x6666_0006))
-        emit(OP_FIRST, SMP, 2, REG_READ, pm.ENTRY_BASE + 512 * 9 + 32 * 3, 0, pm.MASK32, 0)
+        for edge in range(1, SMP_ERROR_EDGES + 1):
+            emit(OP_FIRST, SMP, edge, REG_READ | RESP_ERROR, pm.ADDRESS["ID"])
+            emit(OP_FIRST, SMP, edge, REG_WRITE | RESP_ERROR, kp, 0x5500_0000 + edge)
+            emit(*ahb_row(REG_READ, kp, 0, pm.MASK32, 0))
+        served = SMP_ERROR_EDGES + 1
+        emit(OP_FIRST, SMP, served, REG_READ, pm.ADDRESS["ID"], 0, pm.MASK32, pm.ID_VALUE)
+        emit(OP_FIRST, SMP, served, REG_WRITE, kp, 0x6666_0006, pm.MASK32, 0x6666_0006)
+        emit(OP_FIRST, SMP, served, REG_READ, pm.ENTRY_BASE + 512 * 9 + 32 * 3, 0, pm.MASK32, 0)
         emit(*ahb_row(REG_READ, pm.ADDRESS["STATUS"], 0, 0x00003, 0x00000))
-        emit(OP_FIRST, SMP, 2, REG_WRITE, pm.entry_address(9, 5, 1), 0xCAFE_0001)
+        emit(OP_FIRST, SMP, served, REG_WRITE, pm.entry_address(9, 5, 1), 0xCAFE_0001)
         emit(*ahb_row(REG_READ, pm.entry_address(9, 5, 0), 0, pm.MASK32, 0))
         emit(*ahb_row(REG_READ, pm.entry_address(9, 5, 1), 0, pm.MASK32, 0xCAFE_0001))
         # Mid-traffic resets from random points, stream checked after each
@@ -1483,8 +1532,49 @@ def run_reset_smp(adc):
             emit(OP_CHECK_STREAM, 2 * WORDS)
             emit(*ahb_row(REG_READ, pm.ADDRESS["EPOCH"], 0, pm.MASK32, 2))
             emit(*ahb_row(REG_READ, pm.ADDRESS["STATUS"], 0, 0x000F3, 0))
+        latency_resets(emit, streams, adc)
+        stopped_adc_reset(emit, streams, adc)
 
-    reset_scenario("reset_smp", adc, body)
+    reset_scenario("reset_smp", adc, body, groups=LATENCY_GROUPS)
+
+
+# Fixed latencies: rst_smp_n pulses whose release puts the first adc0 strobe one to four cycles after R,
+# each twice, with OFFSET_WORD written in epoch 0 so that the stream of epoch 1 on tells the loop latency
+LATENCY_GAPS = (1, 2, 3, 4, 3, 1, 4, 2)
+LATENCY_GROUPS = (LOOP_GROUP, LOOP_GROUP - 1, LOOP_GROUP + 1)
+LATENCY_BLOCKS = 4
+LATENCY_CHECKED = 3
+LATENCY_WRITE_P = 40
+NO_STROBE_GAP = 5
+
+
+def latency_resets(emit, streams, adc):
+    offset = pm.ADDRESS["OFFSET_WORD"]
+    pieces = [reset_stream_expectation(adc, LATENCY_BLOCKS, group, [(offset, OFFSET_IN)])
+              for group in streams.groups]
+    if len(set(tuple(piece) for piece in pieces)) != len(pieces):
+        raise RuntimeError("reset_smp: latency candidates give equal streams")
+    base, count = streams.add(pieces)
+    emit(OP_EXPECT, base, count, 1)
+    for gap in LATENCY_GAPS:
+        emit(OP_PHASED_RESET, gap, 0)
+        emit(OP_WAIT, LATENCY_WRITE_P)
+        emit(*ahb_row(REG_WRITE, offset, OFFSET_IN))
+        emit(OP_WAIT, LATENCY_CHECKED * pm.EPOCH_CYCLES + 200)
+        emit(OP_CHECK_STREAM, LATENCY_CHECKED * WORDS)
+        emit(OP_LATENCY_CHECK, loop_latency(LOOP_GROUP), OUTPUT_LATENCY, 0)
+    emit(OP_LATENCY_CHECK, loop_latency(LOOP_GROUP), OUTPUT_LATENCY, 1)
+
+
+def stopped_adc_reset(emit, streams, adc):
+    """With the ADCs stopped the tiles start as if the strobe had come five cycles after R. The held
+    samples are zero, so the stream is that of zero input, and every tile flags missing strobes."""
+    base, count = streams.add_same(reset_stream_expectation(np.zeros_like(adc), 3))
+    emit(OP_EXPECT, base, count, 0)
+    emit(OP_PHASED_RESET, NO_STROBE_GAP, 1)
+    emit(OP_WAIT, 2 * pm.EPOCH_CYCLES + 200)
+    emit(OP_CHECK_STREAM, 2 * WORDS)
+    emit(*ahb_row(REG_READ, pm.ADDRESS["STATUS"], 0, 0x00F00, 0x00F00))
 
 
 def fab_sweep(emit, which, state):
@@ -1525,27 +1615,33 @@ def run_reset_fab(adc):
     kps = pm.ADDRESS["KP_SPACING"]
     kis = pm.ADDRESS["KI_SPACING"]
 
-    def body(emit):
+    def body(emit, streams):
         state = {kp: 0x1234_0001, ki: 0x1234_0002, kps: 0x1234_0003, kis: 0x1234_0004}
         emit(OP_WAIT, pm.EPOCH_CYCLES + 200)
         for address, value in state.items():
             emit(*ahb_row(REG_WRITE, address, value))
         fab_sweep(emit, FAB, state)
         emit(OP_CHECK_STREAM, 3 * WORDS)
-        # Access during and in the first cycles after the reset
+        # Access during the reset
         emit(OP_FIRST, FAB, DURING_RESET, REG_WRITE | NO_DATA, kp, 0x5151_0000)
         emit(*ahb_row(REG_READ, kp, 0, pm.MASK32, state[kp]))
-        emit(OP_FIRST, FAB, 0, REG_WRITE, kp, 0x5252_0000)
-        emit(*ahb_row(REG_READ, kp, 0, pm.MASK32, state[kp]))
-        emit(OP_FIRST, FAB, 0, REG_READ, pm.ADDRESS["ID"], 0, pm.MASK32, 0)
-        emit(OP_FIRST, FAB, 1, REG_READ | ALT_DATA, pm.ADDRESS["ID"], 0, pm.MASK32, 0, pm.ID_VALUE)
-        emit(OP_FIRST, FAB, 1, REG_WRITE, kp, 0x5353_0000)
-        emit(*ahb_row(REG_READ | ALT_DATA, kp, 0, pm.MASK32, state[kp], 0x5353_0000))
-        emit(*ahb_row(REG_WRITE, kp, state[kp]))
-        emit(OP_FIRST, FAB, 2, REG_READ, pm.ADDRESS["ID"], 0, pm.MASK32, pm.ID_VALUE)
-        emit(OP_FIRST, FAB, 2, REG_WRITE, kp, 0x5454_0000)
-        emit(*ahb_row(REG_READ, kp, 0, pm.MASK32, 0x5454_0000))
-        emit(OP_FIRST, FAB, 2, REG_READ, pm.entry_address(4, 0, 0) + 0, 0, 0, 0)
+
+        # Transfers at the first two clk_fab edges after the reset end with ERROR, and a write there leaves
+        # OFFSET_WORD as it was when read back at once. They run after the loop has read the word, and the
+        # word is back at zero before the next read, so the stream stays that of zero words.
+        offset = pm.ADDRESS["OFFSET_WORD"]
+        emit(OP_WAIT, OFFSET_WINDOW_P, 1)
+        emit(*ahb_row(REG_WRITE, offset, 0x1111_1111))
+        emit(*ahb_row(REG_READ, offset, 0, pm.MASK32, 0x1111_1111))
+        emit(OP_FIRST, FAB, 2, REG_WRITE | RESP_ERROR, offset, 0x2222_2222, pm.MASK32, 0x1111_1111)
+        emit(OP_FIRST, FAB, 1, REG_WRITE | RESP_ERROR, offset, 0x3333_3333, pm.MASK32, 0x1111_1111)
+        emit(*ahb_row(REG_WRITE, offset, 0))
+        for edge in range(1, FAB_ERROR_EDGES + 1):
+            emit(OP_FIRST, FAB, edge, REG_READ | RESP_ERROR, pm.ADDRESS["ID"])
+        served = FAB_ERROR_EDGES + 1
+        emit(OP_FIRST, FAB, served, REG_READ, pm.ADDRESS["ID"], 0, pm.MASK32, pm.ID_VALUE)
+        emit(OP_FIRST, FAB, served, REG_WRITE, kp, 0x5454_0000, pm.MASK32, 0x5454_0000)
+        emit(OP_FIRST, FAB, served, REG_READ, pm.entry_address(4, 0, 0) + 0, 0, 0, 0)
         emit(OP_RANDRESET, FAB, 400)
         emit(*ahb_row(REG_READ, kis, 0, pm.MASK32, state[kis]))
         emit(OP_WAIT, 9 * pm.EPOCH_CYCLES + 300)
@@ -1561,7 +1657,7 @@ def run_reset_both(adc):
     kps = pm.ADDRESS["KP_SPACING"]
     kis = pm.ADDRESS["KI_SPACING"]
 
-    def body(emit):
+    def body(emit, streams):
         state = {kp: 0, ki: 0, kps: 0, kis: 0}
         emit(OP_WAIT, 2 * pm.EPOCH_CYCLES + 200)
         emit(OP_CHECK_STREAM, 2 * WORDS)
@@ -1569,9 +1665,13 @@ def run_reset_both(adc):
             state[address] = 0x0BB0_0000 + address
             emit(*ahb_row(REG_WRITE, address, state[address]))
         fab_sweep(emit, BOTH, state)
-        emit(OP_FIRST, BOTH, 0, REG_WRITE | RESP_EITHER, kp, 0x5555_0000)
+        # After both resets the slave's own release gives ERROR at edges 1 and 2, the running flag at 3 and 4
+        emit(OP_FIRST, BOTH, 1, REG_WRITE | RESP_ERROR, kp, 0x5555_0000)
         emit(*ahb_row(REG_READ, kp, 0, pm.MASK32, 0))
-        emit(OP_FIRST, BOTH, 2, REG_READ, pm.ADDRESS["ID"], 0, pm.MASK32, pm.ID_VALUE)
+        emit(OP_FIRST, BOTH, FAB_ERROR_EDGES, REG_READ | RESP_ERROR, pm.ADDRESS["ID"])
+        emit(OP_FIRST, BOTH, SMP_ERROR_EDGES, REG_WRITE | RESP_ERROR, kp, 0x5656_0000)
+        emit(*ahb_row(REG_READ, kp, 0, pm.MASK32, 0))
+        emit(OP_FIRST, BOTH, SMP_ERROR_EDGES + 1, REG_READ, pm.ADDRESS["ID"], 0, pm.MASK32, pm.ID_VALUE)
         # Minimum-length resets from random points, alone and together
         for which in (BOTH, SMP, FAB, BOTH):
             emit(*ahb_row(REG_WRITE, kps, 0x0C0C_0000 + which))
@@ -1630,7 +1730,8 @@ NAME_adc.hex           a run's own ADC samples in the same format, used instead
 NAME_script.txt        the run's host accesses, resets, stalls and strobe faults
                        with their expected results, nine hex fields per line
 NAME_stream.hex        the run's expected stream transfers, {res_last, res_data};
-                       for the workload one list per loop-latency candidate
+                       for the workload and reset_smp one list per loop-latency
+                       candidate
 =====================  ==========================================================
 """
 

@@ -43,6 +43,10 @@ module pna_top_tb;
   localparam int OP_FIGURES = 'h10;
   localparam int OP_END = 'h11;
   localparam int OP_MEET = 'h12;
+  localparam int OP_EXPECT = 'h13;
+  localparam int OP_LATENCY_CHECK = 'h14;
+  localparam int OP_OUTPUT_LATENCY = 'h15;
+  localparam int OP_PHASED_RESET = 'h16;
 
   localparam int SMP = 1;
   localparam int FAB = 2;
@@ -58,10 +62,9 @@ module pna_top_tb;
   real smp_period = 7.352;
 
   // Test mode runs both domains on clk_scan with the functional clocks stopped.
-  // The tiles then count p from the first edge after the reset port rises,
-  // three edges earlier than in functional mode.
+  // The tiles then count p from the first edge at which the reset port is high
+  // and do not wait for an adc0 strobe.
   bit scan_clocked = 1'b0;
-  int reset_cycle = -4;
   real smp_edge_period;
   real smp_edge_phase;
   real fab_edge_period;
@@ -72,7 +75,6 @@ module pna_top_tb;
   initial begin
     string name;
     if ($value$plusargs("test=%s", name)) scan_clocked = name == "test_mode";
-    if (scan_clocked) reset_cycle = -1;
     if ($value$plusargs("period_ns=%f", smp_period)) begin
       $display("clk_smp period %0.3f ns", smp_period);
     end
@@ -169,8 +171,10 @@ module pna_top_tb;
     .scan_out      (scan_out)
   );
 
-  // Cycle count from p = 0 of the current segment, reset_cycle while in reset
-  int cyc = -4;
+  // Cycle count from p = 0 of the current segment. In functional mode the tiles start from the first
+  // adc0 strobe that the top registers after rst_smp_n rises, so the count is unknown until then.
+  localparam int UNSTARTED = -(1 << 20);
+  int cyc = UNSTARTED;
   int segment = -1;
   bit quiet = 1'b1;
 
@@ -179,16 +183,25 @@ module pna_top_tb;
   bit finished = 1'b0;
   bit verbose = 1'b0;
 
+  // +keep_going lists every failed check of a run instead of stopping at the first. The run still fails,
+  // and a stream that failed is not checked again until the next segment.
+  bit keep_going = 1'b0;
+  int failures = 0;
+  bit stream_failed = 1'b0;
+
   task automatic fail(input string reason);
     if (!finished) begin
-      $display("BENCH FAIL %s: %s at %0t ns, segment %0d cycle %0d", test_name, reason, $time, segment, cyc);
+      $display("BENCH FAIL %s: %s at %0.3f ns, segment %0d cycle %0d", test_name, reason, $realtime, segment, cyc);
     end
+    failures++;
+    if (keep_going && reason != "watchdog") return;
     finished = 1'b1;
     $finish;
     forever #1000;
   endtask
 
   initial begin
+    keep_going = $test$plusargs("keep_going");
     #(1_000_000);
     fail("watchdog");
   end
@@ -201,6 +214,7 @@ module pna_top_tb;
 
   int candidates = 1;
   int candidate_words = 0;
+  int output_latency = 0;
   int latency_of [32];
   int segment_base [16];
   int segment_count [16];
@@ -238,6 +252,7 @@ module pna_top_tb;
           candidate_words = int'(row[2]);
         end
         OP_LATENCY: latency_of[row[1]] = int'(row[2]);
+        OP_OUTPUT_LATENCY: output_latency = int'(row[1]);
         OP_SEGMENT: begin
           segment_base[segment_rows] = int'(row[1]);
           segment_count[segment_rows] = int'(row[2]);
@@ -286,28 +301,49 @@ module pna_top_tb;
     $readmemh(path, adc_mem);
   endtask
 
+  // R is the first clk_smp edge at which rst_smp_n is high, and S begins the first cycle from R + 1 on
+  // in which adc0_strobe is high. p reads 0 in the cycle that begins at S + 5, so the strobe at S + 4
+  // carries sample 0. With no strobe in the cycles that begin at R + 1 to R + 4, S is taken as R + 5.
+  int since_release = -1;
+  int strobe_gap = 0;
+
   always @(posedge smp_clock or negedge rst_smp_n) begin
-    if (!rst_smp_n) cyc <= reset_cycle;
-    else cyc <= cyc + 1;
+    if (!rst_smp_n) begin
+      cyc <= scan_clocked ? -1 : UNSTARTED;
+      since_release <= -1;
+    end else begin
+      since_release <= since_release + 1;
+      if (cyc != UNSTARTED) begin
+        cyc <= cyc + 1;
+      end else if (since_release >= 1 && (adc_strobe[0] === 1'b1 || since_release == 5)) begin
+        cyc <= -4;
+        strobe_gap <= since_release;
+      end
+    end
   end
 
-  // ADC strobes: slot 3 of every group, faults of segment 0 from the case
-  int free_count = 0;
+  // ADC strobes. In functional mode every ADC strobes once in four clk_smp cycles at one fixed phase,
+  // through resets, as an ADC on a quarter of clk_smp does, and the samples follow p from S on.
+  // In test mode the strobes follow p, since the top does not wait for a strobe there.
+  // Faults of segment 0 come from the case.
+  localparam int STROBE_PHASE = 1;
+  int strobe_count = 0;
+  bit adc_running = 1'b1;
 
   always @(negedge smp_clock) begin
     int slot;
     int group;
     int sample;
-    free_count <= free_count + 1;
+    strobe_count <= strobe_count + 1;
     for (int tile = 0; tile < TILES; tile++) begin
-      if (!rst_smp_n || cyc < -3) begin
-        adc_strobe[tile] <= (free_count % 4) == 3;
+      if (!rst_smp_n || cyc < -4) begin
+        adc_strobe[tile] <= adc_running && (strobe_count % 4) == (scan_clocked ? 3 : STROBE_PHASE);
         adc_data[tile] <= 12'h000;
       end else begin
         slot = (cyc + 4) % 4;
         group = (cyc + 4) / 4 - 1;
         sample = group + 1;
-        adc_strobe[tile] <= slot == 3;
+        adc_strobe[tile] <= scan_clocked ? slot == 3 : adc_running && (strobe_count % 4) == STROBE_PHASE;
         adc_data[tile] <= (quiet || sample >= SAMPLES) ? 12'h000 : adc_mem[sample][12*tile +: 12];
         if (segment == 0) begin
           for (int i = 0; i < fault_rows; i++) begin
@@ -357,7 +393,16 @@ module pna_top_tb;
   logic [31:0] frame_b;
   bit frame_cut = 1'b0;
 
+  // Expected stream of a segment: its SEGMENT row, or the one that an EXPECT row set for the segments after it.
+  // An EXPECT row may also let every latency candidate match again from the next segment.
+  int stream_base = 0;
+  int stream_count = 0;
+  int expect_base = -1;
+  int expect_count = 0;
+  bit expect_fresh = 1'b0;
+
   task automatic open_segment();
+    int row;
     segment++;
     segment_open = 1'b1;
     received = 0;
@@ -365,12 +410,29 @@ module pna_top_tb;
     frame_words = 0;
     frames_done = 0;
     frame_cut = 1'b0;
+    latency_min = 1 << 30;
+    latency_max = -(1 << 30);
     for (int e = 0; e < MAX_EPOCHS; e++) whole_frame[e] = 1'b0;
+    row = segment < segment_rows ? segment : segment_rows - 1;
+    stream_base = expect_base >= 0 ? expect_base : segment_base[row];
+    stream_count = expect_base >= 0 ? expect_count : segment_count[row];
+    if (expect_fresh || stream_failed) alive = '1;
+    stream_failed = 1'b0;
+  endtask
+
+  // Output latency of a segment's first frame, which no stall can delay
+  task automatic check_first_latency(input int latency);
+    int strobe;
+    if (output_latency == 0 || scan_clocked || latency == output_latency) return;
+    strobe = presented_at - output_latency;
+    strobe = strobe - (((strobe - 3) % 4) + 4) % 4;
+    fail($sformatf("output latency %0d after the reset with the first strobe %0d cycles after R, expected %0d (res_valid first high in cycle %0d, %0d cycles after the strobe in cycle %0d)",
+                   latency, strobe_gap, output_latency, presented_at, presented_at - strobe, strobe));
+    stream_failed = 1'b1;
   endtask
 
   always @(negedge smp_clock) begin
     logic [32:0] word;
-    int row;
     int index;
     bit match;
     if (!rst_smp_n) begin
@@ -389,19 +451,23 @@ module pna_top_tb;
       end
       if (res_valid === 1'b1 && !(prev_valid && !prev_ready)) presented_at = cyc;
       if (res_valid !== 1'b0 && res_valid !== 1'b1) fail("res_valid unknown");
-      if (res_valid === 1'b1 && ready_at(cyc)) begin
-        row = segment < segment_rows ? segment : segment_rows - 1;
-        if (received >= segment_count[row]) fail($sformatf("unexpected stream word %h", word));
-        index = segment_base[row] + received;
+      if (res_valid === 1'b1 && ready_at(cyc) && !stream_failed) begin
+        if (received == 0 && word[31:0] != MARKER) check_first_latency(presented_at - 507);
+        if (received >= stream_count) begin
+          fail($sformatf("unexpected stream word %h", word));
+          stream_failed = 1'b1;
+        end
+        index = stream_base + received;
         match = 1'b0;
         for (int c = 0; c < candidates; c++) begin
           if (alive[c] && stream_mem[c * candidate_words + index] !== word) alive[c] = 1'b0;
           if (alive[c]) match = 1'b1;
         end
-        if (!match) begin
+        if (!match && !stream_failed) begin
           fail($sformatf("stream word %0d (frame %0d, word %0d) got last %b data %h, expected last %b data %h",
                          received, frames_done, frame_words, word[32], word[31:0],
                          stream_mem[index][32], stream_mem[index][31:0]));
+          stream_failed = 1'b1;
         end
 
         // Framing and figures
@@ -452,6 +518,31 @@ module pna_top_tb;
     held_readyout = ahb_hreadyout === 1'b1;
   end
 
+  // A slave in reset is ready and answers OKAY. The check looks shortly after each clk_fab edge and after
+  // the port falls, once the design has taken the event, and starts after the first clk_fab edge, since a
+  // simulated flop takes the power-up clear only on an edge.
+  bit fab_started = 1'b0;
+
+  always @(posedge fab_clock) fab_started = 1'b1;
+
+  always @(fab_clock or negedge rst_fab_n) begin
+    #(0.1);
+    if (fab_started && rst_fab_n === 1'b0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail($sformatf("ahb_hreadyout %b and ahb_hresp %b while rst_fab_n is low", ahb_hreadyout, ahb_hresp));
+    end
+  end
+
+  // Rising clk_fab edges at which each reset port has been high, and those that sampled the last address phase
+  int fab_high_edges = 0;
+  int smp_high_edges = 0;
+  int address_fab_edge = 0;
+  int address_smp_edge = 0;
+
+  always @(posedge fab_clock) begin
+    fab_high_edges = rst_fab_n === 1'b1 ? fab_high_edges + 1 : 0;
+    smp_high_edges = rst_smp_n === 1'b1 ? smp_high_edges + 1 : 0;
+  end
+
   // AHB-Lite master
   logic [31:0] last_rdata;
   bit last_resp;
@@ -463,7 +554,7 @@ module pna_top_tb;
 
   task automatic ahb_access(input int unsigned control, input int unsigned address, input int unsigned wdata,
                             input bit checks, input int unsigned mask, input int unsigned expected,
-                            input int unsigned alternative, input int deadline);
+                            input int unsigned alternative, input int deadline, input bit at_once = 1'b0);
     bit write;
     bit [1:0] trans;
     int waited;
@@ -476,7 +567,8 @@ module pna_top_tb;
     start_cycle = cyc;
     last_aborted = 1'b0;
 
-    @(negedge fab_clock);
+    // at_once drives the address phase now if clk_fab is low, so that the next rising edge samples it
+    if (!at_once || fab_clock) @(negedge fab_clock);
     ahb_hsel <= 1'b1;
     ahb_htrans <= trans;
     ahb_haddr <= address[15:0];
@@ -484,6 +576,8 @@ module pna_top_tb;
     ahb_hsize <= control[3:1];
     hready_low <= control[6];
     @(negedge fab_clock);
+    address_fab_edge = fab_high_edges;
+    address_smp_edge = smp_high_edges;
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
     hready_low <= 1'b0;
@@ -512,7 +606,10 @@ module pna_top_tb;
         return;
       end
       waited++;
-      if (waited > 3000) fail($sformatf("ahb_hreadyout stuck low, address %h", address));
+      if (waited > 3000) begin
+        fail($sformatf("ahb_hreadyout stuck low, address %h", address));
+        return;
+      end
     end
     last_resp = ahb_hresp;
     last_rdata = ahb_hrdata;
@@ -565,6 +662,10 @@ module pna_top_tb;
 
   task automatic assert_resets(input int which);
     align_reset();
+    pulse_resets(which);
+  endtask
+
+  task automatic pulse_resets(input int which);
     if ((which & SMP) != 0) begin
       rst_smp_n = 1'b0;
       segment_open = 1'b0;
@@ -606,30 +707,44 @@ module pna_top_tb;
     settle_after_reset();
   endtask
 
+  // An access whose address phase is sampled by the given rising clk_fab edge at which the reset ports are
+  // high again, counted from 1. A write with a mask is read back at once, with the mask and expected value.
+  // During the reset of clk_fab an access is not checked, and during that of clk_smp it must end with ERROR.
   task automatic run_first(input int unsigned row [9]);
     int which;
-    int k;
+    int edge_number;
+    bit write_back;
     which = int'(row[1]);
-    k = int'(row[2]);
+    edge_number = int'(row[2]);
+    write_back = row[3][0] && row[6] != 0;
     if ((which & SMP) != 0) quiet_adc();
-    if (k == DURING_RESET) begin
+    if (edge_number == DURING_RESET) begin
       fork
         assert_resets(which);
         begin
-          wait (!rst_fab_n);
+          if ((which & FAB) != 0) wait (!rst_fab_n);
+          else wait (!rst_smp_n);
           @(posedge fab_clock);
-          ahb_access(row[3], row[4], row[5], 1'b0, 0, 0, 0, 0);
+          ahb_access(row[3], row[4], row[5], (which & FAB) == 0, 0, 0, 0, 0);
         end
       join
+      $display("access %h during reset %0d: response %0d", row[4], which, last_aborted ? 0 : last_resp);
       settle_after_reset();
       return;
     end
     assert_resets(which);
-    @(posedge fab_clock);
-    repeat (k) @(posedge fab_clock);
-    ahb_access(row[3], row[4], row[5], 1'b1, row[6], row[7], row[8], 0);
-    $display("access %h in fab cycle %0d after reset %0d: response %0d, data %h", row[4], k, which, last_resp,
-             row[3][0] ? row[5] : last_rdata);
+    repeat (edge_number - 1) @(posedge fab_clock);
+    ahb_access(row[3], row[4], row[5], 1'b1, write_back ? 0 : row[6], row[7], row[8], 0, 1'b1);
+    if (((which & FAB) != 0 && address_fab_edge != edge_number) || ((which & SMP) != 0 && address_smp_edge != edge_number)) begin
+      fail($sformatf("bench: address phase at clk_fab edge %0d after rst_fab_n and %0d after rst_smp_n, wanted %0d",
+                     address_fab_edge, address_smp_edge, edge_number));
+    end
+    $display("access %h at clk_fab edge %0d after reset %0d: response %0d, data %h", row[4], edge_number, which,
+             last_resp, row[3][0] ? row[5] : last_rdata);
+    if (write_back) begin
+      ahb_access(row[3] & 32'h0000_000E | 32'h0000_0020, row[4], 0, 1'b1, row[6], row[7], row[8], 0);
+      $display("read back %h: data %h", row[4], last_rdata);
+    end
     settle_after_reset();
   endtask
 
@@ -654,6 +769,80 @@ module pna_top_tb;
     join
     $display("reset %0d after %0d cycles, access after %0d fab cycles", which, delay, fab_delay);
     settle_after_reset();
+  endtask
+
+  // rst_smp_n pulse whose release puts the first adc0 strobe gap cycles after R. The pulse starts
+  // between 0.5 and 6.3 ns after a clk_smp edge, so R is the fifth edge after that one.
+  // With stop set the ADCs stop first, and no strobe comes at all.
+  int checked_gaps = 0;
+
+  task automatic run_phased_reset(input int unsigned row [9]);
+    int gap;
+    real offset;
+    bit found;
+    gap = int'(row[1]);
+    quiet_adc();
+    if (row[2][0]) begin
+      adc_running = 1'b0;
+      assert_resets(SMP);
+    end else begin
+      found = 1'b0;
+      while (!found) begin
+        @(posedge smp_clock);
+        if ((strobe_count + 5 + gap - STROBE_PHASE) % 4 != 0) continue;
+        offset = 0.5;
+        while (offset < 6.3 && !(clear_of_edges($realtime + offset) && clear_of_edges($realtime + offset + RESET_NS))) begin
+          offset += 0.13;
+        end
+        found = offset < 6.3;
+        if (found) #(offset);
+      end
+      pulse_resets(SMP);
+    end
+    wait (cyc != UNSTARTED);
+    if (strobe_gap != gap) fail($sformatf("bench: first strobe %0d cycles after R, wanted %0d", strobe_gap, gap));
+    $display("rst_smp_n released with the first adc0 strobe %0d cycles after R", strobe_gap);
+  endtask
+
+  // Loop and output latency of the segment just received. The loop latency is that of the only case
+  // candidate whose stream it matched, and the output latency that of every whole frame.
+  task automatic check_latencies(input int unsigned row [9]);
+    int matched;
+    int count;
+    count = 0;
+    for (int c = 0; c < candidates; c++) begin
+      if (alive[c]) begin
+        matched = c;
+        count++;
+      end
+    end
+    if (stream_failed) begin
+      $display("latencies after the reset with the first strobe %0d cycles after R not checked, since the stream failed",
+               strobe_gap);
+      return;
+    end
+    if (row[3] != 0) begin
+      if (checked_gaps != 'hF) fail($sformatf("strobe gaps after R covered: %b, expected all of 1 to 4", checked_gaps));
+      $display("FIGURE loop_latency_cycles %0d", row[1]);
+      $display("FIGURE output_latency_cycles %0d", row[2]);
+      return;
+    end
+    if (count != 1) begin
+      fail($sformatf("%0d loop latency candidates match the stream after the reset with the first strobe %0d cycles after R",
+                     count, strobe_gap));
+      return;
+    end
+    if (latency_of[matched] != int'(row[1])) begin
+      fail($sformatf("loop latency %0d after the reset with the first strobe %0d cycles after R, expected %0d",
+                     latency_of[matched], strobe_gap, row[1]));
+    end
+    if (latency_min != int'(row[2]) || latency_max != int'(row[2])) begin
+      fail($sformatf("output latency %0d to %0d after the reset with the first strobe %0d cycles after R, expected %0d",
+                     latency_min, latency_max, strobe_gap, row[2]));
+    end
+    checked_gaps |= 1 << (strobe_gap - 1);
+    $display("first strobe %0d cycles after R: loop latency %0d, output latency %0d", strobe_gap, latency_of[matched],
+             latency_min);
   endtask
 
   function automatic bit clear_of_smp_edges(input realtime moment);
@@ -813,20 +1002,43 @@ module pna_top_tb;
     for (int i = 0; i < script_rows; i++) begin
       row = script[i];
       case (row[0])
-        OP_WAIT: while (cyc < int'(row[1])) @(negedge smp_clock);
+        OP_WAIT: begin
+          if (row[2] != 0) begin
+            // The next cycle at the given p
+            @(negedge smp_clock);
+            while (cyc < 0 || cyc % EPOCH != int'(row[1])) @(negedge smp_clock);
+          end else begin
+            while (cyc < int'(row[1])) @(negedge smp_clock);
+          end
+        end
         OP_AHB: ahb_access(row[1], row[2], row[3], 1'b1, row[4], row[5], row[6], int'(row[7]));
         OP_POLL: run_poll(row);
         OP_XRESET: run_xreset(row);
         OP_FIRST: run_first(row);
         OP_RANDRESET: run_random_reset(row);
         OP_MEET: run_meet(row);
+        OP_PHASED_RESET: run_phased_reset(row);
+        OP_LATENCY_CHECK: check_latencies(row);
+        OP_EXPECT: begin
+          expect_base = int'(row[1]);
+          expect_count = int'(row[2]);
+          expect_fresh = row[3][0];
+        end
         OP_CHECK_STREAM: begin
-          if (received < int'(row[1])) fail($sformatf("%0d stream words received, expected %0d", received, row[1]));
+          if (received < int'(row[1]) && !stream_failed) begin
+            fail($sformatf("%0d stream words received, expected %0d", received, row[1]));
+          end
         end
         OP_LOCK: check_lock(row);
         OP_FIGURES: print_figures();
         OP_END: begin
           $display("%0d script rows, %0d segments, %0d words in the last segment", script_rows, segment + 1, received);
+          if (failures != 0) begin
+            $display("BENCH FAIL %s: %0d checks failed", test_name, failures);
+            finished = 1'b1;
+            $finish;
+            forever #1000;
+          end
           $display("BENCH PASS");
           finished = 1'b1;
           $finish;
