@@ -107,8 +107,10 @@ bypassed and the port drives the registers directly.
 
 Each domain also sees the other domain's reset as a running flag: a second
 ``pna_reset_sync`` whose asynchronous input is the other reset port, followed
-by a ``pna_sync`` of two stages on the local clock, which the local domain's
-own reset clears. Only the ``pna_sync`` output reaches logic. The reset
+by a ``pna_sync`` of two stages on the local clock, which the local reset
+port clears, so that the flag is back by the time the local synchronizer
+releases. Only the ``pna_sync`` output reaches logic, and test mode bypasses
+it as it does the synchronizers. The reset
 synchronizer's output falls the moment the other port falls, and if it fed
 several registers directly they could see that fall on different sides of a
 clock edge and disagree (a crossing that is busy and has no request, for
