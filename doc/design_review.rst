@@ -147,3 +147,32 @@ the bench run or flow run that shows the fault is gone.
        stays under 10% of hold buffers either way.
      - flat timing at the fast corner and the hold-buffer script, a timing
        check that no bench run can see
+   * - R19
+     - A running flag that the other domain's reset clears at once fed several
+       registers of the local domain. An rst_fab_n fall just before a clk_smp
+       edge could leave the crossing serving with no request passed on, which
+       holds ahb_hreadyout low for good. An rst_smp_n fall before a clk_fab
+       edge could give a one-cycle ERROR.
+     - high
+     - Each flag passes a two-stage synchronizer of the local clock, and only
+       its output reaches logic.
+     - the reset-crossing check (``make reset-crossings``), which fails on the
+       earlier structure
+   * - R20
+     - A transfer sampled by the first or second clk_fab edge after rst_fab_n
+       rose ended with OKAY and was dropped, since the slave's logic was still
+       in reset.
+     - medium
+     - A register that the rst_fab_n port clears directly refuses such a
+       transfer with the two-cycle ERROR.
+     - bench run ``test=reset_fab``, a write of OFFSET_WORD at the second edge
+       and transfers at the first and third
+   * - R21
+     - The schedule started from the release of rst_smp_n, so the ADC strobes
+       fell in any of the four slots and the output latency was 160 to 163
+       cycles, a different one after each reset.
+     - high
+     - The top starts the schedule from the first adc0 strobe after reset,
+       which puts the strobes in slot 3.
+     - bench run ``test=reset_smp``, eight resets released against all four
+       strobe phases, each with latencies of 137 and 160 cycles
