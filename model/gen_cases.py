@@ -61,6 +61,7 @@ SMP = 1
 FAB = 2
 BOTH = 3
 DURING_RESET = 0xFF
+AT_RESET = 0xFE
 
 # Transfers after a reset, by the rising clk_fab edge at which the port is high again that samples their
 # address phase: edges 1 and 2 after rst_fab_n and edges 1 to 4 after rst_smp_n get ERROR
@@ -1510,6 +1511,11 @@ def run_reset_smp(adc):
         # Access during the reset and at each of the first clk_fab edges after it. Until the running flag
         # has risen every transfer ends with ERROR and a write has no effect.
         emit(OP_FIRST, SMP, DURING_RESET, REG_WRITE | RESP_ERROR, kp, 0x5050_0000)
+        emit(*ahb_row(REG_READ, kp, 0, pm.MASK32, 0))
+        # At the first edge after the port falls the running flag is still high, and the transfer that
+        # it starts must still end with ERROR rather than wait for a crossing that clk_smp never answers
+        emit(OP_FIRST, SMP, AT_RESET, REG_WRITE | RESP_ERROR, kp, 0x5151_0000)
+        emit(OP_FIRST, SMP, AT_RESET, REG_READ | RESP_ERROR, pm.ADDRESS["ID"])
         emit(*ahb_row(REG_READ, kp, 0, pm.MASK32, 0))
         for edge in range(1, SMP_ERROR_EDGES + 1):
             emit(OP_FIRST, SMP, edge, REG_READ | RESP_ERROR, pm.ADDRESS["ID"])

@@ -51,6 +51,7 @@ module pna_top_tb;
   localparam int SMP = 1;
   localparam int FAB = 2;
   localparam int DURING_RESET = 'hFF;
+  localparam int AT_RESET = 'hFE;
   localparam logic [31:0] MARKER = 32'h8000_0000;
 
   // Clocks and resets
@@ -709,7 +710,9 @@ module pna_top_tb;
 
   // An access whose address phase is sampled by the given rising clk_fab edge at which the reset ports are
   // high again, counted from 1. A write with a mask is read back at once, with the mask and expected value.
-  // During the reset of clk_fab an access is not checked, and during that of clk_smp it must end with ERROR.
+  // An access during the reset has its address phase at the second clk_fab edge after the ports fall, or
+  // with AT_RESET at the first. It is not checked during the reset of clk_fab, and during that of clk_smp
+  // alone it must end with ERROR.
   task automatic run_first(input int unsigned row [9]);
     int which;
     int edge_number;
@@ -718,17 +721,18 @@ module pna_top_tb;
     edge_number = int'(row[2]);
     write_back = row[3][0] && row[6] != 0;
     if ((which & SMP) != 0) quiet_adc();
-    if (edge_number == DURING_RESET) begin
+    if (edge_number == DURING_RESET || edge_number == AT_RESET) begin
       fork
         assert_resets(which);
         begin
           if ((which & FAB) != 0) wait (!rst_fab_n);
           else wait (!rst_smp_n);
-          @(posedge fab_clock);
-          ahb_access(row[3], row[4], row[5], (which & FAB) == 0, 0, 0, 0, 0);
+          if (edge_number == DURING_RESET) @(posedge fab_clock);
+          ahb_access(row[3], row[4], row[5], (which & FAB) == 0, 0, 0, 0, 0, 1'b1);
         end
       join
-      $display("access %h during reset %0d: response %0d", row[4], which, last_aborted ? 0 : last_resp);
+      $display("access %h at clk_fab edge %0d after reset %0d falls: response %0d", row[4],
+               edge_number == AT_RESET ? 1 : 2, which, last_aborted ? 0 : last_resp);
       settle_after_reset();
       return;
     end
