@@ -1107,6 +1107,15 @@ another place must be argued afresh.
        ``rotate``. Until the first edge after reset it may differ, while
        ``rotate`` is low, and from that edge on it equals the unmutated
        register.
+   * - top
+     - Stage 1 of ``u_fab_running`` (the clk_smp side's running flag) stuck at 1
+     - The flag only gates ``take`` in the crossing, beside the synchronized
+       request. When rst_fab_n falls, the slave's request is cleared at once
+       and passes the same two clk_smp stages as the flag, so both fall at one
+       edge. After release the flag is high by the fourth clk_smp edge
+       (29.4 ns), and the slave raises its first request at the fifth clk_fab
+       edge at the earliest (40 ns), so the synchronized request is never seen
+       while the flag is low.
    * - tile
      - Booth recoding of the FIR coefficient marks the digit from bits 111
        negative
