@@ -229,13 +229,19 @@ under `$PDK_ROOT`, with the OpenROAD platform files under
 | `make mutants` | mutant runs of both levels |
 | `make carry-reach` | each of the 128 stuck carry bits of tile 0's CIC against the limits run, which must catch every one |
 | `make tile`, `make top` | the flow of a level to GDS, in `build/` |
-| `make eco-status` | release 1.2's ECO on the routed top that `make top` builds, in `build/pna_top_eco/` |
-| `make eco-bench`, `make eco-mutants`, `make eco-old-rtl` | the ECO's bench and coverage, its mutants, and its bench on release 1.1's RTL, which must fail |
-| `make signoff` | both levels from an empty build folder to GDS, recorded sign-off of both, the ECO and its recorded sign-off, hand-off views and the project checks on the ECO's netlist; stage times go to `build/signoff_times.txt` |
-| `make handoff` | every hand-off view of the tile and of the ECO'd top, in `build/handoff/` |
-| `make checks`, `make check-faults` | the project's own checks on release 1.1's final netlists, and each on its bad input |
-| `make checks-eco`, `make check-faults-eco` | the same on the ECO's netlist and patched sources |
+| `make reset-crossings` | the reset-domain crossing check on the top's RTL (also part of `make checks` and CI) |
+| `make signoff` | both levels from an empty build folder to GDS, recorded sign-off of both, hand-off views and the project checks; stage times go to `build/signoff_times.txt` |
+| `make handoff` | every hand-off view of both levels, in `build/handoff/` |
+| `make checks`, `make check-faults` | the project's own checks on the final netlists and the RTL, and each on its bad input |
 | `make early` | the tile to global placement, the top's synthesis, and early sign-off of both |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make -C flow pictures` | the layout pictures in `runs/` |
-| `make -C flow -f eco.mk picture-eco` | the ECO's region with its new cells and the removed gates, in `runs/` |
+
+Release 1.2's ECO (`eco/`, `flow/eco.mk`, `flow/eco_patch.py`,
+`flow/eco_status.tcl`, `flow/settings/pna_top_eco.tcl` and
+`signoff/pna_top_eco.toml`) stays in the tree, outside the build and CI. It
+runs at commit 8ca054e, where `make signoff` builds release 1.1's levels, the
+ECO and its sign-off, and `make eco-bench`, `make eco-mutants`,
+`make eco-old-rtl`, `make checks-eco` and `make -C flow -f eco.mk picture-eco`
+exist. The source here already carries release 1.2's change in `rtl/`, so
+the patches no longer apply to it.
