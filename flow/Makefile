@@ -207,6 +207,14 @@ STA ?= sta
 run_handoff = cd $(ROOT) && DESIGN=$(1) BUILD_DIR=$(2) CORNER=$(3) HANDOFF_DIR=$(HANDOFF)/$(1) $(5) \
   timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
   -log $(2)/logs/$(4)_$(3).log flow/$(4).tcl
+# The SDC of each level, mode and corner: the committed constraints read as
+# sign-off reads them, one mode and corner a session, and written with the
+# environment in the file and each at_mean_arrival replaced by the register
+# that it named at that corner, since sign-off's sdc.tcl is not part of the
+# hand-off (handoff_sdc.tcl).
+run_handoff_sdc = cd $(ROOT) && DESIGN=$(1) BUILD_DIR=$(2) CORNER=$(3) MODE=$(4) HANDOFF_DIR=$(HANDOFF)/$(1) \
+  timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+  -log $(2)/logs/handoff_sdc_$(4)_$(3).log flow/handoff_sdc.tcl
 handoff: $(TILE)/6_final.gds $(TILE)/views/pna_tile.lef $(HANDOFF_TOP_DIR)/6_final.gds
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pna_tile $(HANDOFF)/pna_top $(TILE)/logs $(HANDOFF_TOP_DIR)/logs
 	printf 'source $(FLOW_DIR)/settings/pna_top.tcl\nset settings(block_libs) $(HANDOFF)/pna_tile/pna_tile_@CORNER@.lib\n' > $(HANDOFF_SETTINGS)
@@ -224,8 +232,11 @@ handoff: $(TILE)/6_final.gds $(TILE)/views/pna_tile.lef $(HANDOFF_TOP_DIR)/6_fin
 	$(PYTHON) $(FLOW_DIR)/handoff_lef.py check --tech $(HANDOFF_TECH_LEF) --reference $(HANDOFF_TOP_DIR)/handoff_abstract.lef $(HANDOFF)/pna_top/pna_top.lef
 	cp $(TILE)/6_final.gds $(HANDOFF)/pna_tile/pna_tile.gds
 	cp $(HANDOFF_TOP_DIR)/6_final.gds $(HANDOFF)/pna_top/pna_top.gds
-	for level in pna_tile pna_top; do \
-	  cp $(ROOT)/constraints/$$level/*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in func shift; do \
+	    $(call run_handoff_sdc,pna_tile,$(TILE),$$corner,$$mode) && \
+	    $(call run_handoff_sdc,pna_top,$(HANDOFF_TOP_DIR),$$corner,$$mode) || exit 1; \
+	  done; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/pna_top SDC_FUNC=$(ROOT)/constraints/pna_top/func.sdc \
