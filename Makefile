@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 6
 CI_OUT := build/ci
 
-.PHONY: test ci cases bench mutants carry-reach tile top early place-ci plan-fault clean checks check-faults four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers handoff signoff
+.PHONY: test ci cases bench mutants carry-reach tile top early place-ci plan-fault clean checks check-faults four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers handoff handoff-faults signoff
 
 # The test command of continuous integration
 test: ci
@@ -81,7 +81,18 @@ check-faults:
 	$(call fault_run,flat_timing,checks/flat_timing/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)))
 	$(call fault_run,clock_tree,checks/clock_tree/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)))
 	$(call fault_run,hold_buffers,checks/hold_buffers/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)))
+	$(MAKE) handoff-faults
 	@echo "every project check failed on its bad input"
+
+# The hand-off's SDC check of make handoff, on the committed constraints as
+# the hand-off held them before (they source sign-off's sdc.tcl) and on its
+# own files without their reference registers. HANDOFF_TOP names the top's
+# folder that the hand-off was built from.
+HANDOFF_TOP ?= build/pna_top
+HANDOFF_SDC = $(PYTHON) flow/handoff_sdc.py --work build/handoff_sdc
+handoff-faults:
+	$(call fault_run,handoff_sdc,$(HANDOFF_SDC) --fault-kind source build/handoff build/pna_tile $(HANDOFF_TOP))
+	$(call fault_run,handoff_sdc,$(HANDOFF_SDC) --fault-kind reference build/handoff build/pna_tile $(HANDOFF_TOP))
 # Hand-off views of both levels
 handoff:
 	$(MAKE) -C flow handoff
