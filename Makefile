@@ -93,6 +93,7 @@ HANDOFF_SDC = $(PYTHON) flow/handoff_sdc.py --work build/handoff_sdc
 handoff-faults:
 	$(call fault_run,handoff_sdc,$(HANDOFF_SDC) --fault-kind source build/handoff build/pna_tile $(HANDOFF_TOP))
 	$(call fault_run,handoff_sdc,$(HANDOFF_SDC) --fault-kind reference build/handoff build/pna_tile $(HANDOFF_TOP))
+
 # Hand-off views of both levels
 handoff:
 	$(MAKE) -C flow handoff

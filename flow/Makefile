@@ -208,11 +208,12 @@ run_handoff = cd $(ROOT) && DESIGN=$(1) BUILD_DIR=$(2) CORNER=$(3) HANDOFF_DIR=$
   timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
   -log $(2)/logs/$(4)_$(3).log flow/$(4).tcl
 # The SDC of each level, mode and corner: the committed constraints read as
-# sign-off reads them (handoff_sdc.tcl), written with the environment in the
-# file and each at_mean_arrival replaced by the register that it named, since
-# sign-off's sdc.tcl is not part of the hand-off. Each file is then read in
-# a fresh sta session from the hand-off alone and must give every port budget
-# of the flow's own reading (handoff_sdc.py).
+# sign-off reads them, one mode and corner a session, and written with the
+# environment in the file and each at_mean_arrival replaced by the register
+# that it named at that corner, since sign-off's sdc.tcl is not part of the
+# hand-off (handoff_sdc.tcl). Each file is then read in a fresh sta session
+# from the hand-off alone and must give every port budget of the flow's own
+# reading (handoff_sdc.py).
 HANDOFF_SDC_WORK := $(ROOT)/build/handoff_sdc
 run_handoff_sdc = cd $(ROOT) && DESIGN=$(1) BUILD_DIR=$(2) CORNER=$(3) MODE=$(4) HANDOFF_DIR=$(HANDOFF)/$(1) \
   timeout $(TIMEOUT) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
@@ -236,8 +237,8 @@ handoff: $(TILE)/6_final.gds $(TILE)/views/pna_tile.lef $(HANDOFF_TOP_DIR)/6_fin
 	cp $(HANDOFF_TOP_DIR)/6_final.gds $(HANDOFF)/pna_top/pna_top.gds
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in func shift; do \
-	    $(call run_handoff_sdc,pna_tile,$(TILE),$$corner,$$mode) && \
-	    $(call run_handoff_sdc,pna_top,$(HANDOFF_TOP_DIR),$$corner,$$mode) || exit 1; \
+	    $(call run_handoff_sdc,pna_tile,$(TILE),$$corner,$${mode}) && \
+	    $(call run_handoff_sdc,pna_top,$(HANDOFF_TOP_DIR),$$corner,$${mode}) || exit 1; \
 	  done; \
 	done
 	$(PYTHON) $(FLOW_DIR)/handoff_sdc.py --work $(HANDOFF_SDC_WORK) $(HANDOFF) $(TILE) $(HANDOFF_TOP_DIR) \

@@ -20,6 +20,8 @@ if {[regexp {(Warning|Error|WARNING|ERROR)[^\n]*} $sdc_log problem]} {
 }
 
 # Reference register of each clock, with its early and late arrival
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
 set references {}
 foreach entry [lsort [array names ::clock_arrival::chosen]] {
   regexp {^([^,]+),(.*)$} $entry -> clock label
