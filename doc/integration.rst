@@ -262,7 +262,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels to ``build/handoff/pna_top``
 and ``build/handoff/pna_tile`` (LEVEL below stands for either). Once both
-levels are built it takes about eleven minutes (T40). The top's GDS already holds the
+levels are built it took about eleven minutes on T40, and the constraints'
+sessions and their check now add about six. The top's GDS already holds the
 tiles' and the SRAMs' layouts, so chip integration needs only the top's
 files. The tile's are there for work on the top in its hierarchy, such as
 flat timing or LVS of the top with the tile as a black box.
@@ -289,7 +290,10 @@ LEVEL.v                                 final netlist without fill, decap and ta
 LEVEL_lvs.v                             final netlist with every instance and its supply pins,
                                         for LVS
 LEVEL_slow.spef, _typ.spef, _fast.spef  parasitics of the final layout
-func.sdc, shift.sdc, environment.sdc    the committed constraints of both modes
+func_CORNER.sdc, shift_CORNER.sdc       constraints of both modes, one file a corner, written
+                                        from the committed ones by ``flow/handoff_sdc.tcl`` and
+                                        read standalone by ``flow/handoff_sdc.py`` (section
+                                        Constraints)
 pna_top_clock_arrival_CORNER.txt        mean register arrival of clk_smp and clk_fab, and the
                                         early and late arrival of the register that the
                                         constraints take as the reference of the budgets
@@ -307,10 +311,72 @@ one only in the ``*C_UNIT`` line of the header (1.12 PF and 0.88 PF instead of
 1.0 PF), which scales every capacitance, as sign-off scales them for its
 maximum and minimum RC corners. Resistances are the same in all three.
 
-The constraints source the sign-off command's ``sdc.tcl`` for
-``at_mean_arrival``, which picks the register nearest the mean clock arrival
-as the reference of every port budget. Outside this machine, use the mean
-arrivals in the clock table instead.
+Constraints
+~~~~~~~~~~~
+
+The committed constraints count every port budget from the register nearest
+the mean clock arrival. They find it with ``at_mean_arrival`` from the
+sign-off command's ``sdc.tcl``, which is not part of the hand-off, and
+sign-off reads them in one session for each mode and corner. ``make
+handoff`` reads each level's constraints in the same way, one mode and
+corner a session on the final database with that corner's parasitics from
+the hand-off, and writes what they applied to ``MODE_CORNER.sdc``. Each file
+is the committed one with three changes: the environment (drivers, loads and
+OCV derates) is written into it, every clock is propagated, and every budget
+names the clock pin of its reference register. A comment above the budgets
+gives the clock's mean arrival at that corner and the register's early and
+late arrival. In the tile's ``func_slow.sdc``, for example, the ADC budget
+reads::
+
+   set_input_delay -clock clk_smp -reference_pin [get_pins {u_fir/tail_i[155]_reg/CLK}] -max 5.0 [get_ports {adc_data[*] adc_strobe}]
+
+Each corner has its own file because the nearest register changes with the
+corner. On the levels built at commit 8ca054e, whose top takes the same
+clk_smp registers at slow and fast as T40, the files name these:
+
+========  ========  ===============================  ===============================  ===============================
+level     clock     slow                             typical                          fast
+========  ========  ===============================  ===============================  ===============================
+pna_tile  clk_smp   u_fir/tail_i[155]_reg            u_cic/early_q[8]_reg             u_cic/total_i[18]_reg
+pna_tile  clk_scan  u_fir/tail_i[155]_reg            u_cic/early_q[8]_reg             u_cic/total_i[18]_reg
+pna_top   clk_smp   u_octave/result[103]_reg         u_octave/g_write[1].word[5]_reg  u_loop/operand_window_reg
+pna_top   clk_fab   u_ahb/hrdata[13]_reg             u_ahb/hrdata[13]_reg             u_ahb/hrdata[13]_reg
+pna_top   clk_scan  u_regs/common_word[22]_reg       u_residual/write_word[40]_reg    u_octave/g_read[0].word[30]_reg
+========  ========  ===============================  ===============================  ===============================
+
+Read the file of a corner with the Liberty and SPEF of the same corner. The
+minimum of each budget counts from the reference register's early arrival
+and the maximum from its late one, as in sign-off, and the timer takes both
+from the block's own tree. The pins exist only in the netlist, so the files
+serve timing of the block from its netlist and SPEF.
+Where the block is timed by its timing view, the budgets count from the mean
+arrivals of the clock table (section Port budgets). These lie within
+0.022 ns of the midpoint of each reference register's early and late arrival
+(clk_fab at slow, where the small tree leaves no register closer).
+
+The files source nothing, and ``make handoff`` checks that each one reads in
+a stock OpenSTA from the hand-off and the kit alone (``flow/handoff_sdc.py``).
+A fresh sta session reads the kit's standard-cell and SRAM Liberty of the
+file's corner, for the top also the hand-off's ``pna_tile_CORNER.lib``, then
+the level's netlist and SPEF from the hand-off, and then the file. A
+``source`` of any file outside the file's own folder is refused in that
+session, because ``sdc.tcl`` is installed on the machine that builds the
+hand-off. The check fails on any warning or error while the file is read,
+and on any port budget that differs by more than 0.0001 ns from the one that
+the flow's own reading of the committed constraints applied. A budget is
+taken here as the arrival that an input delay gives at its port, or the
+required time that an output delay gives there, for each clock, edge and
+side, so it includes the reference register's arrival. On the levels built
+at 8ca054e, all 9,012 budgets of the twelve files came out equal to the
+flow's within 0.000001 ns.
+
+``make handoff-faults``, which ``make check-faults`` runs, must see the check
+fail (exit 1) on two bad inputs. The committed constraints, as the hand-off
+held them before, stop at their ``source`` of ``sdc.tcl`` and lose every
+budget. The written files without their ``-reference_pin`` count every
+budget from the clock's edge at the port, and their budgets move by up to
+1.177 ns (tile, fast) to 5.761 ns (top in shift, slow). Both fail at every
+level, mode and corner.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -153,6 +153,11 @@ Closed:
   no verdict, and `make check-faults` accepts only exit 1 from a fault run
   (`checks/README.rst`).
 - Hand-off views of both levels (`make handoff`) and the integration notes.
+- The hand-off's constraints read standalone: one SDC a level, mode and
+  corner, with each budget's reference register named, which sta reads from
+  the hand-off and the kit alone with every port budget as the flow's own
+  reading applied it (`make handoff`), and `make handoff-faults` sees that
+  check fail on the former files, which sourced sign-off's `sdc.tcl`.
 - Release 1.2's patches, bench and model: the patched bench passes on the
   patched RTL with coverage and mutants above the bars, and fails on
   release 1.1's RTL only on bit 20 and ID (`make eco-bench`,
