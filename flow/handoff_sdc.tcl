@@ -68,13 +68,14 @@ proc read_lines {file} {
 }
 set root "[pwd]/"
 set source_name [string map [list $root ""] $sdc]
-set written [list "# Written by make handoff (flow/handoff_sdc.tcl) from $source_name for the $corner corner,\
-  with the reference registers of [string map [list $root ""] $build/6_final.odb]"]
+set written {}
+set sources [list $source_name]
 set words {}
 foreach line [read_lines $sdc] {
   if {$line eq "source /opt/signoff/sdc.tcl"} continue
   if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> included]} {
     set included_lines [read_lines [file join [file dirname $sdc] $included]]
+    lappend sources $included
     lappend written "# [string trimleft [lindex $included_lines 0] {# }], from [file join [file dirname $source_name] $included]"
     lappend written {*}[lrange $included_lines 1 end]
     continue
@@ -107,6 +108,8 @@ foreach line $written {
     stop_flow "$sdc: the hand-off file would keep '$line'"
   }
 }
+set written [linsert $written 0 "# Written by make handoff (flow/handoff_sdc.tcl) from [join $sources { and }]\
+  for the $corner corner, with the reference registers of [string map [list $root ""] $build/6_final.odb]"]
 set writing [open $out/${mode}_$corner.sdc w]
 puts $writing [join $written \n]
 close $writing
