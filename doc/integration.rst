@@ -344,6 +344,9 @@ pna_top   clk_fab   u_ahb/hrdata[13]_reg             u_ahb/hrdata[13]_reg       
 pna_top   clk_scan  u_regs/common_word[22]_reg       u_residual/write_word[40]_reg    u_octave/g_read[0].word[30]_reg
 ========  ========  ===============================  ===============================  ===============================
 
+Sign-off's own runs on those levels took the same registers in every mode and
+at every corner.
+
 Read the file of a corner with the Liberty and SPEF of the same corner. The
 minimum of each budget counts from the reference register's early arrival
 and the maximum from its late one, as in sign-off, and the timer takes both
