@@ -11,25 +11,31 @@ what the block expects at each of these. What the ports and registers do is
 in the interface document, and the arithmetic, schedule and physical plan are
 in the specification.
 
-Figures name the run that made them, as in the runs table. Most describe
-the block of release 1.1 (tag ``v1.1``), whose top is T39 and whose tile is
-R25, both built by one ``make signoff`` from an empty build folder at commit
-419a41f, and rebuilt with the same recorded figures as T40 and R26. Release
-1.2 changes that block by a functional ECO (section Release 1.2). The
-hand-off ``MANIFEST`` names the commit and the top's database. It also
-lists ``runs/signoff.csv`` as modified, because sign-off's ``--record``
-writes that file before the hand-off is built.
+Figures name the run that made them, as in the runs table. The block for
+hand-off is the current layout: tile R27 and top T42, both SIGNOFF PASS with
+every project check passing. T42 is release 1.2's function with the reset
+and alignment repairs of the specification (sections Clocks, resets and
+modes, What each reset does, and Epoch timing) and the stand-alone
+constraints below. Its floorplan, pins, power grid, clock structure and port
+budgets are those of release 1.1's top T39 (tag ``v1.1``), and figures that
+name T39, T40 or R25 are of that layout, which T42 repeats closely (README,
+targets table). The hand-off ``MANIFEST`` names the commit and the top's
+database. It also lists ``runs/signoff.csv`` as modified, because sign-off's
+``--record`` writes that file before the hand-off is built.
 
-Release 1.2
------------
+Releases
+--------
 
-Release 1.2 reads 0x504E_4102 from ID and sets STATUS bit 20 at every marker
-sent on the stream (interface document). Ports, pins, outline, power grid,
-clock trees, latencies and port budgets are release 1.1's. The ECO adds 73
-gates and one register inside the register unit, removes 72 gates there,
-puts the register on scan chain 3 (one flop longer, 1,053 flops) and routes about 300
-nets again, and sign-off's frozen check holds ports, pins, pin order,
-outline, placement and the clock tree to T40. The partial sign-off of the ECO (run X7) gives hold +0.091 ns at the fast corner, against +0.096 ns on T39. Release 1.2 is not signed off in full yet (README).
+Release 1.2 (tag ``v1.2``, commit 8ca054e) reads 0x504E_4102 from ID and
+sets STATUS bit 20 at every marker sent on the stream (interface document).
+It was made as a functional ECO on release 1.1's routed top, run X8, which
+signed off with hold +0.091 ns at the fast corner. The current layout
+carries the same function in its RTL and adds the repairs. Against release
+1.2, an integrator sees three differences: a transfer in the first two
+clk_fab cycles after rst_fab_n gets ERROR (it was ignored with OKAY), the
+slave answers ERROR for two more clk_fab edges after rst_smp_n, and the
+measurement starts at the first adc0 strobe after rst_smp_n, so both
+latencies hold after every reset.
 
 Placement on the chip
 ---------------------
@@ -340,21 +346,17 @@ reads::
    set_input_delay -clock clk_smp -reference_pin [get_pins {u_fir/tail_i[155]_reg/CLK}] -max 5.0 [get_ports {adc_data[*] adc_strobe}]
 
 Each corner has its own file because the nearest register changes with the
-corner. On the levels built at commit 8ca054e, whose top takes the same
-clk_smp registers at slow and fast as T40, the files name these:
+corner. On the current layout (tile R27, top T42) the files name these:
 
 ========  ========  ===============================  ===============================  ===============================
 level     clock     slow                             typical                          fast
 ========  ========  ===============================  ===============================  ===============================
 pna_tile  clk_smp   u_fir/tail_i[155]_reg            u_cic/early_q[8]_reg             u_cic/total_i[18]_reg
 pna_tile  clk_scan  u_fir/tail_i[155]_reg            u_cic/early_q[8]_reg             u_cic/total_i[18]_reg
-pna_top   clk_smp   u_octave/result[103]_reg         u_octave/g_write[1].word[5]_reg  u_loop/operand_window_reg
-pna_top   clk_fab   u_ahb/hrdata[13]_reg             u_ahb/hrdata[13]_reg             u_ahb/hrdata[13]_reg
-pna_top   clk_scan  u_regs/common_word[22]_reg       u_residual/write_word[40]_reg    u_octave/g_read[0].word[30]_reg
+pna_top   clk_smp   u_regs/line_index[307]_reg       u_regs/ki_spacing[1]_reg         u_stream/owed[2]_reg
+pna_top   clk_fab   u_ahb/hrdata[27]_reg             u_ahb/hrdata[27]_reg             u_ahb/hrdata[27]_reg
+pna_top   clk_scan  u_fit/read_index[25]_reg         u_stream/cut_frames[23]_reg      u_regs/g_line[9].index[0]_reg
 ========  ========  ===============================  ===============================  ===============================
-
-Sign-off's own runs on those levels took the same registers in every mode and
-at every corner.
 
 Read the file of a corner with the Liberty and SPEF of the same corner. The
 minimum of each budget counts from the reference register's early arrival
@@ -526,9 +528,10 @@ drivers we suggest 0.01 ns of margin at chip level on top of what the view
 shows, at both corners. The typical corner was not compared. The worst input
 hold is adc2_data[5] at the fast corner, where flat timing leaves 0.065 ns.
 
-The ECO of release 1.2 changes only the register unit's read multiplexer and
-adds one register, away from every port path, and its hand-off views are
-built the same way from the ECO's database (``make handoff``). On the ECO'd top (X7) the view again reads at most 0.003 ns more slack than flat timing in every group at both corners, the worst being the stream and scan outputs' hold at slow (+0.003 ns). Its reference registers are ``u_regs/g_line[13].index[12]_reg`` at slow and ``u_gather/frame_word[111]_reg`` at fast for clk_smp, and ``u_ahb/hrdata[13]_reg`` for clk_fab, and its worst input hold is again adc2_data at the fast corner, 0.065 ns.
+On the current top (T42, ``make handoff``) the view reads at most 0.013 ns
+more slack than flat timing in any group at either corner, the worst being
+the AHB-Lite outputs' hold at slow (+0.013 ns). Its worst input hold is the ADC group
+at the fast corner, 0.065 ns in flat timing.
 
 The Liberty of the tile was not compared in the same way. The LEF was not
 tried in a chip-level route or antenna check, and its openings were not

@@ -1000,3 +1000,39 @@ propagated clocks. Area is standard-cell area without macros.
      - 0
      - about 1,078,100; cells_added 87, cells_removed 72, nets_rerouted 568 (every ECO target met)
      - The ECO of release 1.2
+   * - R27
+     - pna_tile in ``make signoff`` from an empty build folder, commit 8ca054e
+     - 6_final, views and GDS; SIGNOFF PASS (29 checks)
+     - as R25 (the recorded figures equal R25's)
+     - as R25
+     - 0
+     - DRC, LVS and antennas pass
+     - as R25
+     - The repairs after release 1.2
+   * - T41
+     - pna_top in the same ``make signoff``, commit 8ca054e; the start of the ECO X8
+     - 6_final, views and GDS; SIGNOFF PASS (30 checks)
+     - as T39 (the recorded figures equal T39's)
+     - as T39
+     - 0
+     - DRC, LVS and antennas pass
+     - as T39
+     - The ECO of release 1.2
+   * - X8
+     - ECO on T41 in the same ``make signoff``, commit 8ca054e; release 1.2
+     - 6_final, views and GDS; SIGNOFF PASS (31 checks)
+     - clk_smp 0.000 / 0 (every corner and mode, the lockup latches' borrowing)
+     - +0.258 (slow), +0.155 (typical), +0.091 (fast)
+     - 0
+     - DRC, LVS and antennas pass
+     - about 1,078,100; cells_added 87, cells_removed 72, nets_rerouted 568, as X7
+     - The ECO of release 1.2
+   * - T42
+     - pna_top with the reset and alignment repairs, built at commit a0a1e69 beside R27's tile, signed off at 1724883
+     - 6_final, views and GDS; SIGNOFF PASS (30 checks); tile R27 signed off again at 89069e3 (30 checks)
+     - clk_smp 0.000 / 0 (every corner and mode, the lockup latches' borrowing)
+     - +0.212 (slow), +0.160 (typical), +0.098 (fast); flat +0.053 (func), +0.025 (shift) at fast
+     - 0
+     - DRC, LVS and antennas pass
+     - about 1,089,700
+     - The repairs after release 1.2

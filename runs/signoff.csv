@@ -19,17 +19,17 @@ pna_top,bench_lines_per_tile,6
 pna_top,bench_loop_latency_cycles,137
 pna_top,bench_output_latency_cycles,160
 pna_top,bench_stream_words_per_epoch,26
-pna_top,cell_area_um2,1.07782e+06
+pna_top,cell_area_um2,1.08966e+06
 pna_top,core_area_um2,6.84453e+06
 pna_top,die_area_um2,7.00245e+06
-pna_top,excepted_endpoints,264
+pna_top,excepted_endpoints,278
 pna_top,exceptions,15
-pna_top,hold_slack_ns,0.096098
+pna_top,hold_slack_ns,0.098144
 pna_top,max_delays_ns,7.352
 pna_top,period_ns,7.352
-pna_top,power_mw,169.321
+pna_top,power_mw,170.294
 pna_top,setup_slack_ns,0
 pna_top,stream_words_ratio,1
-pna_top,synth_cells,35636
-pna_top,timed_endpoints,38860
-pna_top,wire_length_um,4.1663e+06
+pna_top,synth_cells,35707
+pna_top,timed_endpoints,38924
+pna_top,wire_length_um,4.10401e+06
