@@ -927,6 +927,9 @@ change of a few dozen gates, and every figure that release 1.1 signed off
 has) would have to be closed again. The ECO keeps the tiles, the clock tree,
 the power grid, the place of every cell that it does not remove and the wires
 of every net whose pins do not change, and sign-off's frozen check shows it.
+The ECO is release 1.2's layout (run X8, commit 8ca054e). The current source
+carries the same change in its RTL, and its layout was built anew with the
+reset repairs, so the ECO's scripts run only at that commit.
 
 Patch
 ~~~~~
