@@ -380,9 +380,9 @@ and on any port budget that differs by more than 0.0001 ns from the one that
 the flow's own reading of the committed constraints applied. A budget is
 taken here as the arrival that an input delay gives at its port, or the
 required time that an output delay gives there, for each clock, edge and
-side, so it includes the reference register's arrival. On the levels built
-at 8ca054e, all 9,012 budgets of the twelve files came out equal to the
-flow's within 0.000001 ns.
+side, so it includes the reference register's arrival. On R27 and T42 all
+9,012 budgets of the twelve files came out equal to the flow's within
+0.000001 ns.
 
 ``make handoff-faults``, which ``make check-faults`` runs, must see the check
 fail (exit 1) on two bad inputs. The committed constraints, as the hand-off

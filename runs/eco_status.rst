@@ -138,16 +138,38 @@ nets routed again           -           568
 ==========================  ==========  ===========
 
 
-What was not run
-----------------
+X8, the signed-off ECO
+----------------------
 
-The full sign-off of X7 (bench and coverage on its netlist, mutants, gate
-simulation, RTL comparison, routing, DRC, LVS, power and IR drop), its
-recorded run and ``--release`` were not run in this session, and neither
-was one uninterrupted ``make signoff`` of release 1.1 and the ECO. The
-project checks on X7's netlist were started and had not finished when these
-records were written. X7's hand-off views were built: against flat timing
-the view reads at most 0.003 ns more slack in every port group at both
-corners (``pna_top_view_against_flat.txt``), as on T40. The
-hold-buffer share, the power and the worst paths of the ECO'd top are
-therefore not given here.
+One ``make signoff`` at commit 8ca054e, from an empty build folder, rebuilt
+release 1.1's levels (R27 and T41, with T39's recorded figures), ran the ECO
+on T41 as X8 and signed it off. X8's patch and frozen figures equal X7's::
+
+    SIGNOFF PASS pna_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+==========================  ================================
+figure                      X8
+==========================  ================================
+cells added / removed       87 / 72, none resized or moved
+nets routed again           568
+hold, slow / typ / fast     +0.258 / +0.155 / +0.091 ns
+flat hold, fast             +0.048 (func), +0.028 (shift) ns
+hold buffers, top / total   5.53% / 2.97%
+power, workload             169.3 mW
+port skew, clock slew       0.427 ns, 121.3 ps
+mutants caught              27 of 30 and 19 of 20
+coverage                    99.84% lines, 99.50% branches
+==========================  ================================
+
+The project checks on X8's netlist and patched sources (``make checks-eco``)
+all pass: four-state, netlist latencies of 137 and 160 cycles on 170,468
+cells, scan shift (8 chains of 3,122 to 3,157 flops), flat timing, clock
+tree and hold buffers, and each failed on its bad input. ``--release`` on
+pna_tile at 8ca054e gives ``SIGNOFF PASS`` with 30 checks.
+
+What was not run on X7
+----------------------
+
+The full sign-off of X7, its recorded run and ``--release`` were not run,
+and X7's figures above come from a partial sign-off. X8 repeated X7 with
+the same figures and ran all of them.
