@@ -33,3 +33,21 @@ pna_top,stream_words_ratio,1
 pna_top,synth_cells,35636
 pna_top,timed_endpoints,38860
 pna_top,wire_length_um,4.1663e+06
+pna_top_eco,bench_lines_per_tile,6
+pna_top_eco,bench_loop_latency_cycles,137
+pna_top_eco,bench_output_latency_cycles,160
+pna_top_eco,bench_stream_words_per_epoch,26
+pna_top_eco,cell_area_um2,1.07813e+06
+pna_top_eco,core_area_um2,6.84453e+06
+pna_top_eco,die_area_um2,7.00245e+06
+pna_top_eco,excepted_endpoints,264
+pna_top_eco,exceptions,15
+pna_top_eco,hold_slack_ns,0.090684
+pna_top_eco,max_delays_ns,7.352
+pna_top_eco,period_ns,7.352
+pna_top_eco,power_mw,169.345
+pna_top_eco,setup_slack_ns,0
+pna_top_eco,stream_words_ratio,1
+pna_top_eco,synth_cells,35675
+pna_top_eco,timed_endpoints,38865
+pna_top_eco,wire_length_um,4.20477e+06
