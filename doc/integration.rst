@@ -26,7 +26,7 @@ database. It also lists ``runs/signoff.csv`` as modified, because sign-off's
 Releases
 --------
 
-Release 1.2 (tag ``v1.2``, commit 8ca054e) reads 0x504E_4102 from ID and
+Release 1.2 (tag ``v1.2``, built at commit 8ca054e) reads 0x504E_4102 from ID and
 sets STATUS bit 20 at every marker sent on the stream (interface document).
 It was made as a functional ECO on release 1.1's routed top, run X8, which
 signed off with hold +0.091 ns at the fast corner. The current layout

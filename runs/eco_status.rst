@@ -164,8 +164,15 @@ coverage                    99.84% lines, 99.50% branches
 The project checks on X8's netlist and patched sources (``make checks-eco``)
 all pass: four-state, netlist latencies of 137 and 160 cycles on 170,468
 cells, scan shift (8 chains of 3,122 to 3,157 flops), flat timing, clock
-tree and hold buffers, and each failed on its bad input. ``--release`` on
-pna_tile at 8ca054e gives ``SIGNOFF PASS`` with 30 checks.
+tree and hold buffers, and each failed on its bad input. At 8ca054e,
+``--release`` on pna_top_eco failed only its record check, since the
+committed ``runs/signoff.csv`` had no row for pna_top_eco::
+
+    error run: runs/signoff.csv has no row for pna_top_eco: run once with --record, and commit it
+
+Commit ae25371 adds the recorded rows of this run, and there ``--release``
+gives ``SIGNOFF PASS`` for pna_tile (30 checks) and pna_top_eco (32
+checks).
 
 What was not run on X7
 ----------------------

@@ -47,11 +47,14 @@ built at commit 8ca054e from sources whose every stage checksum matches the
 current tile's. T42's top flow ran at commit a0a1e69, whose RTL,
 constraints and flow equal the current ones.
 
-Release 1.2 (tag `v1.2`, commit 8ca054e) is signed off. One `make signoff`
-at that commit from an empty build folder rebuilt release 1.1's levels (R27
-and T41, `SIGNOFF PASS` with 29 and 30 checks and T39's recorded figures),
-ran the ECO (X8) and signed it off (`SIGNOFF PASS`, 31 checks), and built
-its hand-off and the project checks on its netlist. Release 1.1 (tag
+Release 1.2 is signed off. One `make signoff` at commit 8ca054e from an
+empty build folder rebuilt release 1.1's levels (R27 and T41, `SIGNOFF PASS`
+with 29 and 30 checks and T39's recorded figures), ran the ECO (X8) and
+signed it off (`SIGNOFF PASS`, 31 checks), built its hand-off and passed
+every project check and fault run on its netlist, in 5 h 01 min on a shared
+machine. Commit ae25371 (tag `v1.2`) adds that run's recorded figures to
+8ca054e, and `--release` there gives `SIGNOFF PASS` for pna_tile (30
+checks) and pna_top_eco (32 checks). Release 1.1 (tag
 `v1.1`, R25 and T39) and release 1.0 (tag `v1.0`) are signed off too.
 
 ## Targets and results
@@ -144,7 +147,7 @@ Closed:
   reading applied it (`make handoff`), and `make handoff-faults` sees that
   check fail on the former files, which sourced sign-off's `sdc.tcl`.
 - Release 1.2, signed off as the ECO X8 in one `make signoff` at commit
-  8ca054e (tag `v1.2`), with its patches, bench, model, ECO stage and
+  8ca054e and with `--release` at ae25371 (tag `v1.2`), with its patches, bench, model, ECO stage and
   sign-off configuration, which stay in the tree and run at that commit.
 - The hand-off views agree with flat timing within 0.013 ns in every port
   group at both corners (T42), and `make handoff` fails where a view reads
