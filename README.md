@@ -45,7 +45,8 @@ levels were not built by one uninterrupted `make signoff`, so the repairs
 are not signed off in the project's sense yet. The tile's database is R27's,
 built at commit 8ca054e from sources whose every stage checksum matches the
 current tile's. T42's top flow ran at commit a0a1e69, whose RTL,
-constraints and flow equal the current ones.
+constraints and flow scripts up to the GDS equal the current ones; the
+hand-off scripts changed after it.
 
 Release 1.2 is signed off. One `make signoff` at commit 8ca054e from an
 empty build folder rebuilt release 1.1's levels (R27 and T41, `SIGNOFF PASS`
