@@ -123,9 +123,10 @@ module pna_top
 
   // ADC alignment
   // The tiles stay in reset until adc0 has strobed, so that its strobes fall
-  // in slot 3 after every reset. The strobe crosses the tile's width through
-  // two registers, one beside the port and one in the spine. An ADC that has
-  // not strobed within four cycles of the release is taken as stopped.
+  // in slot 3 after every reset. The strobe passes two register stages before
+  // it starts the schedule; their depth, not their place, sets the release.
+  // An ADC that has not strobed within four cycles of the release is taken as
+  // stopped.
   logic       adc0_strobe_west;
   logic       adc0_strobe_spine;
   logic [2:0] strobe_wait;
@@ -162,7 +163,7 @@ module pna_top
   // Test mode does not wait for a strobe
   assign schedule_run = schedule_started || test_mode;
 
-  // Tile resets, one register per tile so that each can sit beside its tile
+  // Tile resets, a bit per tile; the bits are equal, and synthesis keeps one register for all four
   logic [TILES-1:0] tile_reset_n;
 
   logic [TILES-1:0] tile_reset_held_n;

@@ -165,11 +165,6 @@ Open:
 - The current source has not been built and signed off by one
   uninterrupted `make signoff`: T42 was built beside R27's tile, in another
   folder, and signed off with it (section Status).
-- The comment on the adc0 strobe registers in `rtl/pna_top.sv` says one sits
-  beside the port, but the placer put both in the spine (T42, x = 1,400 um),
-  with 1.310 ns of setup slack left on the ADC group at slow.
-- Synthesis merges the four tile reset registers into one, so the comment
-  that each sits beside its tile is not true of the netlist (T42).
 - The top's hold buffers rose from 5.53% to 6.09% of its area from T39 to
   T42, and the cause was not traced.
 - The running flag of the clk_smp side stuck at 1 survives the bench (mutant
