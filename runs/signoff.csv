@@ -10,7 +10,7 @@ pna_tile,excepted_endpoints,0
 pna_tile,exceptions,4
 pna_tile,hold_slack_ns,0.060354
 pna_tile,period_ns,7.352
-pna_tile,power_mw,33.1389
+pna_tile,power_mw,33.1242
 pna_tile,setup_slack_ns,0.09912
 pna_tile,synth_cells,24898
 pna_tile,timed_endpoints,25338

@@ -11,7 +11,7 @@ channels over 15 octaves in ten two-port SRAMs, read over AHB-Lite.
 
 <img src="runs/pna_top_plan.png" width="320" alt="pna_top after routing: the four tiles along the west edge, the spine's cells, the ten SRAMs in pairs along the east edge, and the ports on each side">
 
-The routed top (T42), 2,562 x 2,733 um: the ADC buses come in on the
+The routed top (T43), 2,562 x 2,733 um: the ADC buses come in on the
 west edge beside their tiles, AHB-Lite and clk_fab on the north edge, the
 residual stream leaves on the east edge and the scan and test pins are on the
 south edge. The tile's own SRAM and logic are inside each tile outline.
@@ -24,7 +24,7 @@ runs table that lists every run.
 ## Status
 
 The source is release 1.2's function with four repairs, laid out once as
-the tile R27 and the top T42:
+the tile R28 and the top T43:
 
 - each domain's view of the other domain's reset passes a two-stage
   synchronizer of its own clock before any logic sees it, so that no two
@@ -38,15 +38,13 @@ the tile R27 and the top T42:
 - the hand-off SDC files read in a stock sta from the hand-off alone
   (integration notes, section Constraints).
 
-Both levels give `SIGNOFF PASS`: the tile with 30 checks at commit 89069e3
-and the top with 30 checks at commit 1724883, and every project check and
-every fault run passes on them (run record `runs/reset_repairs.rst`). The
-levels were not built by one uninterrupted `make signoff`, so the repairs
-are not signed off in the project's sense yet. The tile's database is R27's,
-built at commit 8ca054e from sources whose every stage checksum matches the
-current tile's. T42's top flow ran at commit a0a1e69, whose RTL,
-constraints and flow scripts up to the GDS equal the current ones; the
-hand-off scripts changed after it.
+Both levels are signed off. One `make signoff` at commit fa2bd53, from an
+empty build folder, built both levels, gave `SIGNOFF PASS` for the tile (29
+checks and its record) and the top (30 checks and its record), built the
+hand-off and passed every project check and fault run, in 2 h 37 min
+(run record `runs/reset_repairs.rst`). Later commits change documents and
+records only. R28 and T43 equal the earlier layouts R27 and T42 byte for
+byte.
 
 Release 1.2 is signed off. One `make signoff` at commit 8ca054e from an
 empty build folder rebuilt release 1.1's levels (R27 and T41, `SIGNOFF PASS`
@@ -60,40 +58,39 @@ checks) and pna_top_eco (32 checks). Release 1.1 (tag
 
 ## Targets and results
 
-The figures of this table come from R27 and T42 (the current layout), and
-the bench, coverage and mutant figures from their sign-off runs at the
-commits above. The runs table has every run.
+The figures of this table come from R28 and T43 (the current layout) and
+their sign-off runs at commit fa2bd53. The runs table has every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lines per tile | 6 to 8 | 6 | S3 |
 | stream words per epoch | 2 + 4 x LINES = 26 | 26 | bench `test=workload` |
-| loop latency | at most 400 cycles | 137 in every run and after every reset | bench, T42 sign-off |
-| output latency | at most 448 cycles, fixed | 160 in every run and after every reset, eight resets against all four strobe phases among them | bench `test=reset_smp`, T42 sign-off |
-| latencies in netlist simulation | 137 and 160 cycles | 137 and 160 on 171,141 cells, from a zero and a random start | T42 (`checks/netlist_latency`) |
-| tile cells | plan 19,000; size limit 57,000 | 24,898 cells at synthesis | R27 |
-| top cells without tiles | plan 15,000; size limit 45,000 | 35,707 cells at synthesis | T42 |
-| tile die area | 900,000 um2 | 1,305.12 x 661.50 um = 863,337 um2 | R27 |
-| top die area | 7,150,000 um2 | 2,562.24 x 2,732.94 um = 7,002,448 um2 | T42 |
-| sign-off | `SIGNOFF PASS` at both levels | `SIGNOFF PASS` at both levels, 30 checks each | R27, T42 |
-| setup, both modes, three corners | met | tile +0.099 ns (func, slow); top 0.000 ns at every corner in both modes (the lockup latches' borrowing) | R27, T42 |
-| hold, both modes, three corners | met | tile +0.060 ns (fast); top +0.212 ns (slow), +0.098 ns (fast, func and shift) | R27, T42 |
-| flat timing, both modes, slow and fast | met | met; hold +0.053 ns (func) and +0.025 ns (shift) at the fast corner | T42 (`checks/flat_timing`) |
-| tile insertion and skew (slow) | 2.7 ns mean, spread within 0.5 ns | 2.693 ns, spread 0.374 ns | R27 (`checks/clock_tree`) |
-| top insertion (slow) | 5.1 ns mean at every register | top registers 5.055 ns, tiles 5.085 to 5.096 ns | T42 (`checks/clock_tree`) |
-| top skew (slow) | all clk_smp sinks within 0.8 ns | 0.410 ns, 4.868 to 5.278 ns; each tile 0.374 ns | T42 (`checks/clock_tree`) |
-| hold-buffer area | under 10% per level and in total | 3.17% in total (top 6.09%, tile 1.65%) | T42 (`checks/hold_buffers`) |
-| port skew and clock slew | 0.5 ns, 150 ps | top 0.334 ns, 108.0 ps; tile 0.217 ns, 108.5 ps | R27, T42 |
-| IR drop | 1.8% tile, 1.2% top | tile 0.124%; top 0.858% | R27, T42 |
-| DRC, LVS and antennas | clean | pass at both levels | R27, T42 |
-| power, workload | - | tile 33.1 mW; top 170.3 mW, the four tiles included | R27, T42 |
-| scan shift through every chain | pass | 8 chains of 3,121 to 3,158 flops at the top, 519 to 526 in the tile | T42 (`checks/scan_shift`) |
-| no unknown control output after reset | none | none, after both resets and after each alone | T42 (`checks/four_state`) |
+| loop latency | at most 400 cycles | 137 in every run and after every reset | bench, T43 sign-off |
+| output latency | at most 448 cycles, fixed | 160 in every run and after every reset, eight resets against all four strobe phases among them | bench `test=reset_smp`, T43 sign-off |
+| latencies in netlist simulation | 137 and 160 cycles | 137 and 160 on 171,141 cells, from a zero and a random start | T43 (`checks/netlist_latency`) |
+| tile cells | plan 19,000; size limit 57,000 | 24,898 cells at synthesis | R28 |
+| top cells without tiles | plan 15,000; size limit 45,000 | 35,707 cells at synthesis | T43 |
+| tile die area | 900,000 um2 | 1,305.12 x 661.50 um = 863,337 um2 | R28 |
+| top die area | 7,150,000 um2 | 2,562.24 x 2,732.94 um = 7,002,448 um2 | T43 |
+| sign-off | `SIGNOFF PASS` at both levels | `SIGNOFF PASS` at both levels: tile 29 checks, top 30, each with its record written | R28, T43 |
+| setup, both modes, three corners | met | tile +0.099 ns (func, slow); top 0.000 ns at every corner in both modes (the lockup latches' borrowing) | R28, T43 |
+| hold, both modes, three corners | met | tile +0.060 ns (fast); top +0.212 ns (slow), +0.098 ns (fast, func and shift) | R28, T43 |
+| flat timing, both modes, slow and fast | met | met; hold +0.053 ns (func) and +0.025 ns (shift) at the fast corner | T43 (`checks/flat_timing`) |
+| tile insertion and skew (slow) | 2.7 ns mean, spread within 0.5 ns | 2.693 ns, spread 0.374 ns | R28 (`checks/clock_tree`) |
+| top insertion (slow) | 5.1 ns mean at every register | top registers 5.055 ns, tiles 5.085 to 5.096 ns | T43 (`checks/clock_tree`) |
+| top skew (slow) | all clk_smp sinks within 0.8 ns | 0.410 ns, 4.868 to 5.278 ns; each tile 0.374 ns | T43 (`checks/clock_tree`) |
+| hold-buffer area | under 10% per level and in total | 3.17% in total (top 6.09%, tile 1.65%) | T43 (`checks/hold_buffers`) |
+| port skew and clock slew | 0.5 ns, 150 ps | top 0.334 ns, 108.0 ps; tile 0.217 ns, 108.5 ps | R28, T43 |
+| IR drop | 1.8% tile, 1.2% top | tile 0.124%; top 0.858% | R28, T43 |
+| DRC, LVS and antennas | clean | pass at both levels | R28, T43 |
+| power, workload | - | tile 33.1 mW; top 170.3 mW, the four tiles included | R28, T43 |
+| scan shift through every chain | pass | 8 chains of 3,121 to 3,158 flops at the top, 519 to 526 in the tile | T43 (`checks/scan_shift`) |
+| no unknown control output after reset | none | none, after both resets and after each alone | T43 (`checks/four_state`) |
 | reset-domain crossings | each through one synchronizer stage | 4 sources, each into one first stage | `make reset-crossings` |
-| hand-off SDC read standalone | every budget as sign-off applied it | 12 files, 9,012 budgets; view against flat timing within +0.013 ns | T42 (`make handoff`) |
-| mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 26 of 30 and 19 of 20 | R27, T42 |
+| hand-off SDC read standalone | every budget as sign-off applied it | 12 files, 9,012 budgets; view against flat timing within +0.013 ns | T43 (`make handoff`) |
+| mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 26 of 30 and 19 of 20 | R28, T43 |
 | CIC carry bits of tile 0 stuck, limits run | every one caught | 128 of 128 | `make carry-reach` |
-| coverage | 90% lines and branches | tile 100% and 100%, top 99.84% and 99.50% | R27, T42 |
+| coverage | 90% lines and branches | tile 100% and 100%, top 99.84% and 99.50% | R28, T43 |
 
 ## Release 1.2
 
@@ -102,7 +99,7 @@ the stream and cleared by writing 1, and ID 0x504E_4102 (interface
 document). It was made as a functional ECO on T41's routed top
 (specification, section ECO of release 1.2, and `runs/eco_status.rst`), and
 X8 is its signed-off layout. The current source carries the same change in
-`rtl/`, and its layout T42 was built anew.
+`rtl/`, and its layout T43 was built anew.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -131,8 +128,8 @@ Closed:
   threads, the flow gives the same databases at every stage (T28 to T31,
   R23 and T34 against R22 and T31, and R25 and T39 against R22 and T35,
   wherever the scripts' inputs were the same).
-- Sign-off of both levels in one clean `make signoff` (R25 and T39, release
-  1.1).
+- Sign-off of both levels in one clean `make signoff`: R28 and T43, the
+  current source, at commit fa2bd53 (R25 and T39 for release 1.1).
 - The clock spread: all clk_smp sinks within 0.467 ns, against 0.841 ns in
   T31 (T39).
 - Scan: eight chains with lockup latches, flushed in netlist simulation.
@@ -151,7 +148,7 @@ Closed:
   8ca054e and with `--release` at ae25371 (tag `v1.2`), with its patches, bench, model, ECO stage and
   sign-off configuration, which stay in the tree and run at that commit.
 - The hand-off views agree with flat timing within 0.013 ns in every port
-  group at both corners (T42), and `make handoff` fails where a view reads
+  group at both corners (T43), and `make handoff` fails where a view reads
   over 0.03 ns more slack.
 - The reset repairs: the running flags through a synchronizer of the local
   clock, with the reset-crossing check that fails on the former structure
@@ -162,13 +159,13 @@ Closed:
 
 Open:
 
-- The current source has not been built and signed off by one
-  uninterrupted `make signoff`: T42 was built beside R27's tile, in another
-  folder, and signed off with it (section Status).
-- The top's hold buffers rose from 5.53% to 6.09% of its area from T39 to
-  T42, and the cause was not traced.
+- The top's hold buffers rose from 5.53% to 6.09% of its area from T41 to
+  T42 (T43 is the same). A breakdown by endpoint puts the rise in the clock
+  tree, whose balance target moved to another gated group, not in the new
+  logic (14 cells). It was made once by scripts that are not in the tree,
+  and no rerun of the tree stage has confirmed it (`runs/reset_repairs.rst`).
 - The running flag of the clk_smp side stuck at 1 survives the bench (mutant
-  24 of T42's draw) and is argued equivalent in the specification, which
+  24 of T43's draw) and is argued equivalent in the specification, which
   leaves the top's mutants at the bar, 26 of 30.
 - The reset-crossing check reads the RTL only, not the netlist, and counts
   structural cones (checks/reset_crossings/README.rst).
@@ -190,7 +187,7 @@ Open:
   SRAM's clock pin at the tree stage (T39), not all within 0.1 ns, so two
   delay cells per SRAM input stay budgeted. The routed top has 96 hold
   cells on SRAM inputs, and hold cells take 6.09% of its standard-cell area
-  (T42).
+  (T43).
 - The tree stage asks clock nets above the leaves onto Metal5 and TopMetal1,
   but the global router lowers a net where the range is full: the trunk's
   upright runs are mostly on Metal4. The tree stage's Metal3 estimate allows
