@@ -94,6 +94,12 @@ and its verdicts::
     HOLD BUFFERS PASS: hold buffers 3.17% of standard-cell area in total, under 10% at each level [3 s]
     every project check failed on its bad input
 
+At commit e533923, which adds the run's recorded figures to
+``runs/signoff.csv``, ``--release`` on the same databases compares them::
+
+    SIGNOFF PASS pna_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pna_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 The layout pictures in ``runs/`` (``make -C flow pictures``) came out of
 R28's and T43's databases equal to the committed ones byte for byte.
 

@@ -43,8 +43,9 @@ empty build folder, built both levels, gave `SIGNOFF PASS` for the tile (29
 checks and its record) and the top (30 checks and its record), built the
 hand-off and passed every project check and fault run, in 2 h 37 min
 (run record `runs/reset_repairs.rst`). Later commits change documents and
-records only. R28 and T43 equal the earlier layouts R27 and T42 byte for
-byte.
+records only. At commit e533923, which adds that run's recorded figures,
+`--release` gives `SIGNOFF PASS` for pna_tile (30 checks) and pna_top (31
+checks). R28 and T43 equal the earlier layouts R27 and T42 byte for byte.
 
 Release 1.2 is signed off. One `make signoff` at commit 8ca054e from an
 empty build folder rebuilt release 1.1's levels (R27 and T41, `SIGNOFF PASS`
