@@ -177,6 +177,9 @@ Open:
   72), the stage repairs once before routing on estimates, and
   `flow/eco_status.tcl` repeats a dozen lines of `flow/eco.tcl`
   (`runs/eco_status.rst`).
+- `flow/handoff_sdc.tcl` repeats about ten lines of `flow/handoff.tcl` (a
+  register's early and late clock arrival), and `flow/handoff_sdc.py`
+  repeats the Liberty lookup of `checks/flat_timing/levels.py`.
 - The tile's abstract views are remade by date: a new checkout beside an
   existing build folder remakes them, and with them, if their content
   changed, the top.
