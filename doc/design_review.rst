@@ -173,6 +173,7 @@ the bench run or flow run that shows the fault is gone.
        cycles, a different one after each reset.
      - high
      - The top starts the schedule from the first adc0 strobe after reset,
-       which puts the strobes in slot 3.
+       which puts the strobes in slot 3 when adc0 is strobing at the
+       release.
      - bench run ``test=reset_smp``, eight resets released against all four
        strobe phases, each with latencies of 137 and 160 cycles

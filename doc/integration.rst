@@ -35,7 +35,7 @@ carries the same function in its RTL and adds the repairs. Against release
 clk_fab cycles after rst_fab_n gets ERROR (it was ignored with OKAY), the
 slave answers ERROR for two more clk_fab edges after rst_smp_n, and the
 measurement starts at the first adc0 strobe after rst_smp_n, so both
-latencies hold after every reset.
+latencies hold after every reset at which adc0 is strobing.
 
 Placement on the chip
 ---------------------
@@ -138,8 +138,9 @@ running, because the tiles' registered reset and the SRAM clears need two
 clean clk_smp edges with the reset low. The constraints bound the path from
 each reset pin to its synchronizers to one clk_smp period (7.352 ns) and
 check no hold on it. rst_fab_n must be released synchronously to clk_fab,
-as AHB-Lite releases HRESETn, since one register of the slave is cleared by
-the pin directly (specification, section What each reset does).
+as AHB-Lite releases HRESETn, with the master driving IDLE up to the release,
+as AHB-Lite requires during reset, since one register of the slave is cleared
+by the pin directly (specification, section What each reset does).
 
 ====================  ============================================================================
 while low             what the ports do
@@ -158,7 +159,10 @@ After rst_smp_n rises, the tiles clear their FIR history and the top clears
 the accumulator SRAMs, which takes about 256 cycles, and accumulator accesses
 wait with ahb_hreadyout low until the clear has ended. The measurement's
 schedule starts at the first adc0 strobe after the release, so both latencies
-are the same after every reset. adc1 to adc3 must strobe in the same clk_smp
+are the same after every reset at which adc0 is strobing. adc0 must strobe
+within four clk_smp cycles after rst_smp_n is released. If it starts later,
+the latencies are 137 to 140 and 160 to 163 cycles, by the slot in which it
+starts, until the next rst_smp_n. adc1 to adc3 must strobe in the same clk_smp
 cycles as adc0 for the latencies of the specification (137 and 160 cycles);
 an ADC in another slot gives one to three cycles more, as fixed. The
 specification, section Clocks, resets and modes, gives the cycle-exact

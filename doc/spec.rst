@@ -165,9 +165,11 @@ through its synchronizer, at the second rising edge of clk_fab at which
 rst_fab_n is high, so a transfer whose address phase is sampled by the first
 or the second of these edges can't be served. It gets the two-cycle ERROR
 response, and a write has no effect. One register of the slave, which the
-rst_fab_n port clears directly, gives that response. AHB-Lite releases
-HRESETn synchronously to HCLK, so this release is timed like any input of
-clk_fab. From the third edge on, transfers are served as usual.
+rst_fab_n port clears directly, gives that response. The constraints bound
+this release to 7.352 ns like the other reset paths. At the edge that releases
+it the master drives IDLE, as AHB-Lite requires during reset, so the
+register's input equals its reset value there. From the third edge on,
+transfers are served as usual.
 
 After rst_smp_n the slave answers ERROR to every transfer whose address phase
 is sampled by one of the first four rising edges of clk_fab at which rst_smp_n
@@ -183,17 +185,19 @@ aligned to the strobes of adc0. Let R be the first rising edge of clk_smp at
 which rst_smp_n is sampled high (test_mode low). The top's reset synchronizer
 releases in the cycle that begins at edge R + 1. The top then holds the tiles
 in reset until it has seen an adc0 strobe, so that the schedule starts at the
-same point of the ADC's sample period after every reset. A register of the top
-registers adc0_strobe. For the first strobe that it registers, high
-at the port in the cycle that begins at edge S (S >= R + 1), the top's tile
-reset registers release in the cycle that begins at S + 4, the tiles' own reset
-registers at S + 5, and the tile's cycle counter p reads 0 in the cycle that
-begins at edge S + 5. So the strobe at S + 4, and every fourth cycle after it,
-falls in slot 3, the nominal strobe slot. If no strobe is registered in the
-cycles that begin at R + 1 to R + 4 (the ADC is stopped), the tiles are
-released as if S were R + 5. The top keeps a counter of its own that runs with
-p and reads p = 510 in the cycle that begins at S + 3. p counts 0 to 511 and
-round again. Cycle p of an epoch is sample slot p mod 4 of sample p / 4.
+same point of the ADC's sample period after every reset at which adc0 is
+strobing. A register of the top registers adc0_strobe. For the first strobe
+that it registers, high at the port in the cycle that begins at edge S
+(S >= R + 1), the top's tile reset registers release in the cycle that begins
+at S + 4, the tiles' own reset registers at S + 5, and the tile's cycle
+counter p reads 0 in the cycle that begins at edge S + 5. So the strobe at
+S + 4, and every fourth cycle after it, falls in slot 3, the nominal strobe
+slot. If no strobe is registered in the cycles that begin at R + 1 to R + 4
+(the ADC is stopped), the tiles are released as if S were R + 5, and the
+strobes of an adc0 that starts later fall in whichever slot they meet. The top
+keeps a counter of its own that runs with p and reads p = 510 in the cycle
+that begins at S + 3. p counts 0 to 511 and round again. Cycle p of an epoch
+is sample slot p mod 4 of sample p / 4.
 
 Every ADC samples on the same clock, so adc1 to adc3 are expected to strobe
 in the same cycles as adc0. An ADC whose strobe comes in another slot still
@@ -205,8 +209,8 @@ cycle c + 1, and the mixers take the held sample in the first slot-0 cycle at
 or after c + 1. The nominal strobe cycle is slot 3 (p mod 4 = 3), which gives
 the shortest latency; a strobe in slot 0, 1 or 2 waits one to three cycles
 longer. Since the schedule is aligned to adc0, that slot is the same after
-every reset. All latencies below count from the nominal strobe of the last
-sample of an epoch (p = 507), which is cycle t = 0.
+every reset at which adc0 is strobing. All latencies below count from the
+nominal strobe of the last sample of an epoch (p = 507), which is cycle t = 0.
 
 A group of four cycles that registers no strobe sets the sticky
 *strobe missing* flag and reuses the held sample. A group that registers two or
@@ -250,9 +254,10 @@ t      event
 
 Loop latency is 137 cycles (limit 400) and output latency 160 cycles (limit
 448). Both are fixed: nothing in the path waits for a handshake, and the
-strobes of adc0 fall in slot 3 after every reset. A tile whose ADC strobes in
-slot 0, 1 or 2 instead would see 140, 139 or 138 and 163, 162 or 161 cycles
-from its own strobe, the same after every reset.
+strobes of adc0 fall in slot 3 after every reset at which adc0 is strobing.
+A tile whose ADC strobes in slot 0, 1 or 2 instead would see 140, 139 or 138
+and 163, 162 or 161 cycles from its own strobe, the same after every such
+reset.
 
 Tile
 ----
@@ -709,7 +714,7 @@ straight from registers.
 Held words have no reset. A reset on either side can only withdraw a request:
 the clk_smp side acts on a rising req only, and the slave raises a new req
 only after ack has fallen. HREADYOUT is low from the data phase until the
-response arrives. A register access takes 9 to 13 clk_fab cycles, counted
+response arrives. A register access takes 8 to 12 clk_fab cycles, counted
 from the edge that samples its address phase to the edge that ends its data
 phase. An entry access that does not wait takes up to three clk_fab cycles
 more, six for a slice-0 read (interface document, accumulator entries), and

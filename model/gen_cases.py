@@ -68,8 +68,8 @@ AT_RESET = 0xFE
 FAB_ERROR_EDGES = 2
 SMP_ERROR_EDGES = 4
 
-# Latencies from the closing strobe, the same after every reset, and the stream-visible loop latency of a
-# frequency word group
+# Latencies from the closing strobe, the same after every reset at which adc0 is strobing, and the
+# stream-visible loop latency of a frequency word group
 OUTPUT_LATENCY = pm.EPOCH_CYCLES + pm.FIRST_WORD_P - pm.BOUNDARY_P
 LOOP_GROUP = 32
 

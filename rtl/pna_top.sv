@@ -123,10 +123,10 @@ module pna_top
 
   // ADC alignment
   // The tiles stay in reset until adc0 has strobed, so that its strobes fall
-  // in slot 3 after every reset. The strobe passes two register stages before
-  // it starts the schedule; their depth, not their place, sets the release.
-  // An ADC that has not strobed within four cycles of the release is taken as
-  // stopped.
+  // in slot 3 after every reset at which adc0 is strobing. The strobe passes
+  // two register stages before it starts the schedule; their depth, not their
+  // place, sets the release. An ADC that has not strobed within four cycles of
+  // the release is taken as stopped, and its later strobes fall in any slot.
   logic       adc0_strobe_west;
   logic       adc0_strobe_spine;
   logic [2:0] strobe_wait;

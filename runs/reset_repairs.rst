@@ -30,7 +30,8 @@ clears directly now gives such a transfer the two-cycle ERROR.
 The tiles' cycle counter started from the release of rst_smp_n, so the ADC
 strobes fell in whichever slot the reset left them, and both latencies
 changed with each reset. The top now registers adc0_strobe and releases the
-tiles four cycles after the first strobe, which puts every strobe in slot 3.
+tiles four cycles after the first strobe, which puts every strobe in slot 3
+when adc0 is strobing at the release.
 
 The hand-off's SDC files sourced sign-off's ``sdc.tcl``, which a chip-level
 timer does not have. ``make handoff`` now writes one file a level, mode and
@@ -47,7 +48,7 @@ reset-crossing check on the RTL        FAIL, 2 of 4 sources: u_fab_running.stage
                                        into 4 registers, u_smp_running.stage[1] into 7    stage
 write of OFFSET_WORD at the second     ``OKAY, expected ERROR: write 1 address            two-cycle ERROR, OFFSET_WORD keeps 0x1111_1111
 clk_fab edge after rst_fab_n           00000014``, the write dropped                      (bench run ``test=reset_fab``)
-output latency after eight resets      154 to 157 cycles against the aligned schedule,    160 after every reset, loop latency 137
+output latency after eight resets      154 to 157 cycles against the aligned schedule,    160 after each reset, loop latency 137
                                        160 to 163 from the nearest earlier strobe         (bench run ``test=reset_smp``)
 hand-off SDC read in sta alone         51 problems in 12 files, every port budget lost    12 files, 9,012 budgets as the flow applied them
 =====================================  =================================================  ==============================================

@@ -61,7 +61,7 @@ scheme = "other"
 from = ["rst_fab_n"]
 to = ["u_ahb.reset_error[*]_reg"]
 modes = ["func"]
-reason = "the slave's ERROR to transfers before its state machine leaves reset, cleared by the port itself. AHB-Lite releases HRESETn synchronously to HCLK, so the port's release at this register is timed by the constraints like a clk_fab input"
+reason = "the slave's ERROR to transfers before its state machine leaves reset, cleared by the port itself. The constraints bound this release to 7.352 ns like the other reset paths. At the edge that releases it the master drives IDLE, as AHB-Lite requires during reset, so the register's input equals its reset value there"
 
 [[crossing]]
 scheme = "reset"

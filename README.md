@@ -34,7 +34,8 @@ the tile R28 and the top T43:
   two-cycle ERROR instead of an OKAY that dropped it (section What each
   reset does);
 - the schedule starts at the first adc0 strobe after rst_smp_n, so both
-  latencies are the same after every reset (section Epoch timing);
+  latencies are the same after every reset at which adc0 is strobing (section
+  Epoch timing);
 - the hand-off SDC files read in a stock sta from the hand-off alone
   (integration notes, section Constraints).
 
@@ -66,8 +67,8 @@ their sign-off runs at commit fa2bd53. The runs table has every run.
 |---|---|---|---|
 | lines per tile | 6 to 8 | 6 | S3 |
 | stream words per epoch | 2 + 4 x LINES = 26 | 26 | bench `test=workload` |
-| loop latency | at most 400 cycles | 137 in every run and after every reset | bench, T43 sign-off |
-| output latency | at most 448 cycles, fixed | 160 in every run and after every reset, eight resets against all four strobe phases among them | bench `test=reset_smp`, T43 sign-off |
+| loop latency | at most 400 cycles | 137 in every run and after every reset at which adc0 is strobing | bench, T43 sign-off |
+| output latency | at most 448 cycles, fixed | 160 in every run and after every reset at which adc0 is strobing, eight resets against all four strobe phases among them | bench `test=reset_smp`, T43 sign-off |
 | latencies in netlist simulation | 137 and 160 cycles | 137 and 160 on 171,141 cells, from a zero and a random start | T43 (`checks/netlist_latency`) |
 | tile cells | plan 19,000; size limit 57,000 | 24,898 cells at synthesis | R28 |
 | top cells without tiles | plan 15,000; size limit 45,000 | 35,707 cells at synthesis | T43 |
@@ -155,8 +156,8 @@ Closed:
   clock, with the reset-crossing check that fails on the former structure
   (`make reset-crossings`, in CI); ERROR for transfers in the two clk_fab
   cycles after rst_fab_n; the schedule aligned to adc0, with fixed latencies
-  after every reset. Each has a bench case or check that fails on release
-  1.2's RTL (`runs/reset_repairs.rst`).
+  after every reset at which adc0 is strobing. Each has a bench case or check
+  that fails on release 1.2's RTL (`runs/reset_repairs.rst`).
 
 Open:
 
@@ -168,6 +169,10 @@ Open:
 - The running flag of the clk_smp side stuck at 1 survives the bench (mutant
   24 of T43's draw) and is argued equivalent in the specification, which
   leaves the top's mutants at the bar, 26 of 30.
+- No bench case starts adc0 more than four cycles after the release of
+  rst_smp_n. The latencies that the integration notes give for that case
+  (section Resets, 137 to 140 and 160 to 163 cycles by the slot in which it
+  starts) follow from the specification's slot rule, section Epoch timing.
 - The reset-crossing check reads the RTL only, not the netlist, and counts
   structural cones (checks/reset_crossings/README.rst).
 - The hand-off SDC names its reference registers by netlist pin, so a chip
