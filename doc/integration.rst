@@ -12,16 +12,17 @@ in the interface document, and the arithmetic, schedule and physical plan are
 in the specification.
 
 Figures name the run that made them, as in the runs table. The block for
-hand-off is the current layout: tile R28 and top T43, both SIGNOFF PASS with
-every project check passing. T43 is release 1.2's function with the reset
+hand-off is the current layout: tile R29 and top T44, both SIGNOFF PASS with
+every project check passing. T44 is release 1.2's function with the reset
 and alignment repairs of the specification (sections Clocks, resets and
 modes, What each reset does, and Epoch timing) and the stand-alone
 constraints below. Its floorplan, pins, power grid, clock structure and port
 budgets are those of release 1.1's top T39 (tag ``v1.1``), and figures that
-name T39, T40 or R25 are of that layout, which T43 repeats closely (README,
+name T39, T40 or R25 are of that layout, which T44 repeats closely (README,
 targets table). The hand-off ``MANIFEST`` names the commit and the top's
-database. It also lists ``runs/signoff.csv`` as modified, because sign-off's
-``--record`` writes that file before the hand-off is built.
+database, and any file of the tree that differs from that commit. Sign-off's
+``--record`` writes ``runs/signoff.csv`` before the hand-off is built, so the
+file is listed there when a run's figures moved; for T44 the tree was clean.
 
 Releases
 --------
@@ -350,7 +351,7 @@ reads::
    set_input_delay -clock clk_smp -reference_pin [get_pins {u_fir/tail_i[155]_reg/CLK}] -max 5.0 [get_ports {adc_data[*] adc_strobe}]
 
 Each corner has its own file because the nearest register changes with the
-corner. On the current layout (tile R28, top T43) the files name these:
+corner. On the current layout (tile R29, top T44) the files name these:
 
 ========  ========  ===============================  ===============================  ===============================
 level     clock     slow                             typical                          fast
@@ -384,7 +385,7 @@ and on any port budget that differs by more than 0.0001 ns from the one that
 the flow's own reading of the committed constraints applied. A budget is
 taken here as the arrival that an input delay gives at its port, or the
 required time that an output delay gives there, for each clock, edge and
-side, so it includes the reference register's arrival. On R28 and T43 all
+side, so it includes the reference register's arrival. On R29 and T44 all
 9,012 budgets of the twelve files came out equal to the flow's within
 0.000001 ns.
 
@@ -532,7 +533,7 @@ drivers we suggest 0.01 ns of margin at chip level on top of what the view
 shows, at both corners. The typical corner was not compared. The worst input
 hold is adc2_data[5] at the fast corner, where flat timing leaves 0.065 ns.
 
-On the current top (T43, ``make handoff``) the view reads at most 0.013 ns
+On the current top (T44, ``make handoff``) the view reads at most 0.013 ns
 more slack than flat timing in any group at either corner, the worst being
 the AHB-Lite outputs' hold at slow (+0.013 ns). Its worst input hold is the ADC group
 at the fast corner, 0.065 ns in flat timing.

@@ -104,6 +104,26 @@ At commit e533923, which adds the run's recorded figures to
 The layout pictures in ``runs/`` (``make -C flow pictures``) came out of
 R28's and T43's databases equal to the committed ones byte for byte.
 
+At commit 92cafd1, which changes documents, comments and the reason string
+of one crossing entry of the top's sign-off configuration, ``make signoff``
+ran again from an empty build folder, as R29 and T44, from 18:13 to
+20:34 UTC (2 h 20 min)::
+
+    SIGNOFF PASS pna_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pna_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    handoff_sdc: PASS: 12 files read standalone, every budget as sign-off applied it [36 s]
+    HOLD BUFFERS PASS: hold buffers 3.17% of standard-cell area in total, under 10% at each level [3 s]
+    every project check failed on its bad input
+
+Both syntheses gave the same netlists as R28's and T43's, and every stage's
+database of both levels, the views, every file of the hand-off but its GDS,
+SPEF and MANIFEST, the view-against-flat table and the layout pictures came
+out equal to theirs byte for byte. GDS and SPEF differ in time stamps only
+(KLayout's layout comparison finds the GDS equal), and the MANIFEST names
+the new commit with a clean tree. The recorded figures
+equal the committed ones, and the mutants and verdicts are the same; only
+the bench run that first catches a mutant changes between runs.
+
 Hold cells at the top
 ---------------------
 

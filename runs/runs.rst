@@ -1054,3 +1054,21 @@ propagated clocks. Area is standard-cell area without macros.
      - DRC, LVS and antennas pass
      - about 1,089,700; 6_final.odb, .v and .def equal T42's byte for byte
      - The repairs after release 1.2
+   * - R29
+     - pna_tile in ``make signoff`` from an empty build folder, commit 92cafd1 (documents, comments and a sign-off reason changed since R28)
+     - 6_final, views and GDS; SIGNOFF PASS (29 checks and the record, figures equal to the committed ones)
+     - +0.099 / 0 (func, slow)
+     - +0.060 (fast)
+     - 0
+     - DRC, LVS and antennas pass
+     - as R27; 1_synth.v, 6_final.odb, .v, .def and the views equal R28's byte for byte
+     - The repairs after release 1.2
+   * - T44
+     - pna_top in the same ``make signoff``, commit 92cafd1
+     - 6_final, views and GDS; SIGNOFF PASS (30 checks and the record, figures equal to the committed ones); hand-off, project checks and fault runs pass
+     - clk_smp 0.000 / 0 (every corner and mode, the lockup latches' borrowing)
+     - +0.212 (slow), +0.160 (typical), +0.098 (fast); flat +0.053 (func), +0.025 (shift) at fast
+     - 0
+     - DRC, LVS and antennas pass
+     - about 1,089,700; 1_synth.v, every stage's database to 6_final.odb, and 6_final.v and .def equal T43's byte for byte
+     - The repairs after release 1.2

@@ -11,7 +11,7 @@ channels over 15 octaves in ten two-port SRAMs, read over AHB-Lite.
 
 <img src="runs/pna_top_plan.png" width="320" alt="pna_top after routing: the four tiles along the west edge, the spine's cells, the ten SRAMs in pairs along the east edge, and the ports on each side">
 
-The routed top (T43), 2,562 x 2,733 um: the ADC buses come in on the
+The routed top (T44), 2,562 x 2,733 um: the ADC buses come in on the
 west edge beside their tiles, AHB-Lite and clk_fab on the north edge, the
 residual stream leaves on the east edge and the scan and test pins are on the
 south edge. The tile's own SRAM and logic are inside each tile outline.
@@ -24,7 +24,7 @@ runs table that lists every run.
 ## Status
 
 The source is release 1.2's function with four repairs, laid out once as
-the tile R28 and the top T43:
+the tile R29 and the top T44:
 
 - each domain's view of the other domain's reset passes a two-stage
   synchronizer of its own clock before any logic sees it, so that no two
@@ -39,14 +39,16 @@ the tile R28 and the top T43:
 - the hand-off SDC files read in a stock sta from the hand-off alone
   (integration notes, section Constraints).
 
-Both levels are signed off. One `make signoff` at commit fa2bd53, from an
-empty build folder, built both levels, gave `SIGNOFF PASS` for the tile (29
-checks and its record) and the top (30 checks and its record), built the
-hand-off and passed every project check and fault run, in 2 h 37 min
-(run record `runs/reset_repairs.rst`). Later commits change documents and
-records only. At commit e533923, which adds that run's recorded figures,
-`--release` gives `SIGNOFF PASS` for pna_tile (30 checks) and pna_top (31
-checks). R28 and T43 equal the earlier layouts R27 and T42 byte for byte.
+Both levels are signed off. One `make signoff` at commit 92cafd1, from an
+empty build folder, built both levels as R29 and T44, gave `SIGNOFF PASS`
+for the tile (29 checks and its record) and the top (30 checks and its
+record), built the hand-off and passed every project check and fault run,
+in 2 h 20 min (18:13 to 20:34 UTC, from `build/signoff_times.txt`). Its
+recorded figures equal the committed `runs/signoff.csv`. Its netlists, the
+databases of every stage, the views and the layout pictures equal those of
+R28 and T43 (commit fa2bd53, `runs/reset_repairs.rst`) byte for byte, and
+its GDS and SPEF differ from theirs in time stamps only. Later commits
+change records only.
 
 Release 1.2 is signed off. One `make signoff` at commit 8ca054e from an
 empty build folder rebuilt release 1.1's levels (R27 and T41, `SIGNOFF PASS`
@@ -60,39 +62,39 @@ checks) and pna_top_eco (32 checks). Release 1.1 (tag
 
 ## Targets and results
 
-The figures of this table come from R28 and T43 (the current layout) and
-their sign-off runs at commit fa2bd53. The runs table has every run.
+The figures of this table come from R29 and T44 (the current layout) and
+their sign-off runs at commit 92cafd1. The runs table has every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lines per tile | 6 to 8 | 6 | S3 |
 | stream words per epoch | 2 + 4 x LINES = 26 | 26 | bench `test=workload` |
-| loop latency | at most 400 cycles | 137 in every run and after every reset at which adc0 is strobing | bench, T43 sign-off |
-| output latency | at most 448 cycles, fixed | 160 in every run and after every reset at which adc0 is strobing, eight resets against all four strobe phases among them | bench `test=reset_smp`, T43 sign-off |
-| latencies in netlist simulation | 137 and 160 cycles | 137 and 160 on 171,141 cells, from a zero and a random start | T43 (`checks/netlist_latency`) |
-| tile cells | plan 19,000; size limit 57,000 | 24,898 cells at synthesis | R28 |
-| top cells without tiles | plan 15,000; size limit 45,000 | 35,707 cells at synthesis | T43 |
-| tile die area | 900,000 um2 | 1,305.12 x 661.50 um = 863,337 um2 | R28 |
-| top die area | 7,150,000 um2 | 2,562.24 x 2,732.94 um = 7,002,448 um2 | T43 |
-| sign-off | `SIGNOFF PASS` at both levels | `SIGNOFF PASS` at both levels: tile 29 checks, top 30, each with its record written | R28, T43 |
-| setup, both modes, three corners | met | tile +0.099 ns (func, slow); top 0.000 ns at every corner in both modes (the lockup latches' borrowing) | R28, T43 |
-| hold, both modes, three corners | met | tile +0.060 ns (fast); top +0.212 ns (slow), +0.098 ns (fast, func and shift) | R28, T43 |
-| flat timing, both modes, slow and fast | met | met; hold +0.053 ns (func) and +0.025 ns (shift) at the fast corner | T43 (`checks/flat_timing`) |
-| tile insertion and skew (slow) | 2.7 ns mean, spread within 0.5 ns | 2.693 ns, spread 0.374 ns | R28 (`checks/clock_tree`) |
-| top insertion (slow) | 5.1 ns mean at every register | top registers 5.055 ns, tiles 5.085 to 5.096 ns | T43 (`checks/clock_tree`) |
-| top skew (slow) | all clk_smp sinks within 0.8 ns | 0.410 ns, 4.868 to 5.278 ns; each tile 0.374 ns | T43 (`checks/clock_tree`) |
-| hold-buffer area | under 10% per level and in total | 3.17% in total (top 6.09%, tile 1.65%) | T43 (`checks/hold_buffers`) |
-| port skew and clock slew | 0.5 ns, 150 ps | top 0.334 ns, 108.0 ps; tile 0.217 ns, 108.5 ps | R28, T43 |
-| IR drop | 1.8% tile, 1.2% top | tile 0.124%; top 0.858% | R28, T43 |
-| DRC, LVS and antennas | clean | pass at both levels | R28, T43 |
-| power, workload | - | tile 33.1 mW; top 170.3 mW, the four tiles included | R28, T43 |
-| scan shift through every chain | pass | 8 chains of 3,121 to 3,158 flops at the top, 519 to 526 in the tile | T43 (`checks/scan_shift`) |
-| no unknown control output after reset | none | none, after both resets and after each alone | T43 (`checks/four_state`) |
+| loop latency | at most 400 cycles | 137 in every run and after every reset at which adc0 is strobing | bench, T44 sign-off |
+| output latency | at most 448 cycles, fixed | 160 in every run and after every reset at which adc0 is strobing, eight resets against all four strobe phases among them | bench `test=reset_smp`, T44 sign-off |
+| latencies in netlist simulation | 137 and 160 cycles | 137 and 160 on 171,141 cells, from a zero and a random start | T44 (`checks/netlist_latency`) |
+| tile cells | plan 19,000; size limit 57,000 | 24,898 cells at synthesis | R29 |
+| top cells without tiles | plan 15,000; size limit 45,000 | 35,707 cells at synthesis | T44 |
+| tile die area | 900,000 um2 | 1,305.12 x 661.50 um = 863,337 um2 | R29 |
+| top die area | 7,150,000 um2 | 2,562.24 x 2,732.94 um = 7,002,448 um2 | T44 |
+| sign-off | `SIGNOFF PASS` at both levels | `SIGNOFF PASS` at both levels: tile 29 checks, top 30, each with its record written | R29, T44 |
+| setup, both modes, three corners | met | tile +0.099 ns (func, slow); top 0.000 ns at every corner in both modes (the lockup latches' borrowing) | R29, T44 |
+| hold, both modes, three corners | met | tile +0.060 ns (fast); top +0.212 ns (slow), +0.098 ns (fast, func and shift) | R29, T44 |
+| flat timing, both modes, slow and fast | met | met; hold +0.053 ns (func) and +0.025 ns (shift) at the fast corner | T44 (`checks/flat_timing`) |
+| tile insertion and skew (slow) | 2.7 ns mean, spread within 0.5 ns | 2.693 ns, spread 0.374 ns | R29 (`checks/clock_tree`) |
+| top insertion (slow) | 5.1 ns mean at every register | top registers 5.055 ns, tiles 5.085 to 5.096 ns | T44 (`checks/clock_tree`) |
+| top skew (slow) | all clk_smp sinks within 0.8 ns | 0.410 ns, 4.868 to 5.278 ns; each tile 0.374 ns | T44 (`checks/clock_tree`) |
+| hold-buffer area | under 10% per level and in total | 3.17% in total (top 6.09%, tile 1.65%) | T44 (`checks/hold_buffers`) |
+| port skew and clock slew | 0.5 ns, 150 ps | top 0.334 ns, 108.0 ps; tile 0.217 ns, 108.5 ps | R29, T44 |
+| IR drop | 1.8% tile, 1.2% top | tile 0.124%; top 0.858% | R29, T44 |
+| DRC, LVS and antennas | clean | pass at both levels | R29, T44 |
+| power, workload | - | tile 33.1 mW; top 170.3 mW, the four tiles included | R29, T44 |
+| scan shift through every chain | pass | 8 chains of 3,121 to 3,158 flops at the top, 519 to 526 in the tile | T44 (`checks/scan_shift`) |
+| no unknown control output after reset | none | none, after both resets and after each alone | T44 (`checks/four_state`) |
 | reset-domain crossings | each through one synchronizer stage | 4 sources, each into one first stage | `make reset-crossings` |
-| hand-off SDC read standalone | every budget as sign-off applied it | 12 files, 9,012 budgets; view against flat timing within +0.013 ns | T43 (`make handoff`) |
-| mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 26 of 30 and 19 of 20 | R28, T43 |
+| hand-off SDC read standalone | every budget as sign-off applied it | 12 files, 9,012 budgets; view against flat timing within +0.013 ns | T44 (`make handoff`) |
+| mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 26 of 30 and 19 of 20 | R29, T44 |
 | CIC carry bits of tile 0 stuck, limits run | every one caught | 128 of 128 | `make carry-reach` |
-| coverage | 90% lines and branches | tile 100% and 100%, top 99.84% and 99.50% | R28, T43 |
+| coverage | 90% lines and branches | tile 100% and 100%, top 99.84% and 99.50% | R29, T44 |
 
 ## Release 1.2
 
@@ -101,7 +103,7 @@ the stream and cleared by writing 1, and ID 0x504E_4102 (interface
 document). It was made as a functional ECO on T41's routed top
 (specification, section ECO of release 1.2, and `runs/eco_status.rst`), and
 X8 is its signed-off layout. The current source carries the same change in
-`rtl/`, and its layout T43 was built anew.
+`rtl/`, and its layout T44 was built anew.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -130,8 +132,8 @@ Closed:
   threads, the flow gives the same databases at every stage (T28 to T31,
   R23 and T34 against R22 and T31, and R25 and T39 against R22 and T35,
   wherever the scripts' inputs were the same).
-- Sign-off of both levels in one clean `make signoff`: R28 and T43, the
-  current source, at commit fa2bd53 (R25 and T39 for release 1.1).
+- Sign-off of both levels in one clean `make signoff`: R29 and T44, the
+  current source, at commit 92cafd1 (R25 and T39 for release 1.1).
 - The clock spread: all clk_smp sinks within 0.467 ns, against 0.841 ns in
   T31 (T39).
 - Scan: eight chains with lockup latches, flushed in netlist simulation.
@@ -150,7 +152,7 @@ Closed:
   8ca054e and with `--release` at ae25371 (tag `v1.2`), with its patches, bench, model, ECO stage and
   sign-off configuration, which stay in the tree and run at that commit.
 - The hand-off views agree with flat timing within 0.013 ns in every port
-  group at both corners (T43), and `make handoff` fails where a view reads
+  group at both corners (T44), and `make handoff` fails where a view reads
   over 0.03 ns more slack.
 - The reset repairs: the running flags through a synchronizer of the local
   clock, with the reset-crossing check that fails on the former structure
@@ -162,17 +164,24 @@ Closed:
 Open:
 
 - The top's hold buffers rose from 5.53% to 6.09% of its area from T41 to
-  T42 (T43 is the same). A breakdown by endpoint puts the rise in the clock
-  tree, whose balance target moved to another gated group, not in the new
-  logic (14 cells). It was made once by scripts that are not in the tree,
-  and no rerun of the tree stage has confirmed it (`runs/reset_repairs.rst`).
+  T42 (T43 and T44 are the same). A breakdown by endpoint puts the rise in
+  the clock tree, whose balance target moved to another gated group, not in
+  the new logic (14 cells). It was made once by scripts that are not in the
+  tree, and no rerun of the tree stage has confirmed it
+  (`runs/reset_repairs.rst`).
 - The running flag of the clk_smp side stuck at 1 survives the bench (mutant
-  24 of T43's draw) and is argued equivalent in the specification, which
+  24 of T44's draw) and is argued equivalent in the specification, which
   leaves the top's mutants at the bar, 26 of 30.
 - No bench case starts adc0 more than four cycles after the release of
   rst_smp_n. The latencies that the integration notes give for that case
   (section Resets, 137 to 140 and 160 to 163 cycles by the slot in which it
   starts) follow from the specification's slot rule, section Epoch timing.
+- Sign-off lists the crossing from rst_fab_n into the slave's reset-error
+  register with its reason and does not verify it (T44, crossings). The
+  reason, that the master drives IDLE at the releasing edge (specification,
+  section What each reset does), rests on AHB-Lite's rule for a master in
+  reset; the bench releases rst_fab_n clear of clk_fab edges, and no
+  assertion checks the register's input there.
 - The reset-crossing check reads the RTL only, not the netlist, and counts
   structural cones (checks/reset_crossings/README.rst).
 - The hand-off SDC names its reference registers by netlist pin, so a chip
@@ -196,7 +205,7 @@ Open:
   SRAM's clock pin at the tree stage (T39), not all within 0.1 ns, so two
   delay cells per SRAM input stay budgeted. The routed top has 96 hold
   cells on SRAM inputs, and hold cells take 6.09% of its standard-cell area
-  (T43).
+  (T44).
 - The tree stage asks clock nets above the leaves onto Metal5 and TopMetal1,
   but the global router lowers a net where the range is full: the trunk's
   upright runs are mostly on Metal4. The tree stage's Metal3 estimate allows
