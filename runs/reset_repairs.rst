@@ -122,7 +122,12 @@ out equal to theirs byte for byte. GDS and SPEF differ in time stamps only
 (KLayout's layout comparison finds the GDS equal), and the MANIFEST names
 the new commit with a clean tree. The recorded figures
 equal the committed ones, and the mutants and verdicts are the same; only
-the bench run that first catches a mutant changes between runs.
+the bench run that first catches a mutant changes between runs. At commit
+f98f7b6, which adds these records, ``--release`` on the same databases
+gives::
+
+    SIGNOFF PASS pna_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pna_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Hold cells at the top
 ---------------------

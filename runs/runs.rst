@@ -1056,7 +1056,7 @@ propagated clocks. Area is standard-cell area without macros.
      - The repairs after release 1.2
    * - R29
      - pna_tile in ``make signoff`` from an empty build folder, commit 92cafd1 (documents, comments and a sign-off reason changed since R28)
-     - 6_final, views and GDS; SIGNOFF PASS (29 checks and the record, figures equal to the committed ones)
+     - 6_final, views and GDS; SIGNOFF PASS (29 checks and the record, figures equal to the committed ones); ``--release`` at f98f7b6 PASS (30 checks)
      - +0.099 / 0 (func, slow)
      - +0.060 (fast)
      - 0
@@ -1065,7 +1065,7 @@ propagated clocks. Area is standard-cell area without macros.
      - The repairs after release 1.2
    * - T44
      - pna_top in the same ``make signoff``, commit 92cafd1
-     - 6_final, views and GDS; SIGNOFF PASS (30 checks and the record, figures equal to the committed ones); hand-off, project checks and fault runs pass
+     - 6_final, views and GDS; SIGNOFF PASS (30 checks and the record, figures equal to the committed ones); ``--release`` at f98f7b6 PASS (31 checks); hand-off, project checks and fault runs pass
      - clk_smp 0.000 / 0 (every corner and mode, the lockup latches' borrowing)
      - +0.212 (slow), +0.160 (typical), +0.098 (fast); flat +0.053 (func), +0.025 (shift) at fast
      - 0

@@ -48,7 +48,9 @@ recorded figures equal the committed `runs/signoff.csv`. Its netlists, the
 databases of every stage, the views and the layout pictures equal those of
 R28 and T43 (commit fa2bd53, `runs/reset_repairs.rst`) byte for byte, and
 its GDS and SPEF differ from theirs in time stamps only. Later commits
-change records only.
+change records only. At commit f98f7b6, which adds the run's records,
+`--release` gives `SIGNOFF PASS` for pna_tile (30 checks) and pna_top (31
+checks).
 
 Release 1.2 is signed off. One `make signoff` at commit 8ca054e from an
 empty build folder rebuilt release 1.1's levels (R27 and T41, `SIGNOFF PASS`
