@@ -1,6 +1,7 @@
 # Hand-off views of a routed level at one corner
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/handoff_budgets.tcl
 
 set out $::env(HANDOFF_DIR)
 read_db $build/6_final.odb
@@ -189,17 +190,7 @@ if {$level eq "pna_top"} {
   sta::worst_slack_cmd min
   foreach clock {clk_smp clk_fab} {
     set pin $::clock_arrival::chosen([lindex [array names ::clock_arrival::chosen $clock,*] 0])
-    set reference {}
-    foreach side {min max} {
-      dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] {
-        if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
-          dict set reference $side [sta::time_sta_ui $time]
-        }
-      }
-    }
-    if {[dict size $reference] != 2} {
-      stop_flow "no early and late arrival of $clock at [sta::get_full_name $pin]"
-    }
+    set reference [reference_arrival $clock $pin]
     puts $arrivals [format "%s %s %.3f %.3f %.3f %s" $corner $clock [mean_clock_arrival $clock] \
       [dict get $reference min] [dict get $reference max] [sta::get_full_name $pin]]
   }

@@ -1,4 +1,22 @@
-# Port budgets as the session applies them, for flow/handoff_sdc.py
+# Port budgets and reference arrivals as the session applies them, for the
+# hand-off scripts (flow/handoff.tcl, flow/handoff_sdc.tcl, flow/handoff_sdc.py)
+
+# Early (min) and late (max) rising arrival of a clock at a register's clock
+# pin, in the user's time unit
+proc reference_arrival {clock pin} {
+  set arrival {}
+  foreach side {min max} {
+    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] {
+      if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
+        dict set arrival $side [sta::time_sta_ui $time]
+      }
+    }
+  }
+  if {[dict size $arrival] != 2} {
+    stop_flow "no early and late arrival of $clock at [sta::get_full_name $pin]"
+  }
+  return $arrival
+}
 
 # Each port delay at its reference, as lines of port, clock, clock edge,
 # side, edge and ns: the arrival that an input delay gives at its port, and

@@ -14,18 +14,15 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 sys.path.insert(0, os.path.join(ROOT, "checks"))
+sys.path.insert(0, os.path.join(ROOT, "checks", "flat_timing"))
+from levels import kit_liberty, kit_macros, read_netlist  # noqa: E402
 from verdict import CannotJudge, CheckFailed, FaultNotPlaced, conclude, header, need, placed  # noqa: E402
 
 STA = os.environ.get("STA", "sta")
 READ_TCL = os.path.join(HERE, "handoff_sdc_read.tcl")
 LEVELS = ("pna_tile", "pna_top")
 MODES = ("func", "shift")
-# Liberty corner names of the standard cells and the SRAMs
-CORNERS = {
-    "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
-    "typ": ("typ_1p20V_25C", "typ_1p20V_25C"),
-    "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
-}
+CORNERS = ("slow", "typ", "fast")
 # Budgets read back further than this from the flow's, in ns, differ
 TOLERANCE = 0.0001
 SESSIONS_AT_ONCE = 3
@@ -33,17 +30,6 @@ TIMEOUT = 1800
 # OpenSTA warns once per report that the asynchronous clocks share no
 # period, which is expected since every crossing is bounded by set_max_delay
 HARMLESS_WARNINGS = ("Warning 1010:",)
-
-
-def kit_liberty(corner, netlist):
-    platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
-    sram_views = os.environ.get("SRAM_VIEWS") or os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram")
-    stdcell_corner, sram_corner = CORNERS[corner]
-    files = [need(os.path.join(platform, f"lib/sg13g2_stdcell_{stdcell_corner}.lib"))]
-    with open(need(netlist)) as text:
-        macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", text.read(), re.M)))
-    files += [need(os.path.join(sram_views, f"lib/{macro}_{sram_corner}.lib")) for macro in macros]
-    return files
 
 
 def read_record(path):
@@ -115,7 +101,7 @@ def run_session(folder, environment):
 def judge(handoff, build, level, mode, corner, sdc, folder):
     """Problems of one SDC read standalone, and the count of budgets compared."""
     views = os.path.join(handoff, level)
-    libraries = kit_liberty(corner, os.path.join(views, f"{level}.v"))
+    libraries = kit_liberty(corner, kit_macros(read_netlist(os.path.join(views, f"{level}.v"))))
     if level == "pna_top":
         libraries.append(need(os.path.join(handoff, "pna_tile", f"pna_tile_{corner}.lib")))
     need(os.path.join(views, f"{level}_{corner}.spef"))

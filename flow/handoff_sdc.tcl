@@ -28,18 +28,7 @@ foreach entry [lsort [array names ::clock_arrival::chosen]] {
   if {[dict exists $references $clock] && [dict get $references $clock pin] ne $label} {
     stop_flow "$sdc: at_mean_arrival named two registers for $clock"
   }
-  set pin $::clock_arrival::chosen($entry)
-  set arrival {}
-  foreach side {min max} {
-    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] {
-      if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
-        dict set arrival $side [sta::time_sta_ui $time]
-      }
-    }
-  }
-  if {[dict size $arrival] != 2} {
-    stop_flow "no early and late arrival of $clock at $label"
-  }
+  set arrival [reference_arrival $clock $::clock_arrival::chosen($entry)]
   dict set references $clock [dict create pin $label mean [mean_clock_arrival $clock] \
     early [dict get $arrival min] late [dict get $arrival max]]
 }

@@ -20,6 +20,7 @@ TILES = 4
 # Liberty corner names of the standard cells and the SRAMs
 CORNERS = {
     "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
+    "typ": ("typ_1p20V_25C", "typ_1p20V_25C"),
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
 
