@@ -129,6 +129,13 @@ gives::
     SIGNOFF PASS pna_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pna_top: 31 passed; not applicable: frozen, rebuilt, faults
 
+At commit 3680bbf, where the hand-off scripts share one procedure for a
+reference register's arrival and one Liberty lookup with the flat-timing
+check, ``make handoff``, ``make flat-timing clock-tree`` and
+``make check-faults`` ran again on R29's and T44's databases. Every file of
+the hand-off but its MANIFEST, the view-against-flat table and the two
+checks' figures came out as before, and every fault run failed on its bad input.
+
 Hold cells at the top
 ---------------------
 

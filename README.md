@@ -47,10 +47,12 @@ in 2 h 20 min (18:13 to 20:34 UTC, from `build/signoff_times.txt`). Its
 recorded figures equal the committed `runs/signoff.csv`. Its netlists, the
 databases of every stage, the views and the layout pictures equal those of
 R28 and T43 (commit fa2bd53, `runs/reset_repairs.rst`) byte for byte, and
-its GDS and SPEF differ from theirs in time stamps only. Later commits
-change records only. At commit f98f7b6, which adds the run's records,
-`--release` gives `SIGNOFF PASS` for pna_tile (30 checks) and pna_top (31
-checks).
+its GDS and SPEF differ from theirs in time stamps only. At commit
+f98f7b6, which adds the run's records, `--release` gives `SIGNOFF PASS` for
+pna_tile (30 checks) and pna_top (31 checks). Later commits change records,
+and at 3680bbf the hand-off scripts, which share code with the flat-timing
+check now: `make handoff`, those checks and every fault run then gave the
+same files and figures on R29 and T44 (`runs/reset_repairs.rst`).
 
 Release 1.2 is signed off. One `make signoff` at commit 8ca054e from an
 empty build folder rebuilt release 1.1's levels (R27 and T41, `SIGNOFF PASS`
@@ -193,9 +195,6 @@ Open:
   72), the stage repairs once before routing on estimates, and
   `flow/eco_status.tcl` repeats a dozen lines of `flow/eco.tcl`
   (`runs/eco_status.rst`).
-- `flow/handoff_sdc.tcl` repeats about ten lines of `flow/handoff.tcl` (a
-  register's early and late clock arrival), and `flow/handoff_sdc.py`
-  repeats the Liberty lookup of `checks/flat_timing/levels.py`.
 - The tile's abstract views are remade by date: a new checkout beside an
   existing build folder remakes them, and with them, if their content
   changed, the top.
