@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 6
 CI_OUT := build/ci
 
-.PHONY: test ci cases bench mutants carry-reach tile top early place-ci plan-fault clean checks check-faults reset-crossings four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers handoff handoff-faults signoff
+.PHONY: test ci cases bench mutants carry-reach lines8 tile top early place-ci plan-fault clean checks check-faults reset-crossings four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers handoff handoff-faults signoff
 
 # The test command of continuous integration
 test: ci
@@ -28,6 +28,11 @@ mutants:
 carry-reach:
 	tests/carry_reach/run
 
+# The bench at eight lines per tile, and its fault in lane 1's reset
+lines8:
+	tests/lines8/run
+	$(call fault_run,lines8,tests/lines8/run --fault)
+
 # Implementation to placement
 tile:
 	$(MAKE) -C flow tile
@@ -46,7 +51,7 @@ early: place-ci
 	$(SIGNOFF) run signoff/pna_top.toml --early build/pna_top/1_synth.v --out $(CI_OUT)/early_top -j $(JOBS)
 
 # Mutants run beside the flow, which takes six threads of its own
-ci: bench carry-reach reset-crossings
+ci: bench carry-reach lines8 reset-crossings
 	$(MAKE) early & early_pid=$$!; \
 	$(MAKE) mutants JOBS=8; mutants_status=$$?; \
 	wait $$early_pid; early_status=$$?; \

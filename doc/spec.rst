@@ -1033,6 +1033,22 @@ stream word, register read and bus response against the reference model. The
 tile has no bench of its own. Its mutant runs use the same bench with the
 mutants placed in ``u_tile0``.
 
+Eight lines
+~~~~~~~~~~~
+
+The signed configuration has six lines, so the mixers' lane 1 never runs
+behind lane 0 in the bench's runs. ``make lines8`` builds the bench with
+LINES at 8 and cases that the model writes at that size, and runs the
+bench's list without limits, whose case the model cannot write at eight
+lines, and with one more run, reset_sample. That run starts every ADC with a
+large sample 0 and resets the design once at each of the four strobe gaps.
+The mixers take sample 0 while the tiles are still in reset, and the other
+cases start from zero there, so a lane-1 operand that misses it after reset
+shows only in this run. The octaves run fails at eight lines, because its
+case waits for the octave pass by six-line cycle counts, and stays in the
+check as a listed miss, which the check requires to fail until its case
+is laid out again.
+
 CIC rounding points
 ~~~~~~~~~~~~~~~~~~~
 

@@ -98,6 +98,8 @@ their sign-off runs at commit 92cafd1. The runs table has every run.
 | hand-off SDC read standalone | every budget as sign-off applied it | 12 files, 9,012 budgets; view against flat timing within +0.013 ns | T44 (`make handoff`) |
 | mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 18 of 20, top 26 of 30 and 19 of 20 | R29, T44 |
 | CIC carry bits of tile 0 stuck, limits run | every one caught | 128 of 128 | `make carry-reach` |
+| bench at eight lines per tile | every run passes | 11 of 12 pass; octaves fails as a listed miss, limits left out | `make lines8` |
+| lane 1's first-slot flag without its reset, eight lines | caught | caught by reset_sample | `make lines8` |
 | coverage | 90% lines and branches | tile 100% and 100%, top 99.84% and 99.50% | R29, T44 |
 
 ## Release 1.2
@@ -226,6 +228,15 @@ Open:
   edge (integration notes).
 - Mutants: survivors that the specification argues equivalent stay
   survivors.
+- At eight lines per tile the octaves run fails, because its case times the
+  host accesses by the six-line octave pass, which is 48 cycles shorter. It
+  stays in `make lines8` as a listed miss that must fail. The limits run is
+  left out there, since the model finds no rounding edge for tile 0 at eight
+  lines, and the poll run reaches fewer outcomes than at six lines
+  (`tests/lines8/README.rst`).
+- The twelve runs of the signed bench start every ADC from zero at each
+  reset. reset_sample, which starts from a large sample 0, runs only in
+  `make lines8`, because sign-off allows twelve runs.
 
 ## Tools
 
@@ -244,6 +255,7 @@ under `$PDK_ROOT`, with the OpenROAD platform files under
 | `make bench` | lock, design, bench and coverage checks of both levels |
 | `make mutants` | mutant runs of both levels |
 | `make carry-reach` | each of the 128 stuck carry bits of tile 0's CIC against the limits run, which must catch every one |
+| `make lines8` | the bench at eight lines per tile, with cases that the model writes at that size, and its fault run (also in CI) |
 | `make tile`, `make top` | the flow of a level to GDS, in `build/` |
 | `make reset-crossings` | the reset-domain crossing check on the top's RTL (also part of `make checks` and CI) |
 | `make signoff` | both levels from an empty build folder to GDS, recorded sign-off of both, hand-off views and the project checks; stage times go to `build/signoff_times.txt` |
