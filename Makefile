@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 6
 CI_OUT := build/ci
 
-.PHONY: test ci cases bench mutants carry-reach lines8 tile top early place-ci plan-fault clean checks check-faults reset-crossings four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers handoff handoff-faults signoff
+.PHONY: test ci cases bench mutants carry-reach lines8 tile top early place-ci plan-fault clean checks check-faults reset-crossings four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers antenna handoff handoff-faults signoff
 
 # The test command of continuous integration
 test: ci
@@ -61,7 +61,8 @@ ci: bench carry-reach lines8 reset-crossings
 # Project checks on the built levels, each also seen to fail on a bad input
 NETLIST_TILE ?= build/pna_tile/6_final.v
 NETLIST_TOP ?= build/pna_top/6_final.v
-checks: reset-crossings four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers
+NETLIST_CHECKS := reset-crossings four-state netlist-latency scan-shift flat-timing clock-tree hold-buffers
+checks: $(NETLIST_CHECKS) antenna
 reset-crossings:
 	checks/reset_crossings/run
 four-state:
@@ -77,6 +78,8 @@ clock-tree:
 	checks/clock_tree/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP))
 hold-buffers:
 	checks/hold_buffers/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP))
+antenna:
+	checks/antenna/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP))
 
 # A fault run must fail on its figures (exit 1). Exit 0 missed the fault, and
 # exit 2 means the check reached no verdict, for example a fault that was not placed.
@@ -89,6 +92,7 @@ check-faults:
 	$(call fault_run,flat_timing,checks/flat_timing/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)))
 	$(call fault_run,clock_tree,checks/clock_tree/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)))
 	$(call fault_run,hold_buffers,checks/hold_buffers/run $(dir $(NETLIST_TILE)) $(dir $(NETLIST_TOP)))
+	$(call fault_run,antenna,checks/antenna/run $(dir $(NETLIST_TILE)))
 	$(MAKE) handoff-faults
 	@echo "every project check failed on its bad input"
 
@@ -108,8 +112,9 @@ handoff:
 
 # Every level from a clean build to GDS, both sign-offs, the hand-off views
 # and the project checks. The top's synthesis runs beside the tile's flow,
-# and the tile's sign-off beside the top's flow, each at six threads. Each
-# sign-off run writes runs/signoff.csv.
+# and the tile's sign-off beside the top's flow, each at six threads. The
+# antenna check, which takes most of an hour, runs beside the top's sign-off
+# and the hand-off. Each sign-off run writes runs/signoff.csv.
 SIGNOFF_LOG := build/signoff_times.txt
 signoff:
 	rm -rf build/pna_tile build/pna_top build/handoff build/signoff build/checks
@@ -123,11 +128,15 @@ signoff:
 	date -u +"tile sign-off %FT%TZ" >> $(SIGNOFF_LOG); \
 	tail -n 1 build/signoff_tile.log; \
 	test $$top_status -eq 0 && test $$tile_status -eq 0
-	$(SIGNOFF) run signoff/pna_top.toml --record --out build/signoff/pna_top -j $(JOBS)
-	date -u +"top sign-off %FT%TZ" >> $(SIGNOFF_LOG)
-	$(MAKE) handoff
-	$(MAKE) checks check-faults
-	date -u +"handoff and checks %FT%TZ" >> $(SIGNOFF_LOG)
+	$(MAKE) antenna > build/antenna.log 2>&1 & antenna_pid=$$!; \
+	$(SIGNOFF) run signoff/pna_top.toml --record --out build/signoff/pna_top -j $(JOBS) && \
+	date -u +"top sign-off %FT%TZ" >> $(SIGNOFF_LOG) && \
+	$(MAKE) handoff && \
+	$(MAKE) $(NETLIST_CHECKS) check-faults; status=$$?; \
+	wait $$antenna_pid; antenna_status=$$?; \
+	date -u +"handoff and checks %FT%TZ" >> $(SIGNOFF_LOG); \
+	tail -n 1 build/antenna.log; \
+	test $$status -eq 0 && test $$antenna_status -eq 0
 
 clean:
 	rm -rf build/pna_tile build/pna_top $(CI_OUT)

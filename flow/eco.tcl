@@ -82,6 +82,11 @@ if {[info exists settings(eco_macro_pin_slew)]} {
   }
   puts "eco: $macro_pins macro inputs over [format %.3f $settings(eco_macro_pin_slew)] ns buffered"
 }
+# A level may repair slew and capacitance here on the extraction (settings
+# eco_repair_design), where the route stage's estimate misses a long net.
+if {[info exists settings(eco_repair_design)] && $settings(eco_repair_design)} {
+  repair_design
+}
 # A level may give each tied pin a tie cell of its own (settings
 # eco_tie_fanout). Synthesis leaves one tie-high cell for each module, and at
 # the top one drove the reset pins of 1,665 flops across the spine, with a

@@ -80,6 +80,14 @@ set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_
 set settings(route_threads) 6
 set settings(antenna_rounds) 3
 set settings(antenna_cell) sg13g2_antennanp
+# Inputs that get a diode beside their pin (route.tcl). At the top the south
+# edge faces a channel between tiles or the core's edge, with no row where the
+# top could put one, and the scan links between tiles have no top cell at all.
+set settings(port_diodes) {scan_in* scan_en test_mode}
 set settings(eco_setup_margin) 0.05
 set settings(eco_hold_margin) 0.1
+# The SRAM's data outputs run about 240 um unbuffered to the FIR's history
+# registers, close to the SRAM's 64 fF limit, which the global route's
+# estimate judges too low even with a margin of 30% (eco.tcl)
+set settings(eco_repair_design) 1
 set settings(sram_hold_margin) 0.15

@@ -261,6 +261,7 @@ under `$PDK_ROOT`, with the OpenROAD platform files under
 | `make signoff` | both levels from an empty build folder to GDS, recorded sign-off of both, hand-off views and the project checks; stage times go to `build/signoff_times.txt` |
 | `make handoff` | every hand-off view of both levels, in `build/handoff/` |
 | `make checks`, `make check-faults` | the project's own checks on the final netlists and the RTL, and each on its bad input |
+| `make antenna` | the antenna rule on each level's final GDS, with the metal and gates inside the macros (also part of `make checks`, most of an hour) |
 | `make early` | the tile to global placement, the top's synthesis, and early sign-off of both |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make -C flow pictures` | the layout pictures in `runs/` |
