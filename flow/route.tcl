@@ -70,8 +70,9 @@ if {![info exists settings(groute_hold_repair)] || $settings(groute_hold_repair)
 #   channel between two tiles, has no cell of this level and no row near it:
 #   the block's own diode at that input protects it (settings port_diodes).
 # - An SRAM's LEF leaves out part of its own wire, up to 41% of the limit, so
-#   each SRAM input gets a diode beside its pin too. A tied input is left out,
-#   since its tie cell stands beside its group of pins (place_detail.tcl).
+#   a level may give each SRAM input a diode beside its pin too (settings
+#   sram_diodes). A tied input is left out, since its tie cell stands beside
+#   its group of pins (place_detail.tcl).
 # - A hardened level protects the inputs that its settings name from the
 #   parent's wires with a diode beside each pin.
 set block [ord::get_db_block]
@@ -104,6 +105,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
   set sram [expr {[$master getName] in $settings(kit_macros)}]
+  if {$sram && !([info exists settings(sram_diodes)] && $settings(sram_diodes))} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
