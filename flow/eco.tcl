@@ -82,38 +82,6 @@ if {[info exists settings(eco_macro_pin_slew)]} {
   }
   puts "eco: $macro_pins macro inputs over [format %.3f $settings(eco_macro_pin_slew)] ns buffered"
 }
-# A level may give a buffer beside the pin to each macro output whose load
-# at the slow corner exceeds settings(eco_macro_output_load) pF (settings
-# eco_macro_output_buffer). The tile's SRAM data outputs run about 240 um
-# unbuffered to the FIR, and the route stage's estimate puts them well under
-# the SRAM's 64 fF limit, which the extraction reaches.
-if {[info exists settings(eco_macro_output_load)]} {
-  set slow_scene [sta::find_scene slow]
-  set heavy {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $settings(kit_macros)} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
-      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      set load [expr {[[get_nets -of_objects $pin] capacitance $slow_scene max] * 1e12}]
-      if {$load > $settings(eco_macro_output_load)} {
-        lappend heavy [list $pin $iterm $load]
-      }
-    }
-  }
-  set count 0
-  foreach entry $heavy {
-    lassign $entry pin iterm load
-    lassign [$iterm getAvgXY] found x y
-    set micron [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $settings(eco_macro_output_buffer) -net [get_nets -of_objects $pin] \
-      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-      -buffer_name eco_macro_output_$count
-    puts "eco: [get_full_name $pin] buffered, [format %.1f [expr {$load * 1000}]] fF at slow"
-    incr count
-  }
-  puts "eco: $count macro outputs over [format %.1f [expr {$settings(eco_macro_output_load) * 1000}]] fF buffered"
-}
 # A level may give each tied pin a tie cell of its own (settings
 # eco_tie_fanout). Synthesis leaves one tie-high cell for each module, and at
 # the top one drove the reset pins of 1,665 flops across the spine, with a

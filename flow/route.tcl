@@ -60,79 +60,50 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 if {![info exists settings(groute_hold_repair)] || $settings(groute_hold_repair)} {
   repair_timing -hold -hold_margin $settings(hold_margin)
 }
-# Diodes that the antenna repair can't place, put in after repair has settled
-# the sinks. The repair and check_antennas see of a macro only what its LEF
-# states, so a net into a macro can break the rule in the GDS while both pass.
-# - A hardened block's abstract has no antenna values, so the gates behind its
-#   inputs and the diffusion behind its outputs are unseen. Each block input
-#   gets a diode beside its pin, and each gate that a block output drives gets
-#   one beside it. A net between blocks alone, such as a scan link across the
-#   channel between two tiles, has no cell of this level and no row near it:
-#   the block's own diode at that input protects it (settings port_diodes).
-# - An SRAM's LEF leaves out part of its own wire, up to 41% of the limit, so
-#   a level may give each SRAM input a diode beside its pin too (settings
-#   sram_diodes). A tied input is left out, since its tie cell stands beside
-#   its group of pins (place_detail.tcl).
-# - A hardened level protects the inputs that its settings name from the
-#   parent's wires with a diode beside each pin.
+# A hardened block's abstract has no antenna values, so neither the router nor
+# check_antennas sees the gates behind the block's inputs or the diffusion
+# behind its outputs, and the nets across its edge can break the rule in the
+# GDS while the checks pass. Each block input gets a diode beside its pin, and
+# each gate that a block output drives gets one beside it, after repair has
+# settled the sinks. A net between blocks alone, such as a scan link across
+# the channel between two tiles, has no cell of this level and no room for one.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $settings(antenna_cell)]
-set diodes [dict create port 0 sram 0 block_edge 0]
-proc add_diode {kind net box} {
-  global block diode_master diodes
-  set diode [odb::dbInst_create $block $diode_master "${kind}_antenna_[dict get $diodes $kind]"]
-  $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  dict incr diodes $kind
-}
-
-# Level inputs
-if {[info exists settings(port_diodes)]} {
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL CLOCK}} continue
-    foreach pattern $settings(port_diodes) {
-      if {[string match $pattern [$bterm getName]]} {
-        add_diode port [$bterm getNet] [$bterm getBBox]
-        break
-      }
-    }
-  }
-}
-
-# Macro pins
+set edge_diodes 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} continue
-  set sram [expr {[$master getName] in $settings(kit_macros)}]
-  if {$sram && !([info exists settings(sram_diodes)] && $settings(sram_diodes))} continue
+  if {![$master isBlock] || [$master getName] in $settings(kit_macros)} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    set cells {}
+    set cells 0
     foreach other [$net getITerms] {
       if {![[[$other getInst] getMaster] isBlock]} {
-        lappend cells $other
+        incr cells
       }
     }
-    if {![llength $cells]} continue
-    if {$sram} {
-      set tied [expr {[llength $cells] == 1 && [string match sg13g2_tie* [[[[lindex $cells 0] getInst] getMaster] getName]]}]
-      if {[$iterm isInputSignal] && !$tied} {
-        add_diode sram $net [$iterm getBBox]
-      }
-    } elseif {[$iterm isInputSignal]} {
-      add_diode block_edge $net [$iterm getBBox]
+    if {$cells == 0} continue
+    set beside {}
+    if {[$iterm isInputSignal]} {
+      lappend beside $iterm
     } elseif {[$iterm isOutputSignal]} {
-      foreach sink $cells {
-        if {[$sink isInputSignal]} {
-          add_diode block_edge $net [$sink getBBox]
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          lappend beside $sink
         }
       }
     }
+    foreach pin $beside {
+      set box [$pin getBBox]
+      set diode [odb::dbInst_create $block $diode_master "block_edge_antenna_$edge_diodes"]
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr edge_diodes
+    }
   }
 }
-puts "route: diodes at [dict get $diodes port] level inputs, [dict get $diodes sram] SRAM inputs and [dict get $diodes block_edge] hardened block edges"
+puts "route: $edge_diodes diodes at the edges of hardened blocks"
 global_connect
 legalize_placement
 if {$incremental} {

@@ -1072,3 +1072,84 @@ propagated clocks. Area is standard-cell area without macros.
      - DRC, LVS and antennas pass
      - about 1,089,700; 1_synth.v, every stage's database to 6_final.odb, and 6_final.v and .def equal T43's byte for byte
      - The repairs after release 1.2
+   * - T44
+     - pna_top built again from commit e721944 in an empty build folder, with R29
+     - 6_final and GDS; antenna check only
+     - clk_smp 0.000 / 0 (flow's final report)
+     - not judged
+     - 0
+     - antenna check fails: 4 inputs over a ratio of 220 (430 and 296 on Metal3 at tile 0's scan_in[0] and [6], 229 and 238 on Metal4 at two SRAM address pins)
+     - as T44
+     - Antenna diodes at macro pins
+   * - R30
+     - pna_tile with a diode beside every input pin and every SRAM input
+     - 6_final
+     - -0.152 / -0.285 (freq_spacing[13] after the ECO's reroute)
+     - +0.309 (slow)
+     - 0
+     - not run
+     - -
+     - Antenna diodes at macro pins
+   * - R31
+     - pna_tile with diodes beside the ten south-edge inputs and 44 SRAM inputs
+     - 6_final, views and GDS; sign-off without record FAIL, electrical only (A_DOUT[5] 70.5 fF, A_DOUT[8] 65.8 fF, limit 64)
+     - +0.029 / 0
+     - +0.060 (fast)
+     - 0
+     - DRC, LVS and antennas pass; antenna check clean
+     - 524,970
+     - Antenna diodes at macro pins
+   * - R32
+     - R31 with a 30% capacitance margin for the route stage's repair
+     - 6_final
+     - as R31
+     - as R31
+     - 0
+     - not run
+     - 5_route.odb and 6_final.odb equal R31's byte for byte
+     - Antenna diodes at macro pins
+   * - R33
+     - R32 with ``repair_design`` in the ECO
+     - 6_final
+     - -0.088 / -0.417 (u_nco word_next[31], an xnor2_1 driving 155 fF at 1.99 ns of slew)
+     - +0.288 (slow)
+     - 0
+     - not run
+     - -
+     - Antenna diodes at macro pins
+   * - R31E
+     - R31's routed database, the ECO buffering SRAM outputs over 55 fF (A_DOUT[5], [8], [4])
+     - 6_final
+     - -0.081 / -0.346 (the same xnor2_1 path)
+     - +0.289 (slow)
+     - 0
+     - not run
+     - -
+     - Antenna diodes at macro pins
+   * - R34
+     - pna_tile with diodes beside the ten south-edge inputs and none at the SRAM, the ECO buffering SRAM outputs over 55 fF (four), commit d45223b
+     - 6_final, views and GDS; SIGNOFF PASS (29 checks and the record)
+     - +0.024 / 0 (func, slow)
+     - +0.097 (fast)
+     - 0
+     - DRC, LVS and antennas pass
+     - 524,864
+     - Antenna diodes at macro pins
+   * - T45
+     - pna_top on R31, with diodes beside 1,321 SRAM inputs and 652 tile edge pins
+     - 6_final and GDS; sign-off without record: every top check passes, levels fails on R31's electrical miss
+     - clk_smp 0.000 / 0 (every corner and mode)
+     - +0.098 (fast)
+     - 0
+     - DRC, LVS and antennas pass; antenna check fails: 2 inputs over 220 (232 and 235 on Metal3, freq_spacing[16] of tile 2 and freq_offset[26] of tile 1), 1 standing at 201
+     - about 1,102,100
+     - Antenna diodes at macro pins
+   * - T46
+     - pna_top on R34, with diodes beside 1,321 SRAM inputs and 652 tile edge pins, commit d45223b
+     - 6_final and GDS; antenna check, hand-off and project checks run beside its sign-off
+     - clk_smp 0.000 / 0 (flow's final report); flat timing -0.149 (func, slow)
+     - +0.272 (slow, flow's final report)
+     - 0
+     - antenna check fails: 5 inputs over 220, up to 1,375 on Metal4; the hand-off view's AHB output hold reads 0.050 ns over flat timing (limit 0.03)
+     - -
+     - Antenna diodes at macro pins

@@ -80,17 +80,6 @@ set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_
 set settings(route_threads) 6
 set settings(antenna_rounds) 3
 set settings(antenna_cell) sg13g2_antennanp
-# Inputs that get a diode beside their pin (route.tcl). At the top the south
-# edge faces a channel between tiles or the core's edge, with no row where the
-# top could put one, and the scan links between tiles have no top cell at all.
-set settings(port_diodes) {scan_in* scan_en test_mode}
-# The SRAM's inputs get no diodes (settings sram_diodes). The antenna check
-# finds its nets clean without them, and with them two of the SRAM's data
-# outputs, which run about 240 um to the FIR, passed the 64 fF limit.
 set settings(eco_setup_margin) 0.05
 set settings(eco_hold_margin) 0.1
-# The SRAM's data outputs run about 240 um to the FIR's history registers,
-# and its limit is 64 fF (eco.tcl)
-set settings(eco_macro_output_load) 0.055
-set settings(eco_macro_output_buffer) sg13g2_buf_4
 set settings(sram_hold_margin) 0.15

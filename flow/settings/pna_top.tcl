@@ -190,8 +190,6 @@ set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_
 set settings(route_threads) 6
 set settings(antenna_rounds) 3
 set settings(antenna_cell) sg13g2_antennanp
-# Each SRAM input that logic drives gets a diode beside its pin (route.tcl)
-set settings(sram_diodes) 1
 # Repair after global routing keeps wider margins than the tile's 15% and 10%:
 # 44 output pins came out up to 42% over their 300 fF limit at sign-off's
 # slow corner (run T12)

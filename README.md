@@ -91,6 +91,7 @@ their sign-off runs at commit 92cafd1. The runs table has every run.
 | port skew and clock slew | 0.5 ns, 150 ps | top 0.334 ns, 108.0 ps; tile 0.217 ns, 108.5 ps | R29, T44 |
 | IR drop | 1.8% tile, 1.2% top | tile 0.124%; top 0.858% | R29, T44 |
 | DRC, LVS and antennas | clean | pass at both levels | R29, T44 |
+| antennas on the GDS, the macros' metal and gates included | no gate over a ratio of 220 | **miss**: 4 inputs of the top over 220 (430 and 296 on Metal3 at tile 0's scan_in[0] and [6], 229 and 238 on Metal4 at two SRAM address pins); the tile alone clean | T44 built again at e721944 (`make antenna`) |
 | power, workload | - | tile 33.1 mW; top 170.3 mW, the four tiles included | R29, T44 |
 | scan shift through every chain | pass | 8 chains of 3,121 to 3,158 flops at the top, 519 to 526 in the tile | T44 (`checks/scan_shift`) |
 | no unknown control output after reset | none | none, after both resets and after each alone | T44 (`checks/four_state`) |
@@ -144,8 +145,8 @@ Closed:
   T31 (T39).
 - Scan: eight chains with lockup latches, flushed in netlist simulation.
 - The project's own checks, each seen to fail on a bad input: scan shift,
-  four-state reset, netlist latencies, flat timing, clock tree and hold
-  buffers. Each exits 1 when its figures miss a limit and 2 when it reaches
+  four-state reset, netlist latencies, flat timing, clock tree, hold
+  buffers, antennas on the GDS, and the bench at eight lines. Each exits 1 when its figures miss a limit and 2 when it reaches
   no verdict, and `make check-faults` accepts only exit 1 from a fault run
   (`checks/README.rst`).
 - Hand-off views of both levels (`make handoff`) and the integration notes.
@@ -168,6 +169,21 @@ Closed:
   that fails on release 1.2's RTL (`runs/reset_repairs.rst`).
 
 Open:
+
+- The antenna rule fails on the top's GDS once the tiles' and SRAMs' own
+  metal and gates are counted (`make antenna`, T44): four inputs over a
+  ratio of 220, two at tile 0's scan_in pins, whose diode stands 215 um
+  from the pin because no row lies within the tile's keep-out, and two at
+  SRAM address pins, whose LEF leaves out part of the macro's wire.
+  Sign-off's antenna check passes, since it sees a macro only through its
+  LEF, and `make signoff` fails at this check. Diodes placed by the flow did
+  not close it. With diodes beside the tile's south-edge inputs and the
+  top's SRAM inputs (R34 and T46), the two scan and two SRAM nets were
+  mended but five others failed, up to a ratio of 1,375 on Metal4 at a tile
+  east-edge pin, and flat timing (-0.149 ns setup) and the hand-off view's
+  AHB output hold (+0.050 ns over flat timing) failed too, so that flow
+  change is not in the tree. Diodes beside every tile input (R30) broke the
+  tile's setup (`runs/antenna_diodes.rst`).
 
 - The top's hold buffers rose from 5.53% to 6.09% of its area from T41 to
   T42 (T43 and T44 are the same). A breakdown by endpoint puts the rise in
