@@ -117,7 +117,8 @@ Flat timing failed as well (``FLAT TIMING FAIL: func slow setup WNS
 -0.149 ns``), and the hand-off's comparison of the top's view with flat
 timing read the AHB outputs' hold 0.050 ns (slow) and 0.036 ns (fast) above
 flat timing, against 0.03 allowed. The flow's own final report read clk_smp
-setup 0.000 ns and hold +0.272 ns at slow.
+setup 0.000 ns and hold +0.272 ns at slow, and sign-off gave ``SIGNOFF PASS``
+for the top (30 checks): the misses are those of the project's own checks.
 
 The flow change therefore does not stand, and the flow in the tree is
 T44's again. A diode beside a tile pin at the top stands beyond the 10 um

@@ -1146,7 +1146,7 @@ propagated clocks. Area is standard-cell area without macros.
      - Antenna diodes at macro pins
    * - T46
      - pna_top on R34, with diodes beside 1,321 SRAM inputs and 652 tile edge pins, commit d45223b
-     - 6_final and GDS; antenna check, hand-off and project checks run beside its sign-off
+     - 6_final and GDS; sign-off PASS (30 checks, record kept in its work folder only); antenna check, hand-off and project checks fail
      - clk_smp 0.000 / 0 (flow's final report); flat timing -0.149 (func, slow)
      - +0.272 (slow, flow's final report)
      - 0
