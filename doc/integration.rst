@@ -12,8 +12,11 @@ in the interface document, and the arithmetic, schedule and physical plan are
 in the specification.
 
 Figures name the run that made them, as in the runs table. The block for
-hand-off is the current layout: tile R29 and top T44, both SIGNOFF PASS with
-every project check passing. T44 is release 1.2's function with the reset
+hand-off is the current layout: tile R29 and top T44, both SIGNOFF PASS. The
+block is not signed off, because the project's antenna check, which counts
+the metal and gates inside the tiles and SRAMs, finds four inputs of T44
+over a ratio of 220 (the worst 430 on Metal3, at tile 0's scan_in[0]). Every
+other project check passes. T44 is release 1.2's function with the reset
 and alignment repairs of the specification (sections Clocks, resets and
 modes, What each reset does, and Epoch timing) and the stand-alone
 constraints below. Its floorplan, pins, power grid, clock structure and port

@@ -39,8 +39,12 @@ the tile R29 and the top T44:
 - the hand-off SDC files read in a stock sta from the hand-off alone
   (integration notes, section Constraints).
 
-Both levels are signed off. One `make signoff` at commit 92cafd1, from an
-empty build folder, built both levels as R29 and T44, gave `SIGNOFF PASS`
+The design is not signed off, because the antenna rule fails on the top's
+GDS once the tiles' and SRAMs' own metal and gates are counted (`make
+antenna`, four inputs over a ratio of 220, the worst 430 on Metal3). The miss
+stands in `signoff/pending` under `antenna_top`, and `make signoff` fails at
+that check, while its other steps passed on T44. One `make signoff` at commit 92cafd1,
+from an empty build folder, built both levels as R29 and T44, gave `SIGNOFF PASS`
 for the tile (29 checks and its record) and the top (30 checks and its
 record), built the hand-off and passed every project check and fault run,
 in 2 h 20 min (18:13 to 20:34 UTC, from `build/signoff_times.txt`). Its
@@ -67,7 +71,8 @@ checks) and pna_top_eco (32 checks). Release 1.1 (tag
 ## Targets and results
 
 The figures of this table come from R29 and T44 (the current layout) and
-their sign-off runs at commit 92cafd1. The runs table has every run.
+their sign-off runs at commit 92cafd1. The runs table has every run. The
+antenna row is a miss, so the design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -91,7 +96,7 @@ their sign-off runs at commit 92cafd1. The runs table has every run.
 | port skew and clock slew | 0.5 ns, 150 ps | top 0.334 ns, 108.0 ps; tile 0.217 ns, 108.5 ps | R29, T44 |
 | IR drop | 1.8% tile, 1.2% top | tile 0.124%; top 0.858% | R29, T44 |
 | DRC, LVS and antennas | clean | pass at both levels | R29, T44 |
-| antennas on the GDS, the macros' metal and gates included | no gate over a ratio of 220 | **miss**: 4 inputs of the top over 220 (430 and 296 on Metal3 at tile 0's scan_in[0] and [6], 229 and 238 on Metal4 at two SRAM address pins); the tile alone clean | T44 built again at e721944 (`make antenna`) |
+| antennas on the GDS, the macros' metal and gates included | no gate over a ratio of 220 | **miss, not signed off** (`signoff/pending`, `antenna_top`): 4 inputs of the top over 220 (430 and 296 on Metal3 at tile 0's scan_in[0] and [6], 229 and 238 on Metal4 at two SRAM address pins); the tile alone clean | T44 built again at e721944 (`make antenna`) |
 | power, workload | - | tile 33.1 mW; top 170.3 mW, the four tiles included | R29, T44 |
 | scan shift through every chain | pass | 8 chains of 3,121 to 3,158 flops at the top, 519 to 526 in the tile | T44 (`checks/scan_shift`) |
 | no unknown control output after reset | none | none, after both resets and after each alone | T44 (`checks/four_state`) |
