@@ -126,4 +126,33 @@ keep-out and may join the net only above the layer that the gate behind
 the pin sees, and a diode inside the tile is legalized far from its pin
 where the port rows are full (R30). Rows for diodes inside the keep-out, or
 the tile's abstract with antenna figures, so that the top's router can
-judge the pins, are the next steps; neither was tried.
+judge the pins, are the next steps.
+
+What the top's router sees (probe A1)
+-------------------------------------
+
+The probe read T44's final database in OpenROAD, gave each input of the
+tile's master the summed gate area of the cell pins on its net inside R29
+(from the cells' LEF), and each output the diffusion area, then ran
+``check_antennas``. Without these figures the check finds no violation on
+T44. With them it finds three::
+
+    Pin:   u_tile0/scan_in[0] (pna_tile)   Metal3 cumulative area ratio 393.19 (VIOLATED)
+    Pin:   u_tile0/scan_in[6] (pna_tile)   Metal3 cumulative area ratio 282.64 (VIOLATED)
+    Pin:   u_tile2/freq_spacing[18] (pna_tile)   Metal3 cumulative area ratio 234.09 (VIOLATED)
+
+The first two are the antenna check's 430 and 296, less the tile's own
+wire, which the probe left out. On Metal4 the same nets pass, because the
+top's diode joins them there. So the router judges the tile pins as the
+kit's rule does once it knows the gates behind them, and its repair, which
+ran without them, had nothing to mend. The SRAM address pins stay
+unflagged even with a Metal2 partial area of 82 times each SRAM input's
+gate area added to the SRAM masters, so the SRAM half of the cause is not
+settled by the probe.
+
+The repair that follows from it, the tile's abstract with gate, diffusion
+and internal wire figures given to the top before global routing, has not
+been laid out. The probe is not part of the flow, and its reroute of T44
+with the figures (every net on a macro pin routed again, then the antenna
+repair loop of the route stage) had not ended when these records were
+written.

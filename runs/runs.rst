@@ -1153,3 +1153,12 @@ propagated clocks. Area is standard-cell area without macros.
      - antenna check fails: 5 inputs over 220, up to 1,375 on Metal4; the hand-off view's AHB output hold reads 0.050 ns over flat timing (limit 0.03)
      - -
      - Antenna diodes at macro pins
+   * - A1
+     - T44's final database (built at e721944) with the gates behind each tile input set on the tile's master, outside the flow
+     - check_antennas only
+     - -
+     - -
+     - -
+     - the router's check finds 3 tile inputs over 200 on Metal3 (393, 283 and 234) where it found none without the figures
+     - -
+     - Antenna diodes at macro pins

@@ -188,7 +188,10 @@ Open:
   east-edge pin, and flat timing (-0.149 ns setup) and the hand-off view's
   AHB output hold (+0.050 ns over flat timing) failed too, so that flow
   change is not in the tree. Diodes beside every tile input (R30) broke the
-  tile's setup (`runs/antenna_diodes.rst`).
+  tile's setup. Given the gates behind each tile input, the router's own
+  check finds tile 0's two scan inputs over the limit on T44 (probe A1), so
+  the next layout gives the top the tile's abstract with antenna figures
+  (`runs/antenna_diodes.rst`). The miss stands in `signoff/pending`.
 
 - The top's hold buffers rose from 5.53% to 6.09% of its area from T41 to
   T42 (T43 and T44 are the same). A breakdown by endpoint puts the rise in
