@@ -150,9 +150,18 @@ unflagged even with a Metal2 partial area of 82 times each SRAM input's
 gate area added to the SRAM masters, so the SRAM half of the cause is not
 settled by the probe.
 
-The repair that follows from it, the tile's abstract with gate, diffusion
-and internal wire figures given to the top before global routing, has not
-been laid out. The probe is not part of the flow, and its reroute of T44
-with the figures (every net on a macro pin routed again, then the antenna
-repair loop of the route stage) had not ended when these records were
-written.
+The probe then routed T44's last ECO database again with those figures
+(every net on a macro pin, then the antenna repair loop of the route
+stage). The router found the three nets, put in three diodes and ended with
+no routing or antenna violation, and the final report's slacks equal T44's
+(clk_smp setup 0.000 ns, hold +0.212 ns at the slow corner). On its GDS the
+antenna check lists only the two SRAM pins::
+
+    over: top Ant.b_Metal4 ratio 229 in pna_top at polygon: (2209.79,2572.28;...)
+    over: top Ant.b_Metal4 ratio 238 in pna_top at polygon: (2221.01,148.72;...)
+    ANTENNA FAIL: 4 gates over a ratio of 220 or breaking another antenna rule: tile: 0 gates in 0 items ...; top: 10 gates in 50 items ...
+
+So the tile's figures mend the tile inputs without moving the fault, and the
+SRAM pins need a figure of their own. The probe's database is not a
+deliverable layout: it has no sign-off, and the probe is not part of the
+flow.

@@ -1155,10 +1155,10 @@ propagated clocks. Area is standard-cell area without macros.
      - Antenna diodes at macro pins
    * - A1
      - T44's final database (built at e721944) with the gates behind each tile input set on the tile's master, outside the flow
-     - check_antennas only
-     - -
-     - -
-     - -
-     - the router's check finds 3 tile inputs over 200 on Metal3 (393, 283 and 234) where it found none without the figures
+     - check_antennas, then every macro net routed again and GDS; no sign-off
+     - clk_smp 0.000 / 0 (final report, as T44)
+     - +0.212 (slow, final report, as T44)
+     - 0
+     - the router's check finds 3 tile inputs over 200 on Metal3 (393, 283 and 234) where it found none without the figures; after its 3 diodes the antenna check lists only the 2 SRAM pins (229 and 238 on Metal4)
      - -
      - Antenna diodes at macro pins

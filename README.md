@@ -189,8 +189,10 @@ Open:
   AHB output hold (+0.050 ns over flat timing) failed too, so that flow
   change is not in the tree. Diodes beside every tile input (R30) broke the
   tile's setup. Given the gates behind each tile input, the router's own
-  check finds tile 0's two scan inputs over the limit on T44 (probe A1), so
-  the next layout gives the top the tile's abstract with antenna figures
+  check finds tile 0's two scan inputs over the limit on T44, and T44 routed
+  again with those figures leaves only the two SRAM pins over 220 (probe A1,
+  no sign-off). The next layout gives the top the tile's abstract with
+  antenna figures and the SRAM pins a figure of their own
   (`runs/antenna_diodes.rst`). The miss stands in `signoff/pending`.
 
 - The top's hold buffers rose from 5.53% to 6.09% of its area from T41 to
